@@ -16,15 +16,17 @@ SCAN_SETTINGS := ASYNC_INPUTS
 PDN_SETTINGS := RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH
 GPL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_AXI_CHAIN SCAN_BAND
 CLONE_SETTINGS := MAX_REGISTER_LOADS
-REPAIR_SETTINGS := SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION
+REPAIR_SETTINGS := SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION MAX_FANOUT FANOUT_BUFFER
 DPL_SETTINGS :=
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
   AXI_DELAY_BUFFER AXI_CLOCK_TOLERANCE SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_STEP SRAM_CLOCK_STAGE_DELAY
-TIMING_SETTINGS := HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION
-GRT_SETTINGS := METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
-  HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION
+TIMING_SETTINGS := HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION MAX_FANOUT FANOUT_BUFFER
+GRT_SETTINGS := MIN_CLOCK_LAYER METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
+  HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION MAX_FANOUT FANOUT_BUFFER
 ROUTE_SETTINGS := ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
-ECO_SETTINGS := HOLD_CELLS HOLD_MARGIN SETUP_MARGIN
+ECO_SETTINGS := PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_CLOCK_BUFFER HOLD_CELLS HOLD_MARGIN SETUP_MARGIN MAX_FANOUT FANOUT_BUFFER \
+  METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS \
+  ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_SETTINGS := FILL_CELLS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR MAX_REGISTER_LOADS
 GDS_SETTINGS := KLAYOUT_TECH LAYER_MAP STDCELL_GDS SRAM_GDS
 VIEW_SETTINGS := RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
@@ -66,13 +68,13 @@ HASH_SCAN := $(call stage_hash,$(SESSION_FILES) flow/scan_swap.tcl,$(HASH_FLOORP
 HASH_PDN := $(call stage_hash,$(SESSION_FILES) flow/pdn.tcl,$(HASH_SCAN) $(call values,$(PDN_SETTINGS)))
 HASH_GPL := $(call stage_hash,$(SESSION_FILES) flow/global_place.tcl flow/scan_stitch.tcl,$(HASH_PDN) $(call values,$(GPL_SETTINGS)))
 HASH_CLONE := $(call stage_hash,$(SESSION_FILES) flow/clone.tcl,$(HASH_GPL) $(call values,$(CLONE_SETTINGS)))
-HASH_REPAIR := $(call stage_hash,$(SESSION_FILES) flow/repair.tcl,$(HASH_CLONE) $(call values,$(REPAIR_SETTINGS)))
+HASH_REPAIR := $(call stage_hash,$(SESSION_FILES) flow/repair.tcl flow/fanout.tcl,$(HASH_CLONE) $(call values,$(REPAIR_SETTINGS)))
 HASH_DPL := $(call stage_hash,$(SESSION_FILES) flow/detail_place.tcl,$(HASH_REPAIR) $(call values,$(DPL_SETTINGS)))
-HASH_CTS := $(call stage_hash,$(SESSION_FILES) flow/clock_tree.tcl,$(HASH_DPL) $(call values,$(CTS_SETTINGS)))
-HASH_TIMING := $(call stage_hash,$(SESSION_FILES) flow/timing_repair.tcl,$(HASH_CTS) $(call values,$(TIMING_SETTINGS)))
-HASH_GRT := $(call stage_hash,$(SESSION_FILES) flow/global_route.tcl,$(HASH_TIMING) $(call values,$(GRT_SETTINGS)))
+HASH_CTS := $(call stage_hash,$(SESSION_FILES) flow/clock_tree.tcl flow/sram_clock.tcl,$(HASH_DPL) $(call values,$(CTS_SETTINGS)))
+HASH_TIMING := $(call stage_hash,$(SESSION_FILES) flow/timing_repair.tcl flow/fanout.tcl,$(HASH_CTS) $(call values,$(TIMING_SETTINGS)))
+HASH_GRT := $(call stage_hash,$(SESSION_FILES) flow/global_route.tcl flow/fanout.tcl,$(HASH_TIMING) $(call values,$(GRT_SETTINGS)))
 HASH_ROUTE := $(call stage_hash,$(SESSION_FILES) flow/detail_route.tcl flow/extract.tcl,$(HASH_GRT) $(call values,$(ROUTE_SETTINGS)))
-HASH_ECO := $(call stage_hash,$(SESSION_FILES) flow/eco.tcl,$(HASH_ROUTE) $(call values,$(ECO_SETTINGS)))
+HASH_ECO := $(call stage_hash,$(SESSION_FILES) flow/eco.tcl flow/fanout.tcl flow/sram_clock.tcl,$(HASH_ROUTE) $(call values,$(ECO_SETTINGS)))
 HASH_FINAL := $(call stage_hash,$(SESSION_FILES) flow/final.tcl flow/extract.tcl,$(HASH_ECO) $(call values,$(FINAL_SETTINGS)))
 HASH_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_FINAL) $(call values,$(GDS_SETTINGS)))
 HASH_VIEWS := $(call stage_hash,flow/views.tcl flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_GDS) $(call values,$(VIEW_SETTINGS)))
@@ -276,12 +278,13 @@ ci: model-test bench-signoff ci-flow
 
 # Sign-off: the whole build from synthesis to GDS and views, the sign-off
 # command in full, then the project's own checks. Both parts run, and the
-# target fails if either fails.
+# target fails if either fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/ceq.toml || status=1; \
+	signoff run signoff/ceq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

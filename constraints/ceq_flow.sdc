@@ -12,3 +12,9 @@ source constraints/ceq_resets.sdc
 set_input_delay {*}$core_clock 0.0 [get_ports test_mode]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
+
+# Slew limit for repair
+# The SRAM inputs allow 0.6 ns at the slow corner, and nets into them that
+# were estimated within it came out up to 0.96 ns once routed and extracted.
+# Repair therefore holds every net to 0.55 ns, less its margin.
+set_max_transition 0.55 [current_design]

@@ -5,6 +5,61 @@ source flow/report.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Clock gates by side of the island
+# The island lets wires cross north-south only through the gap between its
+# columns, which the tree builder does not know. A gate with registers both
+# north and south of the island's middle gets a copy for those on its far
+# side, so that no subtree below a gate spans the island. Registers east and
+# west of the island count too, since an H-tree over both sides puts its
+# branch points over the island. The copy takes the gate's clock, enable and
+# scan enable, and sits among its registers.
+set island_yl 1e12
+set island_yh -1e12
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_256x48* [[$inst getMaster] getName]]} continue
+  set island_yl [expr {min($island_yl, [[$inst getBBox] yMin])}]
+  set island_yh [expr {max($island_yh, [[$inst getBBox] yMax])}]
+}
+set island_y [expr {($island_yl + $island_yh) / 2}]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+  set sides {north {} south {}}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend sides [expr {$y > $island_y ? "north" : "south"}] $iterm
+  }
+  if {[llength [dict get $sides north]] < $::env(CTS_CLUSTER_SIZE) || [llength [dict get $sides south]] < $::env(CTS_CLUSTER_SIZE)} continue
+  set gate_y [[$gate getBBox] yMin]
+  set far [expr {$gate_y > $island_y ? "south" : "north"}]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$far"]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set gated [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_$far"]
+  [$copy findITerm GCLK] connect $gated
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [dict get $sides $far] {
+    $iterm disconnect
+    $iterm connect $gated
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength [dict get $sides $far]]
+  $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $copy setPlacementStatus PLACED
+  incr gate_copies
+  utl::info FLW 44 "[$gate getName]: $count registers $far of the island move to [$copy getName]"
+}
+if {$gate_copies} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM clock pins
 # The tree builder would balance the SRAMs with the registers. We take their
 # clock pins off clk_core while the trees are built and hang them on an
@@ -143,16 +198,33 @@ foreach iterm $sram_clock_pins {
 }
 estimate_parasitics -placement
 
-# A pin that still arrives too early gets one more buffer by the pin
+# Each pin is then brought within the tolerance of the lead, a chain stage
+# at a time, since the stage delay varies with the wire that it drives.
+source flow/sram_clock.tcl
 foreach iterm $sram_clock_pins {
-  lassign [pin_center $iterm] x y
-  for {set extra 0} {$extra < 8} {incr extra} {
-    set lead [expr {$core_mean - [clock_arrival $iterm slow]}]
-    if {$lead <= $::env(SRAM_CLOCK_LEAD) + $::env(SRAM_CLOCK_TOLERANCE)} break
-    incr chain_buffers
-    insert_buffer -load_pins [list [$iterm getName]] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu - 10.0}]] -buffer_name sram_clock_buffer$chain_buffers -net_name sram_clock$chain_buffers
+  for {set round 0} {$round < 8} {incr round} {
+    set lead [sram_clock_lead $iterm $core_mean]
+    if {$lead > $::env(SRAM_CLOCK_LEAD) + $::env(SRAM_CLOCK_TOLERANCE)} {
+      incr chain_buffers
+      lengthen_sram_chain $iterm $::env(SRAM_CLOCK_BUFFER) sram_clock_buffer$chain_buffers
+    } elseif {$lead < $::env(SRAM_CLOCK_LEAD) - $::env(SRAM_CLOCK_TOLERANCE)} {
+      if {[shorten_sram_chain $iterm] eq "NULL"} break
+    } else {
+      break
+    }
     estimate_parasitics -placement
+  }
+  utl::info FLW 43 [format "%s leads the clk_core mean by %.3f ns" [$iterm getName] [sram_clock_lead $iterm $core_mean]]
+}
+
+# The delay and SRAM chains are clock nets, routed like the trees
+foreach inst [$block getInsts] {
+  if {![string match clk_axi_delay* [$inst getName]] && ![string match sram_clock_buffer* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setSigType CLOCK
+    }
   }
 }
 

@@ -1,27 +1,16 @@
-# Timing ECO on the routed database
+# Timing and electrical ECO on the routed database
 
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/report.tcl
+source flow/fanout.tcl
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Parasitics extracted after routing. Extraction in this session would drop
 # the router's patches from the database that we write.
 read_spef -corner slow $::env(BUILD_DIR)/5_route_slow.spef
 read_spef -corner fast $::env(BUILD_DIR)/5_route_fast.spef
-
-# Misses at either corner, against the repair margins
-proc misses {} {
-  set setup [expr {min([sta::worst_slack -corner slow -max], [sta::worst_slack -corner fast -max])}]
-  set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
-  utl::info FLW 50 [format "setup WNS %.3f ns, hold WNS %.3f ns" $setup $hold]
-  return [expr {$setup < 0.0 || $hold < 0.0}]
-}
-if {![misses]} {
-  utl::info FLW 51 "no timing misses after routing, nothing to change"
-  write_db $::env(STAGE_OUTPUT)
-  exit
-}
 
 # Cells as they stand, to find what the repair changes
 set before {}
@@ -29,13 +18,84 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair with routed parasitics
-# Only new and resized cells may move, so every other cell is locked while
-# the new ones are legalized.
-unset_dont_use $::env(HOLD_CELLS)
+# SRAM clock leads on the extracted clocks
+# Routing moves each lead by up to about 0.2 ns from what the tree stage
+# set, so a pin outside the window gets one chain stage more or less.
+source flow/sram_clock.tcl
+set core_mean [mean_clock_arrival clk_core slow]
+set rejoined {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm A_CLK]
+  set lead [sram_clock_lead $iterm $core_mean]
+  utl::info FLW 53 [format "%s leads the clk_core mean by %.3f ns after routing" [$iterm getName] $lead]
+  if {$lead < $::env(SRAM_LEAD_MIN)} {
+    set net [shorten_sram_chain $iterm]
+    if {$net ne "NULL"} {
+      lappend rejoined $net
+    }
+  } elseif {$lead > $::env(SRAM_LEAD_MAX)} {
+    lengthen_sram_chain $iterm $::env(SRAM_CLOCK_BUFFER) sram_clock_eco_buffer
+  }
+}
+
+# SRAM pins over their limits
+# A route to an SRAM pin runs along the macro's edge and around its corners,
+# which no estimate before routing sees. An input pin over the slew limit,
+# or an output pin over its capacitance limit, gets a strong buffer by the
+# pin, which then drives the long wire in place of the weak driver or the
+# macro.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set checks [sta::redirect_string_end]
+set buffered {}
+foreach line [split $checks "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [$iterm getInst]
+  if {![[$macro getMaster] isBlock] || [dict exists $buffered $name]} continue
+  dict set buffered $name 1
+  set pin_box [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set outward [expr {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax] ? -5.0 : 5.0}]
+  if {[$iterm isInputSignal]} {
+    insert_buffer -load_pins [list [$iterm getName]] -buffer_cell $::env(PIN_BUFFER) \
+      -location [list $x [expr {$y + $outward}]] -buffer_name sram_pin_buffer -net_name sram_pin
+  } else {
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell $::env(PIN_BUFFER) \
+      -location [list $x [expr {$y + $outward}]] -buffer_name sram_pin_buffer -net_name sram_pin
+  }
+}
+utl::info FLW 54 "[dict size $buffered] SRAM pins over their limits get a buffer"
+
+# Global routes for the incremental router
+# The database keeps only the detailed routes, so the global routes are
+# built again first. Repair then sizes and buffers against them, and only the
+# nets that it changes are routed again.
+set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORT_DIR)/5_eco_congestion.rpt
 global_route -start_incremental
+
+# Repair with routed parasitics
+# repair_design is left out here. The nets that it splits get no parasitics
+# until they are routed (EST-0027), so it chose single-drive buffers for
+# 400 um wires into SRAM pins, which then came out at 0.88 ns. The pins
+# above and the fanout split cover the limits that the routed nets break.
+unset_dont_use $::env(HOLD_CELLS)
+split_macro_fanout $::env(MAX_FANOUT) $::env(FANOUT_BUFFER)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning
+
+# Only new and resized cells may move, so every other cell is locked while
+# they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -49,8 +109,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Nets whose pins changed lose their wires and are routed again
+# Nets whose pins changed or moved lose their wires and are routed again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -62,15 +123,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+foreach net $rejoined {
+  dict set touched [$net getName] $net
 }
 utl::info FLW 52 "[dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_eco_repair_congestion.rpt
+if {[dict size $touched]} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {incr round} {
+    repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
+}
 check_antennas -report_file $::env(REPORT_DIR)/5_eco_antennas.txt
-global_connect
 
 write_db $::env(STAGE_OUTPUT)

@@ -11,6 +11,13 @@ set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
 
+# Clock nets on Metal4 and Metal5
+# Their resistance per um is a third to a half of Metal2's and Metal3's,
+# which is what the tree was built for. Routed low, the trees came out 0.5 ns
+# slower than built, with the SRAM leads anywhere from -0.04 to 0.43 ns.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 pin_access
 global_route -congestion_report_file $::env(REPORT_DIR)/5_grt_congestion.rpt -verbose
 
@@ -22,6 +29,8 @@ estimate_parasitics -global_routing
 unset_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+source flow/fanout.tcl
+split_macro_fanout $::env(MAX_FANOUT) $::env(FANOUT_BUFFER)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning
 detailed_placement

@@ -10,6 +10,8 @@ buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+source flow/fanout.tcl
+split_macro_fanout $::env(MAX_FANOUT) $::env(FANOUT_BUFFER)
 
 # Setup
 # Gate cloning would add loads to the registers that the clone stage has

@@ -62,8 +62,15 @@ PLACE_DENSITY := 0.62
 MAX_REGISTER_LOADS := 24
 
 # Repair
-SLEW_MARGIN := 10
-CAP_MARGIN := 10
+# The SRAM pins allow 64 fF and 0.6 ns, and nets at them came out of
+# routing with up to 1.3 times the slew and 2.5 times the capacitance that
+# repair had estimated, where a pin on a macro's edge reaches its loads
+# around the macro's corner. The margins keep them inside after routing.
+SLEW_MARGIN := 20
+CAP_MARGIN := 30
+MAX_FANOUT := 8
+FANOUT_BUFFER := sg13g2_buf_2
+PIN_BUFFER := sg13g2_buf_4
 SETUP_MARGIN := 0.1
 MAX_UTILIZATION := 75
 
@@ -77,18 +84,22 @@ CTS_BUFFER_DISTANCE := 100
 AXI_DELAY_BUFFER := sg13g2_buf_2
 AXI_CLOCK_TOLERANCE := 0.1
 # The SRAM clock pins lead the clk_core register mean by 0.4 ns at the slow
-# corner. A chain stage is one buffer and up to 200 um of wire, about 0.16 ns.
+# corner. A chain stage is one buffer and up to 200 um of wire, about 0.2 ns.
 SRAM_CLOCK_LEAD := 0.4
 SRAM_CLOCK_TOLERANCE := 0.05
 SRAM_CLOCK_BUFFER := sg13g2_buf_4
 SRAM_CLOCK_STEP := 200
-SRAM_CLOCK_STAGE_DELAY := 0.16
+SRAM_CLOCK_STAGE_DELAY := 0.2
+# After routing, a lead outside the window gets a chain stage more or less
+SRAM_LEAD_MIN := 0.3
+SRAM_LEAD_MAX := 0.5
 
 # Timing repair on the tree
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 HOLD_MARGIN := 0.05
 
 # Global route
+MIN_CLOCK_LAYER := Metal4
 # Layer adjustments leave Metal2 a third of its tracks and Metal3 half,
 # where pin access and local wiring crowd.
 METAL2_ADJUSTMENT := 0.65

@@ -12,6 +12,8 @@ unset_dont_use $::env(HOLD_CELLS)
 
 # Slew, capacitance and fanout after the tree
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+source flow/fanout.tcl
+split_macro_fanout $::env(MAX_FANOUT) $::env(FANOUT_BUFFER)
 
 # Setup, hold, and setup again where the hold cells cost slack
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning

@@ -156,7 +156,8 @@ foreach entry [lsort -integer -decreasing -index 1 $other_over] {
 
 # Clone report
 # Each row names a register, its source and its loads. A clone must take the
-# source's data, clock and reset, so the two always hold the same value.
+# source's data, clock, reset and scan enable, so the two always hold the
+# same value once both have been clocked.
 proc root_net {iterm} {
   set net [$iterm getNet]
   for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
@@ -222,7 +223,7 @@ foreach line [lrange $lines 1 end] {
   dict set sources $source 1
   set inst [dict get $registers $name]
   set original [dict get $registers $source]
-  foreach pin {D CLK RESET_B} {
+  foreach pin {D CLK RESET_B SCE} {
     set ours [root_net [$inst findITerm $pin]]
     set theirs [root_net [$original findITerm $pin]]
     if {$ours ne $theirs} {
