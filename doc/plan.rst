@@ -514,8 +514,12 @@ Clocks
 ======
 
 Each clock has its own tree from its port, with at most 8 sinks on a leaf net, since the kit's Liberty limits every net to a fanout of 8.
-The 29 clock gates are sinks of the upper tree, and each gated net gets its own subtree.
-The SRAM clock pins are taken off the tree while it is built and then hung on an earlier node, so that they are clocked 0.3 to 0.5 ns ahead of the mean register arrival at the slow corner.
+The 29 clock gates of the RTL are sinks of the upper tree, and each gated net gets its own subtree.
+A gate whose registers lie both north and south of the history island gets a copy for those on its far side, since the tree builder does not know that wires cross the island only through its gap, and four gates get one.
+The SRAM clock pins are taken off the tree while it is built and then hung on an earlier node through a chain of buffers, so that they are clocked 0.3 to 0.5 ns ahead of the mean register arrival at the slow corner.
+Routing moves each lead by up to about 0.35 ns, so the ECO on the routed database measures the leads again on extracted parasitics and adds or removes a chain stage where a lead has left the window.
+It always keeps the buffer by the pin, whose short wire holds the pin's slew.
+The clock nets are routed on Metal4 and Metal5, whose resistance the tree was built for.
 That lead is the delay-buffer read's margin (a 7.3 ns read in a 10 ns period), and it also eases hold at the SRAM inputs.
 The ``clk_axi`` tree holds about 80 registers against 2,800 on ``clk_core``, so buffers at its root bring its mean arrival to that of ``clk_core``, since the crossing between them is timed as one domain.
 
@@ -540,3 +544,11 @@ Flops are swapped for scan flops before the power grid is built and stitched by 
 The first stages of the reset synchronizers stay out of the chains.
 In mode ``shift`` both clocks run at 25 MHz from the tester, ``test_mode`` is 1, and ``scan_en`` is timed as an input.
 The SRAMs are not in the chains.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit bde9d47, the build with three taps.
+The full runs from placement to sign-off (runs r02 and r03) called for no change to it, since their misses lay in the flow, the clock trees and the routed database.
+A later change to the RTL needs a reason from a report, a review or a failing test, and names it in its commit.
+

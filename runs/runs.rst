@@ -53,3 +53,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 32,430
      - 58.2%
      - :doc:`r02_first_route`
+   * - r03
+     - 92811d7, without its two ECO fixes
+     - routed, ECO, GDS
+     - +0.100 (flow)
+     - 0 (flow)
+     - +0.013 (+0.027)
+     - 0
+     - 0 router markers
+     - 33,858
+     - 59.0%
+     - :doc:`r03_eco`
