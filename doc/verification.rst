@@ -107,3 +107,21 @@ Each of the five survivors changes nothing that the ports can show, by the reaso
      - stray writes can happen only during a core reset and go to word 0 of buffer 0, which the first group writes before any pass reads it
    * - the builder's history write enable also in its first four slots
      - the extra writes hit a reference-sum word that the builder has already read, and a group starts each sum afresh
+
+Layout against the RTL
+======================
+
+The sign-off command compares the final netlist with the RTL register by register.
+It proves 2,532 of the 2,875 registers' next states and every output, clock, reset and macro input, and the 343 points that it leaves undecided, the multiplier products among them, rest on 64 random runs of 20,000 cycles.
+In those runs the products of the time interpolator differ from the RTL at the first pass after reset (run r02, 268 differences).
+
+The differing bits all have a flow clone in their fan-in, such as the clone of ``bank_weight_copy0[11]``, the sign bit of a weight copy.
+The weight copies and products have no reset and load on the pass's gated clock, so at the pass's first edge a product takes the power-up value of the weight copy, which the design overwrites one edge later and never uses.
+The random runs start the RTL register and its source in the netlist alike, but give a clone of a scan flop without a reset a start state of its own.
+A small design with one such clone showed this alone: with plain flops, or with scan flops that have a reset, its clone passed, and with a scan flop and no reset it failed whatever the clone's name.
+The routed netlist of run r02 with its 81 clones folded back into their sources passed the random runs with no difference.
+The miss is therefore listed as a fault of the sign-off command in ``signoff/pending``, not of the design.
+
+In its place the register-load check (``scripts/check_loads.tcl``) shows for every clone in the clone report that its data, clock, reset and scan enable come from the same nets as its source's, through buffers only.
+A clone and its source then hold the same value from their first shared edge on, which is what the random runs would have shown.
+The check fails on its bad input, a database in which a clone loses its source's data.

@@ -51,7 +51,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Each check must fail on its bad input, on the item that the input spoils.
-# This target passes only when all six do.
+# The load check has a second bad input for its clone comparison. This
+# target passes only when all seven are caught.
 OWN_BAD := $(OWN_WORK)/bad
 own-checks-bad:
 	@mkdir -p $(OWN_BAD)
@@ -59,6 +60,7 @@ own-checks-bad:
 	python3 tests/cases/bad_fourstate/edit.py $(OWN_BAD)/ceq_axi_slave.sv
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/latency.odb openroad -no_splash -exit tests/cases/bad_latency/edit.tcl > $(OWN_BAD)/latency_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads.odb openroad -no_splash -exit tests/cases/bad_loads/edit.tcl > $(OWN_BAD)/loads_edit.log
+	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clone.odb openroad -no_splash -exit tests/cases/bad_clone/edit.tcl > $(OWN_BAD)/clone_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clocks.odb openroad -no_splash -exit tests/cases/bad_clocks/edit.tcl > $(OWN_BAD)/clocks_edit.log
 	$(KLAYOUT_PYTHON) tests/cases/bad_topmetal2/make_gds.py $(OWN_BAD)/topmetal2.gds
 	@missed=""; \
@@ -71,6 +73,7 @@ own-checks-bad:
 	expect fourstate '$(call own_fourstate,--replace rtl/ceq_axi_slave.sv=$(OWN_BAD)/ceq_axi_slave.sv,_bad)' 'FAIL s_axi_bvalid:'; \
 	expect latency '$(call own_latency,$(OWN_BAD)/latency.odb,_bad)' 'FAIL delay_buffer_latency:'; \
 	expect loads '$(call own_loads,$(OWN_BAD)/loads.odb,_bad)' 'FAIL datapath_loads:'; \
+	expect clone '$(call own_loads,$(OWN_BAD)/clone.odb,_clone_bad)' 'FAIL clone_row:'; \
 	expect clocks '$(call own_clocks,$(OWN_BAD)/clocks.odb,_bad)' 'FAIL sram_clock: u_history.bank\[0\]'; \
 	expect topmetal2 '$(call own_topmetal2,$(OWN_BAD)/topmetal2.gds)' 'FAIL TopMetal2:'; \
 	if [ -n "$$missed" ]; then echo "bad inputs not caught:$$missed"; exit 1; fi; \
