@@ -169,13 +169,20 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
   lappend nodes [list $net {*}[pin_center $driver] [clock_arrival $driver slow]]
 }
+# Only nodes on the side of the macro that its pins face count. A node
+# beyond the macro would take the chain round it, which the estimates before
+# routing do not see, and history bank 1's lead fell from 0.37 ns to 0.08 ns
+# at global route when its chain crossed the island.
 set chain_buffers 0
 foreach iterm $sram_clock_pins {
   lassign [pin_center $iterm] x y
+  set macro_box [[$iterm getInst] getBBox]
+  set faces_north [expr {$y > ([$macro_box yMin] + [$macro_box yMax]) / 2}]
   set best {}
   set best_error 1e9
   foreach node $nodes {
     lassign $node net node_x node_y arrival
+    if {$faces_north ? $node_y < [$macro_box yMax] : $node_y > [$macro_box yMin]} continue
     set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
     set stages [expr {int(ceil($distance / $step))}]
     set error [expr {abs($arrival + $stages * $::env(SRAM_CLOCK_STAGE_DELAY) - $target)}]
