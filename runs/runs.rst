@@ -64,3 +64,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 33,858
      - 59.0%
      - :doc:`r03_eco`
+   * - r04, from a clean checkout
+     - 92811d7
+     - stopped in the ECO
+     - +0.139 (flow, routed)
+     - 0 (flow, routed)
+     - +0.029 (+0.001), routed
+     - 0
+     - 56 router shorts on Metal4 in the ECO, not converging
+     - 33,793 routed
+     - 59.0%
+     - this table and :doc:`r05_signoff`
