@@ -38,6 +38,7 @@ Clocks and resets
 ``clk_core`` and ``clk_axi`` must come from one source, with ``clk_axi`` divided by two and its rising edges on every other ``clk_core`` rising edge at the block's pins.
 The block times the crossing between them as synchronous, so the chip's two clock trees must be balanced to each other at the block's pins.
 The block's own trees and the budgets that follow from them are in the Liberty views.
+In run r05 both trees reach their registers 2.25 ns after the pins at the slow corner (1.42 ns typical, 0.96 ns fast), within 0.02 ns of each other, so the chip balances the two pins and not the registers behind them.
 Both resets are asynchronous, active low, and synchronized inside, with minimum lengths of 8 ``clk_core`` cycles and 4 ``clk_axi`` cycles.
 
 Port budgets
