@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$clone eq ""} {
-  utl::error FLW 92 "no clone of a bank weight register"
+  utl::error FLW 93 "no clone of a bank weight register"
 }
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] bad_clone_tie]
 set tie_net [odb::dbNet_create $block bad_clone_tie_net]

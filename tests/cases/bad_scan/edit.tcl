@@ -4,7 +4,8 @@ read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# First scan input behind scan_in[3], through the input buffers
+# First scan input behind scan_in[3], through the input buffers and any
+# hold cells
 set flop ""
 set queue [list [[$block findBTerm "scan_in\[3\]"] getNet]]
 while {[llength $queue] && $flop eq ""} {
@@ -14,7 +15,7 @@ while {[llength $queue] && $flop eq ""} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       set flop $inst
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
       lappend queue [[$inst findITerm X] getNet]
     }
   }
