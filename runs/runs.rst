@@ -3,6 +3,7 @@ Run table
 =========
 
 One row per run of the flow that decided something.
+``runs/signoff.csv`` holds the figures of the last full sign-off, written by ``make signoff SIGNOFF_FLAGS=--record``.
 Slack is in ns at the slow corner in mode ``func`` (the fast corner's hold in brackets), with the timing that the stage reports.
 Hold is not repaired before the clock tree, so placed hold figures are only a baseline.
 
@@ -75,3 +76,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 33,793 routed
      - 59.0%
      - this table and :doc:`r05_signoff`
+   * - r05, from a clean checkout
+     - ef01c1b
+     - routed, ECO, GDS, full sign-off, own checks
+     - +1.057, +0.252 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.035 at the typical corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 33,791
+     - 59.0%
+     - :doc:`r05_signoff`
