@@ -125,3 +125,23 @@ The miss is therefore listed as a fault of the sign-off command in ``signoff/pen
 In its place the register-load check (``scripts/check_loads.tcl``) shows for every clone in the clone report that its data, clock, reset and scan enable come from the same nets as its source's, through buffers only.
 A clone and its source then hold the same value from their first shared edge on, which is what the random runs would have shown.
 The check fails on its bad input, a database in which a clone loses its source's data.
+
+Coverage
+========
+
+The bench runs count line and branch coverage of the RTL, and nothing in the RTL switches coverage off, so no exclusion is needed.
+Run r05 measured 99.7% of lines (715 of 717) and 98.6% of branches (282 of 286), against 90% for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - not covered
+     - why
+   * - pass control, the last ``else`` of the merged-weight loop (two lines and a branch)
+     - with three taps no tap lies between the oldest valid tap and the newest, so the branch serves only a build with four taps
+   * - reset synchronizer, ``test_mode`` taking the pin
+     - the bench holds ``test_mode`` at 0, and shift is covered by the scan shift check
+   * - pass control, the idle walk state without a start
+     - not analysed
+   * - AXI slave, a request held while the core is active and has not acknowledged
+     - not analysed

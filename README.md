@@ -10,7 +10,7 @@ The block is **not signed off**.
 Run r05 built it from a clean checkout of commit ef01c1b and ran the whole sign-off, which ended SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and one item is open.
 The one item open is a fault of the sign-off command, not of the design: the random runs of its RTL comparison give a flow clone of a scan flop without a reset a start state of its own, so products fed by such clones differ at the first pass after reset.
 That row stands in `signoff/pending` with a reason that starts with 'tool:', and the clone comparison of `scripts/check_loads.tcl` stands in for it, as *sweetpea-ceq verification*, section Layout against the RTL, explains.
-The RTL is frozen at commit bde9d47.
+RTL freeze is declared at commit bde9d47: a later change to the RTL needs a reason from a report, a review or a failing test.
 Figures come from run r05 unless a row names another.
 
 | target | specification | measured | run |
