@@ -142,6 +142,6 @@ Run r05 measured 99.7% of lines (715 of 717) and 98.6% of branches (282 of 286),
    * - reset synchronizer, ``test_mode`` taking the pin
      - the bench holds ``test_mode`` at 0, and shift is covered by the scan shift check
    * - pass control, the idle walk state without a start
-     - not analysed
+     - the walk's clock gate passes an edge in the idle state only when a walk starts
    * - AXI slave, a request held while the core is active and has not acknowledged
-     - not analysed
+     - the register file acknowledges at the first ``clk_core`` edge after the request, which comes before the slave's next ``clk_axi`` edge, since ``clk_axi`` runs at half the core clock with aligned edges
