@@ -58,12 +58,21 @@ module ceq_equalizer (
   );
 
   // Y at E3, one copy for each product
+  // with the core reset, so that a copy that the layout makes of one of
+  // them starts from its source's state
   (* keep *)
-  always_ff @(posedge pass_clk) begin
-    y_i_copy0 <= y_data[31:16];
-    y_i_copy1 <= y_data[31:16];
-    y_q_copy0 <= y_data[15:0];
-    y_q_copy1 <= y_data[15:0];
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_i_copy0 <= '0;
+      y_i_copy1 <= '0;
+      y_q_copy0 <= '0;
+      y_q_copy1 <= '0;
+    end else begin
+      y_i_copy0 <= y_data[31:16];
+      y_i_copy1 <= y_data[31:16];
+      y_q_copy0 <= y_data[15:0];
+      y_q_copy1 <= y_data[15:0];
+    end
   end
 
   // S4 products

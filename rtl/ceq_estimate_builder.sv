@@ -92,9 +92,14 @@ module ceq_estimate_builder (
   logic [SUM_BITS-1:0] selected_i;
   logic [SUM_BITS-1:0] selected_q;
 
+  // Bank selects, with the reset so that a layout copy starts from its
+  // source's state
   (* keep *)
-  always_ff @(posedge build_clk) begin
-    if (!busy) begin
+  always_ff @(posedge build_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_copy0 <= '0;
+      select_copy1 <= '0;
+    end else if (!busy) begin
       for (int b = 0; b < TAPS; b++) begin
         select_copy0[b] <= build_bank == BANK_BITS'(b);
         select_copy1[b] <= build_bank == BANK_BITS'(b);

@@ -372,16 +372,28 @@ module ceq_pass_control (
   end
 
   // Pass descriptor, loaded as a pass starts
+  // The descriptor, weight, select and advance registers take the core reset,
+  // so that a copy that the layout makes of one of them starts from its
+  // source's state.
   (* keep *)
-  always_ff @(posedge walk_clk) begin
-    if (load_pass) begin
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_newer_copy0 <= 1'b0;
+      pass_newer_copy1 <= 1'b0;
+    end else if (load_pass) begin
       pass_newer_copy0 <= previous_pending;
       pass_newer_copy1 <= previous_pending;
     end
   end
 
-  always_ff @(posedge walk_clk) begin
-    if (load_pass) begin
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_bank <= '0;
+      issue_buffer <= 1'b0;
+      pass_older <= '0;
+      pass_first <= 1'b0;
+      pass_last <= 1'b0;
+    end else if (load_pass) begin
       if (previous_pending) begin
         pass_bank <= previous_bank(queue_bank);
         issue_buffer <= !queue_buffer;
@@ -399,52 +411,68 @@ module ceq_pass_control (
   end
 
   // Row, weights and position
-  always_ff @(posedge walk_clk) begin
-    case (walk)
-      WALK_IDLE: begin
-        row_base <= first_offset;
-      end
-
-      WALK_ROW: begin
-        for (int k = 0; k < TAPS; k++) begin
-          row[k] <= weight_row[k*WEIGHT_BITS +: WEIGHT_BITS];
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_base <= '0;
+      row <= '{default: '0};
+      bank_weight <= '0;
+      issue_read <= '0;
+      issue_clear <= 1'b0;
+      issue_stream <= 1'b0;
+      symbol <= '0;
+      issue_subcarrier <= '0;
+      issue_odd <= 1'b0;
+      phase <= '0;
+      issue_address <= '0;
+      issue_index <= '0;
+      issue_last <= 1'b0;
+    end else begin
+      case (walk)
+        WALK_IDLE: begin
+          row_base <= first_offset;
         end
-      end
 
-      WALK_MERGE: begin
-        bank_weight <= merged_banks;
-        issue_read <= read_banks;
-        issue_clear <= pass_first && place == 3'd0;
-        issue_stream <= pass_last && place == last_place;
-        symbol <= start_symbol;
-        issue_subcarrier <= {6'd0, skip_first};
-        issue_odd <= skip_first;
-        phase <= {2'd0, skip_first};
-        issue_address <= row_base;
-        issue_index <= '0;
-        issue_last <= 1'b0;
-      end
+        WALK_ROW: begin
+          for (int k = 0; k < TAPS; k++) begin
+            row[k] <= weight_row[k*WEIGHT_BITS +: WEIGHT_BITS];
+          end
+        end
 
-      WALK_ISSUE: begin
-        issue_index <= issue_index + 10'd1;
-        issue_last <= issue_index + 10'd1 == last_index;
-        if (issue_last) begin
-          row_base <= place == last_place ? first_offset : row_base + pairs + first_offset;
-        end else if (symbol_done) begin
+        WALK_MERGE: begin
+          bank_weight <= merged_banks;
+          issue_read <= read_banks;
+          issue_clear <= pass_first && place == 3'd0;
+          issue_stream <= pass_last && place == last_place;
           symbol <= start_symbol;
           issue_subcarrier <= {6'd0, skip_first};
           issue_odd <= skip_first;
           phase <= {2'd0, skip_first};
-          row_base <= row_base + pairs;
-          issue_address <= row_base + pairs;
-        end else begin
-          issue_subcarrier <= step_subcarrier;
-          issue_odd <= step_subcarrier[0];
-          phase <= step_phase;
-          issue_address <= row_base + 10'(step_subcarrier[6:1]);
+          issue_address <= row_base;
+          issue_index <= '0;
+          issue_last <= 1'b0;
         end
-      end
-    endcase
+
+        WALK_ISSUE: begin
+          issue_index <= issue_index + 10'd1;
+          issue_last <= issue_index + 10'd1 == last_index;
+          if (issue_last) begin
+            row_base <= place == last_place ? first_offset : row_base + pairs + first_offset;
+          end else if (symbol_done) begin
+            symbol <= start_symbol;
+            issue_subcarrier <= {6'd0, skip_first};
+            issue_odd <= skip_first;
+            phase <= {2'd0, skip_first};
+            row_base <= row_base + pairs;
+            issue_address <= row_base + pairs;
+          end else begin
+            issue_subcarrier <= step_subcarrier;
+            issue_odd <= step_subcarrier[0];
+            phase <= step_phase;
+            issue_address <= row_base + 10'(step_subcarrier[6:1]);
+          end
+        end
+      endcase
+    end
   end
 
 endmodule

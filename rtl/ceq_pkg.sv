@@ -2,7 +2,7 @@
 package ceq_pkg;
 
   // interpolator taps, one history bank each
-  localparam int TAPS = 3;
+  localparam int TAPS = 4;
 
   // subcarriers and positions
   localparam int MAX_SUBCARRIERS = 72;

@@ -53,11 +53,18 @@ module ceq_rs_accumulator (
     end
   end
 
+  // Bank selects, with the reset so that a layout copy starts from its
+  // source's state
   (* keep *)
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < TAPS; b++) begin
-      fetch_select_copy0[b] <= !ref_first && ref_bank == BANK_BITS'(b);
-      fetch_select_copy1[b] <= !ref_first && ref_bank == BANK_BITS'(b);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_select_copy0 <= '0;
+      fetch_select_copy1 <= '0;
+    end else begin
+      for (int b = 0; b < TAPS; b++) begin
+        fetch_select_copy0[b] <= !ref_first && ref_bank == BANK_BITS'(b);
+        fetch_select_copy1[b] <= !ref_first && ref_bank == BANK_BITS'(b);
+      end
     end
   end
 

@@ -220,14 +220,27 @@ module ceq_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    store_buffer <= group_buffer;
-    store_address <= row_base + 10'(subcarrier[6:1]);
-    store_odd <= subcarrier[0];
-    store_data <= word[31:0];
-    ref_bank <= group_bank;
-    ref_position <= position;
-    ref_first <= place == 3'd0 && symbol < 4'd7;
+  // The store and reference fields drive the delay buffers' and the
+  // accumulator's wide selects, so the layout may copy them: they take the
+  // reset so that a copy starts from its source's state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_buffer <= 1'b0;
+      store_address <= '0;
+      store_odd <= 1'b0;
+      store_data <= '0;
+      ref_bank <= '0;
+      ref_position <= '0;
+      ref_first <= 1'b0;
+    end else begin
+      store_buffer <= group_buffer;
+      store_address <= row_base + 10'(subcarrier[6:1]);
+      store_odd <= subcarrier[0];
+      store_data <= word[31:0];
+      ref_bank <= group_bank;
+      ref_position <= position;
+      ref_first <= place == 3'd0 && symbol < 4'd7;
+    end
   end
 
   assign ref_data = store_data;

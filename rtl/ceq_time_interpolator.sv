@@ -66,11 +66,18 @@ module ceq_time_interpolator
   // Weight copies, one for each multiplier. They load on every cycle that the
   // gate passes, so a new subframe's weights arrive at its first RE's E1, one
   // edge after the last RE of the previous subframe has left S2.
+  // They take the core reset, as every register that the layout may copy
+  // does, so that a copy starts from its source's state.
   (* keep *)
-  always_ff @(posedge pass_clk) begin
-    for (int b = 0; b < TAPS; b++) begin
-      bank_weight_copy0[b] <= bank_weight[b*WEIGHT_BITS +: WEIGHT_BITS];
-      bank_weight_copy1[b] <= bank_weight[b*WEIGHT_BITS +: WEIGHT_BITS];
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_weight_copy0 <= '0;
+      bank_weight_copy1 <= '0;
+    end else begin
+      for (int b = 0; b < TAPS; b++) begin
+        bank_weight_copy0[b] <= bank_weight[b*WEIGHT_BITS +: WEIGHT_BITS];
+        bank_weight_copy1[b] <= bank_weight[b*WEIGHT_BITS +: WEIGHT_BITS];
+      end
     end
   end
 
@@ -118,15 +125,26 @@ module ceq_time_interpolator
   // copy of the sign bit alone, since the sign terms of a square would take a
   // single copy over 24 loads.
   (* keep *)
-  always_ff @(posedge pass_clk) begin
-    h_i_copy0 <= h_i;
-    h_i_copy1 <= h_i;
-    h_i_copy2 <= h_i;
-    h_i_copy3 <= h_i[15];
-    h_q_copy0 <= h_q;
-    h_q_copy1 <= h_q;
-    h_q_copy2 <= h_q;
-    h_q_copy3 <= h_q[15];
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_i_copy0 <= '0;
+      h_i_copy1 <= '0;
+      h_i_copy2 <= '0;
+      h_i_copy3 <= 1'b0;
+      h_q_copy0 <= '0;
+      h_q_copy1 <= '0;
+      h_q_copy2 <= '0;
+      h_q_copy3 <= 1'b0;
+    end else begin
+      h_i_copy0 <= h_i;
+      h_i_copy1 <= h_i;
+      h_i_copy2 <= h_i;
+      h_i_copy3 <= h_i[15];
+      h_q_copy0 <= h_q;
+      h_q_copy1 <= h_q;
+      h_q_copy2 <= h_q;
+      h_q_copy3 <= h_q[15];
+    end
   end
 
 endmodule

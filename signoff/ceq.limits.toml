@@ -84,3 +84,9 @@ driver = "sg13g2_buf_2"
 [[goal]]
 figure = "bench_out_re_per_kcycle"
 min = 1000
+
+# Outline at the specification's 54% starting utilization, four taps and
+# eight SRAMs: die 2142.24 x 1349.46 um at the first placement of that size
+[[goal]]
+figure = "die_area_um2"
+max = 2891000
