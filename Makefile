@@ -11,10 +11,10 @@ KIT_SETTINGS := TECH_LEF STDCELL_LEF SRAM_MACROS SRAM_LEFS SLOW_STDCELL_LIB FAST
   THREADS FLOW_SDC LAYER_RC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SYNTH_SETTINGS := SLOW_STDCELL_LIB SLOW_SRAM_LIBS DONT_USE_CELLS
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE TRACK_PITCH_X TRACK_PITCH_Y \
-  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CORNER_MACRO_HALO ISLAND_HALO ISLAND_GAP
+  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CORNER_MACRO_HALO ISLAND_HALO ISLAND_GAP TIE_FANOUT
 SCAN_SETTINGS := ASYNC_INPUTS
 PDN_SETTINGS := RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH
-GPL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_AXI_CHAIN SCAN_BAND
+GPL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_AXI_CHAIN SCAN_BAND TIE_TILE TIE_FANOUT
 CLONE_SETTINGS := MAX_REGISTER_LOADS
 REPAIR_SETTINGS := SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION MAX_FANOUT FANOUT_BUFFER
 DPL_SETTINGS :=
@@ -66,7 +66,7 @@ HASH_SYNTH := $(call stage_hash,$(RTL_FILES) flow/synth.tcl,$(TOP) TAPS=$(TAPS) 
 HASH_FLOORPLAN := $(call stage_hash,$(SESSION_FILES) flow/floorplan.tcl,$(HASH_SYNTH) $(call values,$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS)))
 HASH_SCAN := $(call stage_hash,$(SESSION_FILES) flow/scan_swap.tcl,$(HASH_FLOORPLAN) $(call values,$(SCAN_SETTINGS)))
 HASH_PDN := $(call stage_hash,$(SESSION_FILES) flow/pdn.tcl,$(HASH_SCAN) $(call values,$(PDN_SETTINGS)))
-HASH_GPL := $(call stage_hash,$(SESSION_FILES) flow/global_place.tcl flow/scan_stitch.tcl,$(HASH_PDN) $(call values,$(GPL_SETTINGS)))
+HASH_GPL := $(call stage_hash,$(SESSION_FILES) flow/global_place.tcl flow/scan_stitch.tcl flow/tie_cells.tcl,$(HASH_PDN) $(call values,$(GPL_SETTINGS)))
 HASH_CLONE := $(call stage_hash,$(SESSION_FILES) flow/clone.tcl,$(HASH_GPL) $(call values,$(CLONE_SETTINGS)))
 HASH_REPAIR := $(call stage_hash,$(SESSION_FILES) flow/repair.tcl flow/fanout.tcl,$(HASH_CLONE) $(call values,$(REPAIR_SETTINGS)))
 HASH_DPL := $(call stage_hash,$(SESSION_FILES) flow/detail_place.tcl,$(HASH_REPAIR) $(call values,$(DPL_SETTINGS)))
@@ -291,3 +291,9 @@ signoff:
 # The project's own checks on the final layout, for the targets that the
 # sign-off command does not measure
 include scripts/own_checks.mk
+
+# Supply feed points of signoff/ceq.toml from the power grid
+.PHONY: power-sources
+power-sources: pdn
+	STAGE_INPUT=$(BUILD)/3_pdn.odb SOURCE_PITCH=200 SOURCE_FIRST=100 SIGNOFF_CONFIG=signoff/ceq.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl

@@ -7,8 +7,8 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # Outline from the synthesized cell and macro area
-# Each tie cell is counted once for every pin it drives, since tie repair
-# below gives every such pin a tie cell of its own.
+# Each tie cell is counted once for every TIE_FANOUT pins it drives, since
+# after placement one tie cell serves that many nearby pins.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set net [$iterm getNet]
-        set copies [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set copies [expr {($loads + $::env(TIE_FANOUT) - 1) / $::env(TIE_FANOUT)}]
       }
     }
   }
@@ -166,11 +167,35 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names [lsort -dictionary $west_pins] -region left:$west_lo-$west_hi -group -order
 set_io_pin_constraint -pin_names [lsort -dictionary $east_pins] -region right:$east_lo-$east_hi -group -order
-set_io_pin_constraint -pin_names [lsort -dictionary $north_pins] -region top:$north_lo-$north_hi
+
+# North pins from west to east: the AXI write and read channels with irq in
+# front of the register file, the clocks near the middle where both trees
+# start, then the resets and the test pins.
+set north_order {
+  s_axi_awvalid s_axi_awready s_axi_awaddr* s_axi_awprot*
+  s_axi_wvalid s_axi_wready s_axi_wdata* s_axi_wstrb*
+  s_axi_bvalid s_axi_bready s_axi_bresp*
+  s_axi_arvalid s_axi_arready s_axi_araddr* s_axi_arprot*
+  s_axi_rvalid s_axi_rready s_axi_rdata* s_axi_rresp* irq
+  clk_axi clk_core rst_axi_n rst_core_n test_mode scan_en scan_in* scan_out*
+}
+set north_sorted {}
+foreach pattern $north_order {
+  set matched [lsort -dictionary [lsearch -all -inline -glob $north_pins $pattern]]
+  if {$matched eq {}} {
+    utl::error FLW 4 "no north pin matches $pattern"
+  }
+  lappend north_sorted {*}$matched
+}
+if {[llength $north_sorted] != [llength $north_pins]} {
+  utl::error FLW 5 "north pin order names [llength $north_sorted] of [llength $north_pins] pins"
+}
+set_io_pin_constraint -pin_names $north_sorted -region top:$north_lo-$north_hi -group -order
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2
 
 # Tie cells
-# Synthesis leaves one tie cell of each kind, so we give every load its own.
+# Synthesis leaves one tie cell of each kind. Every load gets its own here,
+# which the placer puts beside it, and global placement then shares them.
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 

@@ -9,6 +9,9 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # Scan chains, now that the flops have places
 source flow/scan_stitch.tcl
 
+# Tie cells shared by nearby pins
+source flow/tie_cells.tcl
+
 # New cells join the supply nets
 global_connect
 

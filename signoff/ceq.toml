@@ -14,34 +14,40 @@ gds = "build/ceq/6_final.gds"
 # The chip's TopMetal2 stripes cross the block east-west, 200 um apart for
 # each net, and join the block's TopMetal1 straps of the same net wherever
 # they cross. We take the VDD stripes at y = 100 um and every 200 um above,
-# and the VSS stripes 100 um higher. The straps stand 100 um apart for each
-# net, VDD from x = 85.08 um and VSS from x = 35.08 um.
+# and the VSS stripes 100 um higher.
+# Feed points: written by scripts/power_sources.tcl (make power-sources)
 [power]
 sources.VDD = [
   ["TopMetal1", 85.08, 100.0], ["TopMetal1", 185.08, 100.0], ["TopMetal1", 285.08, 100.0], ["TopMetal1", 385.08, 100.0], ["TopMetal1", 485.08, 100.0],
   ["TopMetal1", 585.08, 100.0], ["TopMetal1", 685.08, 100.0], ["TopMetal1", 785.08, 100.0], ["TopMetal1", 885.08, 100.0], ["TopMetal1", 985.08, 100.0],
   ["TopMetal1", 1085.08, 100.0], ["TopMetal1", 1185.08, 100.0], ["TopMetal1", 1285.08, 100.0], ["TopMetal1", 1385.08, 100.0], ["TopMetal1", 1485.08, 100.0],
   ["TopMetal1", 1585.08, 100.0], ["TopMetal1", 1685.08, 100.0], ["TopMetal1", 1785.08, 100.0], ["TopMetal1", 1885.08, 100.0], ["TopMetal1", 1985.08, 100.0],
-  ["TopMetal1", 85.08, 300.0], ["TopMetal1", 185.08, 300.0], ["TopMetal1", 285.08, 300.0], ["TopMetal1", 385.08, 300.0], ["TopMetal1", 485.08, 300.0],
-  ["TopMetal1", 585.08, 300.0], ["TopMetal1", 685.08, 300.0], ["TopMetal1", 785.08, 300.0], ["TopMetal1", 885.08, 300.0], ["TopMetal1", 985.08, 300.0],
-  ["TopMetal1", 1085.08, 300.0], ["TopMetal1", 1185.08, 300.0], ["TopMetal1", 1285.08, 300.0], ["TopMetal1", 1385.08, 300.0], ["TopMetal1", 1485.08, 300.0],
-  ["TopMetal1", 1585.08, 300.0], ["TopMetal1", 1685.08, 300.0], ["TopMetal1", 1785.08, 300.0], ["TopMetal1", 1885.08, 300.0], ["TopMetal1", 1985.08, 300.0],
-  ["TopMetal1", 85.08, 500.0], ["TopMetal1", 185.08, 500.0], ["TopMetal1", 285.08, 500.0], ["TopMetal1", 385.08, 500.0], ["TopMetal1", 485.08, 500.0],
-  ["TopMetal1", 585.08, 500.0], ["TopMetal1", 685.08, 500.0], ["TopMetal1", 785.08, 500.0], ["TopMetal1", 885.08, 500.0], ["TopMetal1", 985.08, 500.0],
-  ["TopMetal1", 1085.08, 500.0], ["TopMetal1", 1185.08, 500.0], ["TopMetal1", 1285.08, 500.0], ["TopMetal1", 1385.08, 500.0], ["TopMetal1", 1485.08, 500.0],
-  ["TopMetal1", 1585.08, 500.0], ["TopMetal1", 1685.08, 500.0], ["TopMetal1", 1785.08, 500.0], ["TopMetal1", 1885.08, 500.0], ["TopMetal1", 1985.08, 500.0],
-  ["TopMetal1", 85.08, 700.0], ["TopMetal1", 185.08, 700.0], ["TopMetal1", 285.08, 700.0], ["TopMetal1", 385.08, 700.0], ["TopMetal1", 485.08, 700.0],
-  ["TopMetal1", 585.08, 700.0], ["TopMetal1", 685.08, 700.0], ["TopMetal1", 785.08, 700.0], ["TopMetal1", 885.08, 700.0], ["TopMetal1", 985.08, 700.0],
-  ["TopMetal1", 1085.08, 700.0], ["TopMetal1", 1185.08, 700.0], ["TopMetal1", 1285.08, 700.0], ["TopMetal1", 1385.08, 700.0], ["TopMetal1", 1485.08, 700.0],
-  ["TopMetal1", 1585.08, 700.0], ["TopMetal1", 1685.08, 700.0], ["TopMetal1", 1785.08, 700.0], ["TopMetal1", 1885.08, 700.0], ["TopMetal1", 1985.08, 700.0],
-  ["TopMetal1", 85.08, 900.0], ["TopMetal1", 185.08, 900.0], ["TopMetal1", 285.08, 900.0], ["TopMetal1", 385.08, 900.0], ["TopMetal1", 485.08, 900.0],
-  ["TopMetal1", 585.08, 900.0], ["TopMetal1", 685.08, 900.0], ["TopMetal1", 785.08, 900.0], ["TopMetal1", 885.08, 900.0], ["TopMetal1", 985.08, 900.0],
-  ["TopMetal1", 1085.08, 900.0], ["TopMetal1", 1185.08, 900.0], ["TopMetal1", 1285.08, 900.0], ["TopMetal1", 1385.08, 900.0], ["TopMetal1", 1485.08, 900.0],
-  ["TopMetal1", 1585.08, 900.0], ["TopMetal1", 1685.08, 900.0], ["TopMetal1", 1785.08, 900.0], ["TopMetal1", 1885.08, 900.0], ["TopMetal1", 1985.08, 900.0],
+  ["TopMetal1", 2085.08, 100.0], ["TopMetal1", 85.08, 300.0], ["TopMetal1", 185.08, 300.0], ["TopMetal1", 285.08, 300.0], ["TopMetal1", 385.08, 300.0],
+  ["TopMetal1", 485.08, 300.0], ["TopMetal1", 585.08, 300.0], ["TopMetal1", 685.08, 300.0], ["TopMetal1", 785.08, 300.0], ["TopMetal1", 885.08, 300.0],
+  ["TopMetal1", 985.08, 300.0], ["TopMetal1", 1085.08, 300.0], ["TopMetal1", 1185.08, 300.0], ["TopMetal1", 1285.08, 300.0], ["TopMetal1", 1385.08, 300.0],
+  ["TopMetal1", 1485.08, 300.0], ["TopMetal1", 1585.08, 300.0], ["TopMetal1", 1685.08, 300.0], ["TopMetal1", 1785.08, 300.0], ["TopMetal1", 1885.08, 300.0],
+  ["TopMetal1", 1985.08, 300.0], ["TopMetal1", 2085.08, 300.0], ["TopMetal1", 85.08, 500.0], ["TopMetal1", 185.08, 500.0], ["TopMetal1", 285.08, 500.0],
+  ["TopMetal1", 385.08, 500.0], ["TopMetal1", 485.08, 500.0], ["TopMetal1", 585.08, 500.0], ["TopMetal1", 685.08, 500.0], ["TopMetal1", 785.08, 500.0],
+  ["TopMetal1", 885.08, 500.0], ["TopMetal1", 985.08, 500.0], ["TopMetal1", 1085.08, 500.0], ["TopMetal1", 1185.08, 500.0], ["TopMetal1", 1285.08, 500.0],
+  ["TopMetal1", 1385.08, 500.0], ["TopMetal1", 1485.08, 500.0], ["TopMetal1", 1585.08, 500.0], ["TopMetal1", 1685.08, 500.0], ["TopMetal1", 1785.08, 500.0],
+  ["TopMetal1", 1885.08, 500.0], ["TopMetal1", 1985.08, 500.0], ["TopMetal1", 2085.08, 500.0], ["TopMetal1", 85.08, 700.0], ["TopMetal1", 185.08, 700.0],
+  ["TopMetal1", 285.08, 700.0], ["TopMetal1", 385.08, 700.0], ["TopMetal1", 485.08, 700.0], ["TopMetal1", 585.08, 700.0], ["TopMetal1", 685.08, 700.0],
+  ["TopMetal1", 785.08, 700.0], ["TopMetal1", 885.08, 700.0], ["TopMetal1", 985.08, 700.0], ["TopMetal1", 1085.08, 700.0], ["TopMetal1", 1185.08, 700.0],
+  ["TopMetal1", 1285.08, 700.0], ["TopMetal1", 1385.08, 700.0], ["TopMetal1", 1485.08, 700.0], ["TopMetal1", 1585.08, 700.0], ["TopMetal1", 1685.08, 700.0],
+  ["TopMetal1", 1785.08, 700.0], ["TopMetal1", 1885.08, 700.0], ["TopMetal1", 1985.08, 700.0], ["TopMetal1", 2085.08, 700.0], ["TopMetal1", 85.08, 900.0],
+  ["TopMetal1", 185.08, 900.0], ["TopMetal1", 285.08, 900.0], ["TopMetal1", 385.08, 900.0], ["TopMetal1", 485.08, 900.0], ["TopMetal1", 585.08, 900.0],
+  ["TopMetal1", 685.08, 900.0], ["TopMetal1", 785.08, 900.0], ["TopMetal1", 885.08, 900.0], ["TopMetal1", 985.08, 900.0], ["TopMetal1", 1085.08, 900.0],
+  ["TopMetal1", 1185.08, 900.0], ["TopMetal1", 1285.08, 900.0], ["TopMetal1", 1385.08, 900.0], ["TopMetal1", 1485.08, 900.0], ["TopMetal1", 1585.08, 900.0],
+  ["TopMetal1", 1685.08, 900.0], ["TopMetal1", 1785.08, 900.0], ["TopMetal1", 1885.08, 900.0], ["TopMetal1", 1985.08, 900.0], ["TopMetal1", 2085.08, 900.0],
   ["TopMetal1", 85.08, 1100.0], ["TopMetal1", 185.08, 1100.0], ["TopMetal1", 285.08, 1100.0], ["TopMetal1", 385.08, 1100.0], ["TopMetal1", 485.08, 1100.0],
   ["TopMetal1", 585.08, 1100.0], ["TopMetal1", 685.08, 1100.0], ["TopMetal1", 785.08, 1100.0], ["TopMetal1", 885.08, 1100.0], ["TopMetal1", 985.08, 1100.0],
   ["TopMetal1", 1085.08, 1100.0], ["TopMetal1", 1185.08, 1100.0], ["TopMetal1", 1285.08, 1100.0], ["TopMetal1", 1385.08, 1100.0], ["TopMetal1", 1485.08, 1100.0],
-  ["TopMetal1", 1585.08, 1100.0], ["TopMetal1", 1685.08, 1100.0], ["TopMetal1", 1785.08, 1100.0], ["TopMetal1", 1885.08, 1100.0], ["TopMetal1", 1985.08, 1100.0]
+  ["TopMetal1", 1585.08, 1100.0], ["TopMetal1", 1685.08, 1100.0], ["TopMetal1", 1785.08, 1100.0], ["TopMetal1", 1885.08, 1100.0], ["TopMetal1", 1985.08, 1100.0],
+  ["TopMetal1", 2085.08, 1100.0], ["TopMetal1", 85.08, 1300.0], ["TopMetal1", 185.08, 1300.0], ["TopMetal1", 285.08, 1300.0], ["TopMetal1", 385.08, 1300.0],
+  ["TopMetal1", 485.08, 1300.0], ["TopMetal1", 585.08, 1300.0], ["TopMetal1", 685.08, 1300.0], ["TopMetal1", 785.08, 1300.0], ["TopMetal1", 885.08, 1300.0],
+  ["TopMetal1", 985.08, 1300.0], ["TopMetal1", 1085.08, 1300.0], ["TopMetal1", 1185.08, 1300.0], ["TopMetal1", 1285.08, 1300.0], ["TopMetal1", 1385.08, 1300.0],
+  ["TopMetal1", 1485.08, 1300.0], ["TopMetal1", 1585.08, 1300.0], ["TopMetal1", 1685.08, 1300.0], ["TopMetal1", 1785.08, 1300.0], ["TopMetal1", 1885.08, 1300.0],
+  ["TopMetal1", 1985.08, 1300.0], ["TopMetal1", 2085.08, 1300.0]
 ]
 sources.VSS = [
   ["TopMetal1", 35.08, 200.0], ["TopMetal1", 135.08, 200.0], ["TopMetal1", 235.08, 200.0], ["TopMetal1", 335.08, 200.0], ["TopMetal1", 435.08, 200.0],
@@ -71,6 +77,7 @@ sources.VSS = [
   ["TopMetal1", 1535.08, 1200.0], ["TopMetal1", 1635.08, 1200.0], ["TopMetal1", 1735.08, 1200.0], ["TopMetal1", 1835.08, 1200.0], ["TopMetal1", 1935.08, 1200.0],
   ["TopMetal1", 2035.08, 1200.0]
 ]
+# End of feed points
 
 [[mode]]
 name = "func"
