@@ -29,7 +29,9 @@ ECO_SETTINGS := PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_CLOCK_BUFFER HOLD_CE
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_SETTINGS := FILL_CELLS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR MAX_REGISTER_LOADS
 GDS_SETTINGS := KLAYOUT_TECH LAYER_MAP STDCELL_GDS SRAM_GDS
-VIEW_SETTINGS := RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
+# The LEF and Liberty views name the run in their first line
+RUN_NAME ?= unrecorded
+VIEW_SETTINGS := RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR RUN_NAME
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(GPL_SETTINGS) $(CLONE_SETTINGS) $(REPAIR_SETTINGS) \
   $(CTS_SETTINGS) $(TIMING_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) \
   $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
@@ -297,3 +299,31 @@ include scripts/own_checks.mk
 power-sources: pdn
 	STAGE_INPUT=$(BUILD)/3_pdn.odb SOURCE_PITCH=200 SOURCE_FIRST=100 SIGNOFF_CONFIG=signoff/ceq.toml \
 	  openroad -no_splash -exit scripts/power_sources.tcl
+
+# Hand-off reports and committed views
+HANDOFF_DB ?= $(BUILD)/6_final.odb
+COMMITTED_VIEWS ?= views
+VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+
+.PHONY: views-commit clone-report pin-table view-table
+
+# The sign-off command holds the committed copies to the ones in $(VIEW_DIR).
+# A LEF is compared line for line, header included, so the run named in
+# RUN_NAME must be the same when the views are rebuilt for sign-off.
+views-commit:
+	@for view in $(VIEW_FILES); do \
+	  test -s $(VIEW_DIR)/$$view || { echo "$(VIEW_DIR)/$$view is missing"; exit 1; }; \
+	done
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
+	head -qn 1 $(addprefix $(COMMITTED_VIEWS)/,$(VIEW_FILES))
+
+clone-report:
+	HANDOFF_DB=$(HANDOFF_DB) CLONE_REPORT=$(REPORT_DIR)/clone_report.txt openroad -no_splash -exit scripts/clone_report.tcl
+
+pin-table:
+	HANDOFF_DB=$(HANDOFF_DB) PIN_TABLE=$(REPORT_DIR)/pin_table.rst openroad -no_splash -exit scripts/pin_table.tcl
+
+view-table:
+	python3 scripts/view_table.py --sdc constraints/ceq_func.sdc \
+	  --lib slow=$(VIEW_DIR)/$(TOP)_slow.lib --lib fast=$(VIEW_DIR)/$(TOP)_fast.lib --output $(REPORT_DIR)/view_table.rst

@@ -22,4 +22,14 @@ rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_sdc constraints/ceq_func.sdc
 
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_DIR)/$::env(TOP)_$corner.lib
+set lib $::env(VIEW_DIR)/$::env(TOP)_$corner.lib
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $lib
+
+# Header without a date, as for the LEF
+set file [open $lib]
+set text [read $file]
+close $file
+set file [open $lib w]
+puts $file "/* Written by flow/timing_view.tcl at the $corner corner from the final database of run $::env(RUN_NAME) */"
+puts -nonewline $file $text
+close $file

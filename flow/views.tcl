@@ -24,7 +24,17 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill_masters $views/$::env(TOP).v
 
 # Abstract with every used layer blocked over the block
-write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+# The header names the script and the run. It holds no date, so that the
+# committed copy equals one rebuilt from the same database.
+set lef $views/$::env(TOP).lef
+write_abstract_lef -bloat_occupied_layers $lef
+set file [open $lef]
+set text [read $file]
+close $file
+set file [open $lef w]
+puts $file "# Written by flow/views.tcl from the final database of run $::env(RUN_NAME)"
+puts -nonewline $file $text
+close $file
 
 # Parasitics
 source flow/extract.tcl

@@ -22,10 +22,16 @@ own_latency = $(call OWN_SESSION,$(1),latency$(2)) openroad -no_splash -exit scr
 own_loads = $(call OWN_SESSION,$(1),loads$(2)) openroad -no_splash -exit scripts/check_loads.tcl
 own_clocks = $(call OWN_SESSION,$(1),clocks$(2)) openroad -no_splash -exit scripts/check_clocks.tcl
 own_topmetal2 = $(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(1)
+own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_DIR=$(1) $(3) \
+  openroad -no_splash -exit scripts/check_views.tcl
 
-OWN_CHECKS := scan_shift fourstate latency loads clocks topmetal2
+# The views check reads only the hand-off views, and writes its slack table
+# to $(REPORT_DIR)/view_timing.txt.
+OWN_VIEWS ?= $(VIEW_DIR)
 
-.PHONY: own-checks own-checks-bad
+OWN_CHECKS := scan_shift fourstate latency loads clocks topmetal2 views
+
+.PHONY: own-checks own-checks-bad check-views
 
 # Every check runs, and the target fails if any of them does
 own-checks:
@@ -39,6 +45,7 @@ own-checks:
 	    loads) command='$(call own_loads,$(OWN_DB))' ;; \
 	    clocks) command='$(call own_clocks,$(OWN_DB))' ;; \
 	    topmetal2) command='$(call own_topmetal2,$(OWN_GDS))' ;; \
+	    views) command='$(call own_views,$(OWN_VIEWS))' ;; \
 	  esac; \
 	  echo "== $$check"; \
 	  ok=1; \
@@ -50,10 +57,16 @@ own-checks:
 	for check in $(OWN_CHECKS); do printf '%-10s %s\n' $$check "$$(tail -1 $(OWN_WORK)/$$check.txt)"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+check-views:
+	$(call own_views,$(OWN_VIEWS))
+
 # Each check must fail on its bad input, on the item that the input spoils.
-# The load check has a second bad input for its clone comparison. This
-# target passes only when all seven are caught.
+# The load check has a second bad input for its clone comparison, and the
+# views check one for each way an SDC can fail to stand alone. This target
+# passes only when all ten are caught.
 OWN_BAD := $(OWN_WORK)/bad
+# A spoiled func SDC needs only one corner, and its table stays out of the reports
+OWN_VIEWS_BAD = CHECK_MODES=func CHECK_CORNERS=slow VIEW_TABLE=$(OWN_BAD)/view_timing.txt
 own-checks-bad:
 	@mkdir -p $(OWN_BAD)
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/scan.odb openroad -no_splash -exit tests/cases/bad_scan/edit.tcl > $(OWN_BAD)/scan_edit.log
@@ -63,6 +76,9 @@ own-checks-bad:
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clone.odb openroad -no_splash -exit tests/cases/bad_clone/edit.tcl > $(OWN_BAD)/clone_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clocks.odb openroad -no_splash -exit tests/cases/bad_clocks/edit.tcl > $(OWN_BAD)/clocks_edit.log
 	$(KLAYOUT_PYTHON) tests/cases/bad_topmetal2/make_gds.py $(OWN_BAD)/topmetal2.gds
+	for fault in source port unconstrained; do \
+	  python3 tests/cases/bad_views/edit.py $$fault $(OWN_VIEWS) $(OWN_BAD)/views_$$fault; \
+	done
 	@missed=""; \
 	expect() { \
 	  if eval "$$2" > $(OWN_BAD)/$$1.txt 2>&1; then missed="$$missed $$1(passed)"; \
@@ -76,5 +92,8 @@ own-checks-bad:
 	expect clone '$(call own_loads,$(OWN_BAD)/clone.odb,_clone_bad)' 'FAIL clone_row:'; \
 	expect clocks '$(call own_clocks,$(OWN_BAD)/clocks.odb,_bad)' 'FAIL sram_clock: u_history.bank\[0\]'; \
 	expect topmetal2 '$(call own_topmetal2,$(OWN_BAD)/topmetal2.gds)' 'FAIL TopMetal2:'; \
+	expect views_source '$(call own_views,$(OWN_BAD)/views_source,_bad_source,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_alone:'; \
+	expect views_port '$(call own_views,$(OWN_BAD)/views_port,_bad_port,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_read:'; \
+	expect views_unconstrained '$(call own_views,$(OWN_BAD)/views_unconstrained,_bad_unconstrained,$(OWN_VIEWS_BAD))' 'FAIL func/slow/constrained:'; \
 	if [ -n "$$missed" ]; then echo "bad inputs not caught:$$missed"; exit 1; fi; \
 	echo "every own check failed on its bad input"
