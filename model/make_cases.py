@@ -189,6 +189,27 @@ def quadratic_table():
     return table
 
 
+def cubic_table():
+    """Third-order interpolation through all four groups from n - 2 to n + 1.
+
+    A group of one sits on its own estimate, where the cubic leaves a single
+    weight, so its row smooths over the neighbours instead.
+    """
+    table = []
+    for group_log2 in range(4):
+        size = 1 << group_log2
+        for place in range(size):
+            x = (place - (size - 1) / 2) / size
+            if size == 1:
+                table.append([-64, 320, 640, 128])
+                continue
+            oldest = round((x + 1) * x * (x - 1) / -6 * m.WEIGHT_ONE)
+            older = round((x + 2) * x * (x - 1) / 2 * m.WEIGHT_ONE)
+            newer = round((x + 2) * (x + 1) * x / 6 * m.WEIGHT_ONE)
+            table.append([oldest, older, m.WEIGHT_ONE - oldest - older - newer, newer])
+    return table
+
+
 # Signals
 
 QPSK = [complex(i, q) / math.sqrt(2) for i in (-1, 1) for q in (-1, 1)]
@@ -320,6 +341,16 @@ def case_workload(taps):
         (nbiot(0, 1, 0, 6), 13500, 20, QAM16, {2, 4}),
         (ltem(0, 3, 3, 3), 12000, 10, QAM16, ()),
         (nbiot(3, 4, 2, 1), 10000, 0, QPSK, ()),
+    ], rng)
+    case.wait_out()
+    case.wait_idle()
+
+    # Long runs without a hop, so that passes read four valid taps
+    case.write_table(cubic_table())
+    send_back_to_back(case, [
+        (nbiot(1, 0, 2, 8), 14500, 11, QAM16, ()),
+        (ltem(0, 2, 1, 6), 16500, 13, QPSK, ()),
+        (nbiot(2, 3, 1, 5), 15500, 9, QPSK, ()),
     ], rng)
     case.wait_out()
     case.wait_idle()

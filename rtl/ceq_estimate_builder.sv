@@ -190,6 +190,18 @@ module ceq_estimate_builder (
     end
   end
 
+  // Differences to the next estimate, with the reset since the layout copies
+  // their sign bits
+  always_ff @(posedge build_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_i <= '0;
+      difference_q <= '0;
+    end else if (busy && slot == 3'd2 && !tail) begin
+      difference_i <= next_difference_i;
+      difference_q <= next_difference_q;
+    end
+  end
+
   // Datapath
   always_ff @(posedge build_clk) begin
     total <= {selected_i, selected_q};
@@ -202,11 +214,6 @@ module ceq_estimate_builder (
       history_address <= 8'(HISTORY_SUM_BASE);
       subcarrier <= $signed({6'd0, first_position}) - 8'sd2;
     end else begin
-      if (slot == 3'd2 && !tail) begin
-        difference_i <= next_difference_i;
-        difference_q <= next_difference_q;
-      end
-
       if (slot >= 3'd4 && slot <= 3'd6) begin
         history_address <= 8'(subcarrier[6:0]);
         subcarrier <= subcarrier + 8'sd1;

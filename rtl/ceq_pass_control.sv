@@ -414,7 +414,9 @@ module ceq_pass_control (
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_base <= '0;
-      row <= '{default: '0};
+      for (int k = 0; k < TAPS; k++) begin
+        row[k] <= '0;
+      end
       bank_weight <= '0;
       issue_read <= '0;
       issue_clear <= 1'b0;
