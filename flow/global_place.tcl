@@ -6,6 +6,16 @@ source flow/report.tcl
 # Placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# Read paths moved beside their banks, the rest placed again round them
+source flow/read_paths.tcl
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+foreach name $read_path_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Scan chains, now that the flops have places
 source flow/scan_stitch.tcl
 

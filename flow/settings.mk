@@ -57,6 +57,14 @@ MACRO_STRIPE_PITCH := 25.0
 
 # Placement
 PLACE_DENSITY := 0.62
+# A bank's two 16x12 multipliers and its read-path registers take about
+# 26,000 um2, and a band as wide as the bank and 140 um deep offers 83,500,
+# which leaves room for the repair buffers. The sub-band north of the west
+# banks is 143 um deep below the delay buffer's keep-out.
+READ_PATH_DEPTH := 140
+# Rows are filled to 65% from the island outwards, so the multipliers stay
+# compact and the outer rows take repair buffers and other logic.
+READ_PATH_FILL := 65
 # One tie cell serves up to 8 tied pins of one 40 um tile. On the placed
 # three-tap design this took 2,999 tie cells down to 629, with no load more
 # than 41 um from its tie cell.
@@ -133,3 +141,8 @@ SRAM_GDS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_SLOW_FACTOR := 1.11
 RC_FAST_FACTOR := 0.89
+
+# Hand-off views
+# The LEF and Liberty views name in their first line the run whose views are
+# committed, so that a rebuild writes the same line.
+RUN_NAME := r06

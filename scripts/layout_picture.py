@@ -1,5 +1,8 @@
 # Draws a placed or routed database as a PNG: macros, cells by kind, and pins.
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH]
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH] [read-paths]
+# With read-paths, each history bank and the registers of its read path
+# (capture, weight copies and products) get a colour of their own.
+import re
 import struct
 import sys
 import zlib
@@ -9,6 +12,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+read_paths = len(sys.argv) > 4 and sys.argv[4] == "read-paths"
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -28,6 +32,28 @@ colours = {
     "tie": (170, 170, 170),
     "pin": (0, 0, 0),
 }
+bank_colours = [(230, 25, 75), (0, 130, 200), (245, 130, 48), (145, 30, 180)]
+faint = {name: tuple(255 - (255 - value) // 3 for value in colour) for name, colour in colours.items()}
+
+# Read-path registers by bank: 32 capture bits, 12-bit weight copies and
+# 28-bit products for each bank
+read_path_fields = [
+    (re.compile(r"u_history\.bank_estimate\[(\d+)\]"), 32),
+    (re.compile(r"u_time_interpolator\.bank_weight_copy[01]\[(\d+)\]"), 12),
+    (re.compile(r"u_time_interpolator\.product_[iq]\[(\d+)\]"), 28),
+]
+
+
+def bank_of(instance):
+    name = instance.getName()
+    match = re.search(r"u_history\.bank\\?\[(\d+)\\?\]\.memory", name)
+    if match and instance.getMaster().isBlock():
+        return int(match.group(1))
+    for pattern, bits in read_path_fields:
+        match = pattern.match(name.replace("\\", ""))
+        if match:
+            return int(match.group(1)) // bits
+    return None
 pixels = [bytearray(colours["background"] * width) for _ in range(height)]
 
 
@@ -67,7 +93,25 @@ for instance in block.getInsts():
     master = instance.getMaster()
     if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or "fill" in master.getName() or "decap" in master.getName():
         continue
-    fill(instance_box(instance), colours[kind(instance)])
+    if read_paths:
+        bank = bank_of(instance)
+        if bank is not None:
+            continue
+        fill(instance_box(instance), faint[kind(instance)])
+    else:
+        fill(instance_box(instance), colours[kind(instance)])
+
+# Read paths drawn last, with a margin so that single registers show
+if read_paths:
+    grow = int(2 / scale)
+    for instance in block.getInsts():
+        bank = bank_of(instance)
+        if bank is None:
+            continue
+        box = instance_box(instance)
+        if not instance.getMaster().isBlock():
+            box = odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow)
+        fill(box, bank_colours[bank % len(bank_colours)])
 
 for terminal in block.getBTerms():
     if terminal.getSigType() in ("POWER", "GROUND"):
