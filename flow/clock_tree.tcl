@@ -84,6 +84,162 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Register tree trim
+# The tree builder balances each gate's subtree by an estimate and adds its
+# balancing buffers whole, which on run r05 left the register file's gates
+# up to 0.16 ns after the register mean and the shallow branches of the big
+# gated subtrees up to 0.2 ns before it. We take the latest and the earliest
+# register in turn, by their late arrival at the slow corner. Above the
+# latest, the lowest balancing buffer goes whose removal keeps its subtree
+# no earlier than the earliest register. Above the earliest, a buffer goes
+# in front of the highest node whose subtree stays no later than the latest
+# register, or else in front of the early registers on its own net. An
+# insertion that makes the latest register later is taken back. The resizer
+# keeps the wire estimates of the changed nets, so no round estimates anew.
+proc tree_path {iterm} {
+  set inputs {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $cell]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match sg13g2_buf_* $cell]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    lappend inputs $input
+    set net [$input getNet]
+  }
+  return $inputs
+}
+proc late_arrival {name} {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+proc core_register_arrivals {pins} {
+  set arrivals {}
+  foreach iterm $pins {
+    set pin [sta::find_pin [$iterm getName]]
+    if {"clk_core" in [get_name [get_property $pin clocks]]} {
+      dict set arrivals $iterm [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+set register_pins {}
+set balance_delays {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lappend register_pins [$inst findITerm CLK]
+  } elseif {[string match delaybuf_*_clk_core [$inst getName]]} {
+    lappend balance_delays [expr {[late_arrival [$inst getName]/X] - [late_arrival [$inst getName]/A]}]
+  }
+}
+set trim_cell [lindex $::env(CTS_BUFFERS) end]
+set trim_buffers 0
+set trim_removed 0
+set tried {}
+set step [expr {[llength $balance_delays] ? [tcl::mathop::+ {*}$balance_delays] / [llength $balance_delays] : 0.0}]
+set arrivals [core_register_arrivals $register_pins]
+set spread_before [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+for {set round 0} {$round < 60 && $step > 0} {incr round} {
+  set cones {}
+  set paths {}
+  dict for {iterm time} $arrivals {
+    set path [tree_path $iterm]
+    dict set paths $iterm $path
+    foreach input $path {
+      if {[dict exists $cones $input]} {
+        lassign [dict get $cones $input] low high
+        dict set cones $input [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+      } else {
+        dict set cones $input [list $time $time]
+      }
+    }
+  }
+  set sorted [lsort -real -stride 2 -index 1 $arrivals]
+  lassign [lrange $sorted 0 1] early low
+  lassign [lrange $sorted end-1 end] late high
+
+  set changed 0
+  set added {}
+  foreach input [dict get $paths $late] {
+    set name [[$input getInst] getName]
+    if {![string match delaybuf_*_clk_core $name]} continue
+    set delay [expr {[late_arrival $name/X] - [late_arrival $name/A]}]
+    if {[lindex [dict get $cones $input] 0] - $delay >= $low} {
+      remove_buffers [list $name]
+      incr trim_removed
+      set changed 1
+      break
+    }
+  }
+
+  if {!$changed} {
+    set loads {}
+    foreach input [dict get $paths $early] {
+      if {[dict exists $tried [list [$input getName]]] || [lindex [dict get $cones $input] 1] + $step > $high} break
+      set loads [list $input]
+    }
+    if {![llength $loads]} {
+      foreach other [[$early getNet] getITerms] {
+        if {[dict exists $arrivals $other] && [dict get $arrivals $other] + $step <= $high} {
+          lappend loads $other
+        }
+      }
+    }
+    set names [lmap iterm $loads {$iterm getName}]
+    if {[llength $names] && ![dict exists $tried $names]} {
+      dict set tried $names 1
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      incr trim_buffers
+      insert_buffer -load_pins $names -buffer_cell $trim_cell \
+        -location [list [expr {$sum_x / [llength $loads] / double($dbu)}] [expr {$sum_y / [llength $loads] / double($dbu)}]] \
+        -buffer_name clock_trim_buffer$trim_buffers -net_name clock_trim$trim_buffers
+      set added [lindex $loads 0]
+      set changed 1
+    }
+  }
+  if {!$changed} break
+
+  # insert_buffer adds a number to the name, so the new buffer is found as
+  # the driver of its loads. remove_buffers with no valid name removes every
+  # buffer in the design.
+  set arrivals [core_register_arrivals $register_pins]
+  if {$added ne "" && [tcl::mathfunc::max {*}[dict values $arrivals]] > $high} {
+    set inserted ""
+    foreach other [[$added getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set inserted [[$other getInst] getName]
+      }
+    }
+    if {![string match clock_trim_buffer* $inserted]} {
+      utl::error FLW 46 "no trim buffer drives [lindex $names 0]"
+    }
+    remove_buffers [list $inserted]
+    set arrivals [core_register_arrivals $register_pins]
+  }
+}
+estimate_parasitics -placement
+set arrivals [core_register_arrivals $register_pins]
+set trim_kept [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_trim_buffer*]]
+utl::info FLW 45 [format "clk_core trim, %d rounds: %d balancing buffers removed, %d buffers added, late register arrivals %.3f ns apart against %.3f ns" \
+  $round $trim_removed $trim_kept [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}] $spread_before]
+
 # Source port of a clock net, through buffers only
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -224,9 +380,10 @@ foreach iterm $sram_clock_pins {
   utl::info FLW 43 [format "%s leads the clk_core mean by %.3f ns" [$iterm getName] [sram_clock_lead $iterm $core_mean]]
 }
 
-# The delay and SRAM chains are clock nets, routed like the trees
+# The trim buffers, delay and SRAM chains are clock nets, routed like the trees
 foreach inst [$block getInsts] {
-  if {![string match clk_axi_delay* [$inst getName]] && ![string match sram_clock_buffer* [$inst getName]]} continue
+  if {![string match clock_trim_buffer* [$inst getName]] && ![string match clk_axi_delay* [$inst getName]] \
+    && ![string match sram_clock_buffer* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
