@@ -2,11 +2,10 @@
 # Left alone, the placer put all four banks' capture registers and
 # multipliers north of the island, so the read data of the two south-facing
 # banks ran round the island. After global placement, each bank's capture,
-# weight-copy and product registers, with the multipliers between them, are
-# moved into the sub-band that its pins face, as wide as the bank and
-# READ_PATH_DEPTH um deep beyond the island's keep-out, keeping their
-# relative order. They stay locked while a second placement fits the rest
-# round them.
+# weight-copy and product registers are moved into the sub-band that its
+# pins face, as wide as the bank and READ_PATH_DEPTH um deep beyond the
+# island's keep-out, keeping their relative order. They stay locked while a
+# second placement places the rest, which puts the multipliers between them.
 # OpenROAD's placement regions would hold them there too, but the placer
 # counts the island's keep-out as fixed area inside every region and
 # diverges. The moved cells must not overlap, or the second placement
@@ -17,7 +16,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo [expr {round($::env(ISLAND_HALO) * $dbu)}]
 set depth [expr {round($::env(READ_PATH_DEPTH) * $dbu)}]
 
-# Register fields of one bank
+# Registers of one bank
 # Synthesis names the capture registers after the top-level net that they
 # drive, and may split a product register in two.
 set capture_bits 32
@@ -51,33 +50,6 @@ foreach inst [$block getInsts] {
   if {$bank >= 0} {
     dict lappend groups $bank $inst
   }
-}
-
-# Multipliers: the logic cone behind each product register, back to the
-# registers that feed it
-proc add_cone {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "D"} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set source [$driver getInst]
-      set master [[$source getMaster] getName]
-      if {[[$source getMaster] isBlock] || [string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master]
-          || [string match sg13g2_tie* $master] || [dict exists $::cone $source]} continue
-      dict set ::cone $source 1
-      add_cone $source
-    }
-  }
-}
-foreach bank [dict keys $groups] {
-  set ::cone [dict create]
-  foreach inst [dict get $groups $bank] {
-    if {[string match *product_* [$inst getName]]} {
-      add_cone $inst
-    }
-  }
-  dict set groups $bank [concat [dict get $groups $bank] [dict keys $::cone]]
 }
 
 set read_path_cells {}
@@ -145,7 +117,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
       set cursor [expr {$cursor + $width + $gap}]
     }
   }
-  utl::info FLW 51 [format "history bank %d: %d read-path cells moved into %.1f %.1f %.1f %.1f um" $bank \
+  utl::info FLW 51 [format "history bank %d: %d read-path registers moved into %.1f %.1f %.1f %.1f um" $bank \
     [llength [dict get $groups $bank]] [expr {[$box xMin] / double($dbu)}] [expr {$low / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {$high / double($dbu)}]]
 }

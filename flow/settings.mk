@@ -57,13 +57,13 @@ MACRO_STRIPE_PITCH := 25.0
 
 # Placement
 PLACE_DENSITY := 0.62
-# A bank's two 16x12 multipliers and its read-path registers take about
-# 26,000 um2, and a band as wide as the bank and 140 um deep offers 83,500,
-# which leaves room for the repair buffers. The sub-band north of the west
-# banks is 143 um deep below the delay buffer's keep-out.
+# A bank's 200 read-path registers take about 10,000 um2, and its two 16x12
+# multipliers 16,000 more. The band, as wide as the bank and 140 um deep,
+# offers 83,500 um2. The sub-band north of the west banks is 143 um deep
+# below the delay buffer's keep-out.
 READ_PATH_DEPTH := 140
-# Rows are filled to 65% from the island outwards, so the multipliers stay
-# compact and the outer rows take repair buffers and other logic.
+# The registers fill their rows to 65% from the island outwards, which
+# leaves room for the multipliers beside them.
 READ_PATH_FILL := 65
 # One tie cell serves up to 8 tied pins of one 40 um tile. On the placed
 # three-tap design this took 2,999 tie cells down to 629, with no load more
@@ -145,4 +145,4 @@ RC_FAST_FACTOR := 0.89
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r06
+RUN_NAME := r08
