@@ -3,7 +3,8 @@
 # puts next to its load. Once placed, we gather the loads of each kind into
 # square tiles of TIE_TILE um and give each run of at most TIE_FANOUT loads in
 # a tile one tie cell at their centre. The rest are removed. Most loads are an
-# SRAM's unused BIST pins, a few microns apart on its pin edge.
+# SRAM's unused BIST pins, a few microns apart on its pin edge. A net must
+# not share its tie cell's name, or the netlist and the SPEF name both alike.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -61,7 +62,7 @@ foreach {master_name port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
       set y [expr {$sum_y / [llength $run]}]
       set name "tie_${port}_$after"
       set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_net"]
       [$inst findITerm $port] connect $net
       foreach load $run {
         [lindex $load 2] connect $net
