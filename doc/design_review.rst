@@ -4,7 +4,8 @@ sweetpea-ceq design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Each row below is a case that failed on the plan as first written, the fix that the specification now carries, and the test or run that covers it.
-Rows R10 to R14 come from a second reading of the plan, and rows from R15 on were found while writing the specification.
+Rows R10 to R14 come from a second reading of the plan, and rows R15 and R16 were found while writing the specification.
+Rows R17 and R18 come from the change from three taps to four, for which every earlier row was worked again with four taps and still holds.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +60,7 @@ Rows R10 to R14 come from a second reading of the plan, and rows from R15 on wer
      - The tap count was to be chosen by comparing a synthesis count with a target that counts placed cells.
      - minor
      - Cells are counted at synthesis for both tap counts and ``TAPS`` is set from the first placement with repair.
-     - the first synthesis and placement runs in runs/
+     - runs r01a and r01b, with the count corrected in R17
    * - R10
      - NB-IoT groups of 8 sent without gaps: the first data REs of group ``n + 2`` were accepted before its first reference RE and overwrote the delay-buffer words that the pass of group ``n`` still read.
      - serious
@@ -95,3 +96,13 @@ Rows R10 to R14 come from a second reading of the plan, and rows from R15 on wer
      - minor
      - No saturation at that point; only the combiner sums saturate.
      - model tests
+   * - R17
+     - Run r01 set ``TAPS`` to 3 from placed counts that held one tie cell for every tied pin, 29,940 cells with three taps (3,007 tie cells) against 33,766 with four (3,307). Without the per-pin tie cells the counts are 26,933 and 30,459, the target sizes of three and four taps, so the block had been cut to the smaller option on a count of tie cells.
+     - serious
+     - ``TAPS`` = 4 with eight SRAMs. The flow shares tie cells after global placement, one for up to 8 pins of a 40 um tile, and the outline counts them that way. The registers that the layout may copy take the core reset, which also frees their reset pins of tie cells.
+     - four-tap placement of run r06, with 2,791 tie cells at the floorplan, 650 after global placement and 34,602 cells after repair
+   * - R18
+     - The random runs of the ``rtl`` check in the three-tap sign-off (runs r02 and r05) gave 268 differences from the RTL in the time interpolator's products at the first pass after reset. Each differing bit had in its fan-in a flow clone of a register without a reset, which the random runs start from a state of its own while its source starts like the RTL.
+     - minor
+     - The registers that the layout may copy take the core reset, so a clone starts from its source's state after reset. These are the time interpolator's weight and ``H`` copies, the equalizer's ``Y`` copies, the stream input's store and reference fields, the accumulator's and builder's bank selects, the builder's differences, and pass control's descriptor, weight, select and advance registers.
+     - the ``rtl`` check of the four-tap sign-off runs r06 and r07 (*sweetpea-ceq verification*, section Layout against the RTL)

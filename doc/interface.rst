@@ -227,8 +227,8 @@ A write to a read-only register answers OKAY and changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0xCE01_010T
-     - block code 0xCE01 in [31:16], version 1 in [15:8], ``TAPS`` in [7:0]
+     - 0xCE01_0104
+     - block code 0xCE01 in [31:16], version 1 in [15:8], ``TAPS`` (4) in [7:0]
    * - 0x004
      - ``STATUS``
      - RO
@@ -272,18 +272,20 @@ A write to a read-only register answers OKAY and changes nothing.
    * - 0x100 + 8r
      - ``WEIGHT_LO(r)``, r = 0 to 14
      - RW (idle only)
-     - see below
+     - 0
      - [11:0] tap 0, [27:16] tap 1
    * - 0x104 + 8r
      - ``WEIGHT_HI(r)``, r = 0 to 14
      - RW (idle only)
-     - see below
-     - [11:0] tap 2, [27:16] tap 3 (read 0 and ignored with ``TAPS`` = 3)
+     - 0x400
+     - [11:0] tap 2, [27:16] tap 3
 
+Taps 0 to 3 weight the estimates of groups ``n - 2`` to ``n + 1`` for a subframe of group ``n``, and the rows are ordered by group size and place (*sweetpea-ceq design plan*, section Time weights).
 A weight field reads back as its 12-bit value without sign extension.
 Reads of ``WEIGHT_LO`` and ``WEIGHT_HI`` return the table, not the staging register.
-After reset every row holds 1024 (1.0) on tap ``TAPS - 2`` and 0 elsewhere, so each subframe uses its own group's estimate until software loads a table.
+After reset every row holds 1024 (1.0) on tap 2 and 0 on the other taps, so each subframe uses its own group's estimate until software loads a table.
 The staging register resets to 0.
+A build with ``TAPS`` = 3 has no tap 3. Its ``ID`` reads 0xCE01_0103, its taps 0 to 2 weight groups ``n - 1`` to ``n + 1``, its reset rows hold 1024 on tap 1, and the [27:16] field of ``WEIGHT_HI`` reads 0 and ignores writes.
 
 A malformed RE shows in ``MARKER_ERRORS`` and ``IRQ_STATUS.MARKER_ERROR`` within 8 ``clk_core`` cycles of its transfer.
 ``IRQ_STATUS.DONE`` is set within 4 ``clk_core`` cycles after the RE with ``out_last`` leaves the east port, and ``STATUS.idle`` does not rise before it is set.

@@ -23,8 +23,8 @@ A *segment* is a run of groups of one transmission with no hop inside it.
 
 ``N`` is the number of subcarriers in use (12 for NB-IoT, 72 for LTE-M) and ``P = N / 2`` the number of subcarrier pairs.
 ``TAPS`` is the interpolator's tap count, a ``localparam`` of ``ceq_pkg``.
-The block is built with 3 taps and seven SRAMs, chosen because 3 taps came out nearest the target of about 30,000 placed cells at the first placement (29,940 cells, against 33,766 with 4 taps).
-Everything below holds for 4 taps too.
+The block is built with 4 taps and eight SRAMs, the planned size (see *Tap count* under *Floorplan*).
+Everything below is written in terms of ``TAPS`` and holds for 3 taps as well.
 
 Normal operation
 ================
@@ -468,8 +468,11 @@ Floorplan
 =========
 
 The outline is a rectangle of aspect 1.6 to 1 with the long side east-west, sized so that cells and macros fill 54% of the core at the floorplan.
-With three taps the synthesized cells take 363,635 um2 (tie cells counted once for each pin they will drive) and the seven macros 1,040,647 um2, so the core needs (363,635 + 1,040,647) / 0.54 = 2,600,500 um2.
-At 1.6 to 1 that is 2,040 um by 1,275 um, and the floorplan rounds it to the rows and sites as a core of 2040.00 x 1273.86 um inside a die of 2060.16 x 1296.54 um (run r01b).
+Tie cells are counted once for every 8 pins that they will drive, since after global placement one tie cell serves up to 8 pins of a 40 um tile.
+With four taps the synthesized cells then take 390,578 um2 (the 1,018 tie-low and 1,773 tie-high pins count as 128 and 222 tie cells) and the eight macros 1,111,497 um2, so the core needs (390,578 + 1,111,497) / 0.54 = 2,781,620 um2.
+At 1.6 to 1 that is 2,109 um by 1,318 um, and the floorplan rounds it to the sites and rows as a core of 2109.60 x 1319.22 um inside a die of 2129.76 x 1341.90 um, 2,857,925 um2 against the specification's 2,891,000 (RTL of commit b8ee500, runs r06 and r07).
+The floorplan check reads 54.61% utilization with macros, because at that point every tied pin still has a tie cell of its own (2,791 in all).
+Sharing them after global placement leaves 650 (run r06).
 
 .. list-table::
    :header-rows: 1
@@ -494,34 +497,60 @@ At 1.6 to 1 that is 2,040 um by 1,275 um, and the floorplan rounds it to the row
      - island, top row, side by side with a 200 um gap
      - MX
      - north
-   * - history bank 2
+   * - history banks 2 and 3
      - 596.48 x 118.78
-     - island, bottom row, below bank 1
+     - island, bottom row, below banks 0 and 1
      - R0
      - south
 
 The kit's SRAMs have every signal pin on one long edge, so each macro is turned to face the logic that it serves.
-The west channel between the delay buffers is 1273.86 - 2 x 336.46 = 601 um tall, enough for the stream input and the delay-buffer capture registers next to the pins.
-The island is 1,393 um wide and 238 um tall with a 40 um keep-out around it, and its two pin edges face sub-bands of about 215 um between the island and the corner macros, where each bank's capture registers and products are placed.
+The west channel between the delay buffers is 1319.22 - 2 x 336.46 = 646 um tall, enough for the stream input and the delay-buffer capture registers next to the pins.
+The island is two columns of two banks, 1,393 um wide and 238 um tall, centred in the core with a 40 um keep-out around it.
+Its two pin edges face sub-bands that reach about 200 um to the delay buffers and about 350 um to the combiners.
+Each bank's capture registers and products are placed there, next to its pins.
+
 The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so the gap between the two columns is the only way through the island for north-south wiring.
-Bank 2 therefore sits below the eastern bank, nearer the tap adder, and the gap stays open from top to bottom.
+With two banks in each column it stays open from top to bottom.
+It is 200 um wide and kept free of cells.
+At 40 um the datapath missed setup at global route by 3.2 ns, and at 200 um it passed with +0.1 ns (three-tap trials before run r02).
+In the three-tap build the third bank sat below the eastern bank for the same reason.
 Centred below the pair, as first planned, it closed the gap, and the first trial route showed the accumulator's and the tap adder's wires detouring round the ends of the island.
-Widening the gap from 40 um to 200 um, kept free of cells, then took setup at global route on the datapath from -3.2 ns to +0.1 ns, and run r02 was routed with that island.
+Runs r02 to r05 were routed with that island.
+
 The tap adder and the equalizer fill the sub-bands east of the island, the combiner sits between the combiner macros, and the register file under the north pins.
-The stream enters on the west edge and leaves on the east edge, and the AXI, interrupt, clock, reset and scan pins are on the north edge between the two north macros.
+The stream enters on the west edge and leaves on the east edge.
+The AXI, interrupt, clock, reset and scan pins are on the north edge between the two north macros, in a fixed order from west to east: the AXI channels and ``irq`` in front of the register file, the clocks near the middle where both trees start, then the resets and the test pins.
+
+Tap count
+---------
+
+The tap count was left open between 4 (planned, eight SRAMs) and 3 (accepted, seven SRAMs) until the first placement with repair, since the size target of about 30,000 cells counts placed cells.
+Run r01 placed the block once with each value and chose 3 taps, with 29,940 cells against 33,766 with 4 taps.
+Those counts held one tie cell for every tied pin, 3,007 with three taps and 3,307 with four, mostly at the SRAMs' unused BIST inputs and the flops without a reset.
+A tie cell can serve several nearby pins, so the counts measured tied pins more than logic.
+Without the per-pin tie cells they are 26,933 and 30,459, which match the target sizes of the two options (about 27,000 cells with seven SRAMs for 3 taps, about 30,000 with eight SRAMs for 4 taps).
+The synthesis counts, 24,497 and 27,567, also put 4 taps nearest 30,000, so the block is built with 4 taps.
+
+Two changes go with it.
+The flow shares tie cells after global placement and counts them that way in the outline, as above.
+The registers that the layout may copy take the core reset, so that a copy starts from its source's state after reset (*sweetpea-ceq verification*, section Layout against the RTL), and the reset pin of their flops no longer needs a tie cell.
+The four-tap RTL of commit b8ee500 synthesizes to 27,963 cells, the eight macros included.
+Its placement in run r06 counts 34,602 cells after repair, of which 650 are tie cells, 5,841 buffers and 3,117 flops (99 of them clones), at 57.86% utilization.
+Without its tie cells that is 3,493 cells more than the r01 count.
+Most of the rise comes from the clones and repair margins that the flow has gained since run r01, which took the three-tap placement from 29,940 cells (run r01b) to 31,840 (run r05).
 
 Clocks
 ======
 
 Each clock has its own tree from its port, with at most 8 sinks on a leaf net, since the kit's Liberty limits every net to a fanout of 8.
 The 29 clock gates of the RTL are sinks of the upper tree, and each gated net gets its own subtree.
-A gate whose registers lie both north and south of the history island gets a copy for those on its far side, since the tree builder does not know that wires cross the island only through its gap, and four gates get one.
+A gate whose registers lie both north and south of the history island gets a copy for those on its far side, since the tree builder does not know that wires cross the island only through its gap (four gates got one in the three-tap run r05).
 The SRAM clock pins are taken off the tree while it is built and then hung on an earlier node through a chain of buffers, so that they are clocked 0.3 to 0.5 ns ahead of the mean register arrival at the slow corner.
 Routing moves each lead by up to about 0.35 ns, so the ECO on the routed database measures the leads again on extracted parasitics and adds or removes a chain stage where a lead has left the window.
 It always keeps the buffer by the pin, whose short wire holds the pin's slew.
 The clock nets are routed on Metal4 and Metal5, whose resistance the tree was built for.
 That lead is the delay-buffer read's margin (a 7.3 ns read in a 10 ns period), and it also eases hold at the SRAM inputs.
-The ``clk_axi`` tree holds about 80 registers against 2,800 on ``clk_core``, so buffers at its root bring its mean arrival to that of ``clk_core``, since the crossing between them is timed as one domain.
+The ``clk_axi`` tree holds about 80 registers against about 3,000 on ``clk_core``, so buffers at its root bring its mean arrival to that of ``clk_core``, since the crossing between them is timed as one domain.
 
 Power
 =====
@@ -540,7 +569,7 @@ Scan
 ====
 
 Full scan uses eight chains, seven on ``clk_core`` and one on ``clk_axi``, so no chain changes clock and no lockup latch is needed.
-Flops are swapped for scan flops before the power grid is built and stitched by location after global placement, the core chains in west-to-east strips of about 374 flops and the ``clk_axi`` chain with its 78 flops.
+Flops are swapped for scan flops before the power grid is built and stitched by location after global placement, the core chains in west-to-east strips of about 420 flops and the ``clk_axi`` chain with its 78 flops (four-tap placement, run r06).
 The first stages of the reset synchronizers stay out of the chains.
 In mode ``shift`` both clocks run at 25 MHz from the tester, ``test_mode`` is 1, and ``scan_en`` is timed as an input.
 The SRAMs are not in the chains.
@@ -548,7 +577,9 @@ The SRAMs are not in the chains.
 RTL freeze
 ==========
 
-The RTL is frozen at commit bde9d47, the build with three taps.
-The full runs from placement to sign-off (runs r02 and r03) called for no change to it, since their misses lay in the flow, the clock trees and the routed database.
+The RTL is frozen at commit b8ee500, the build with four taps.
+The first freeze, at commit bde9d47 with three taps, was lifted for two reasons.
+The tap count had been chosen from placed counts that held one tie cell for every tied pin (see *Tap count*).
+The random runs of the sign-off comparison between layout and RTL differed on registers whose fan-in held flow clones of registers without a reset, so the registers that the layout may copy now take the core reset (*sweetpea-ceq verification*, section Layout against the RTL).
+The bench cases were written again from the model for four taps, and the workload gained segments long enough for a pass to read all four taps.
 A later change to the RTL needs a reason from a report, a review or a failing test, and names it in its commit.
-

@@ -86,43 +86,56 @@ Cases and runs
    * - ``short``
      - a small transmission, used again after every reset in the reset runs
 
+The workload ends with three transmissions of five to eight groups without a hop, whose weight rows interpolate through all four taps, so that passes read four valid taps.
+On the RTL of commit b8ee500 the workload run takes 80,054 cycles and measures 1,000 REs per 1,000 cycles inside its output bursts (sign-off run of the bench, coverage and mutants at that commit).
+
 Mutant survivors
 ================
 
-The bench catches 30 of the 30 mutants drawn over all modules and 15 of the 20 drawn in control logic.
-Each of the five survivors changes nothing that the ports can show, by the reasoning below, so no test can catch it.
+On the RTL of commit b8ee500 the bench catches 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic.
+The command proved one more mutant of the first draw and three of the second equivalent to the design, and set one of the first draw aside by its own rule, so these are not counted.
+Each of the four survivors changes nothing that the ports can show, by the reasoning below, so no test can catch it.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port shows it
-   * - pass control loads the bank weights in every walk state, not only before a subframe
-     - the extra loads repeat the current value, except one in the first gap cycle, which reaches only the empty issue slot
-   * - pass control computes ``issue_last`` outside the issue state
-     - it can differ only in the gap cycles, where no RE is issued, and the last gap cycle clears it
-   * - the build bank follows the group bank except at a close
-     - the group bank changes only at a close, so the builder takes the same bank in the one cycle it reads it
-   * - the stream input's store strobe loses its reset
-     - stray writes can happen only during a core reset and go to word 0 of buffer 0, which the first group writes before any pass reads it
-   * - the builder's history write enable also in its first four slots
-     - the extra writes hit a reference-sum word that the builder has already read, and a group starts each sum afresh
+   * - pass control loads ``bank_weight`` in every walk state, not only in the merge state
+     - Inside a pass the extra loads repeat the current value. When a pass starts, the load at the end of its first gap cycle merges the new pass's taps with the old row, and the merge state loads the right weights one edge later. After an idle walk the time interpolator's clock is stopped at that point, and when the pass follows another at once, the weight copies hold the wrong value only for the empty issue slot of that gap cycle.
+   * - the stream input's store strobe ``store_valid`` loses its reset
+     - It can differ only in the first cycle of a core reset, when it writes 0 into the even half of word 0 of delay buffer 0, since the store fields reset to 0. A pass reads only the halves that its own group wrote after the reset, so the stray write is always written over before it is read.
+   * - the builder's ``history_write`` also in its first four slots
+     - The extra writes come in slots 1 to 4 of a step, while the address is still the step's reference-sum word, which slot 0 has already read (in the last step, the word after the sums in use). The build reads each sum once, and the next group that claims the bank starts every sum afresh with its first reference RE.
+   * - pass control's ``build_bank`` follows ``group_bank`` except at a close
+     - The group bank changes only at a close, and at that edge the mutant keeps the value that the design loads. The builder samples the build bank at the next edge, with ``build_start``, and otherwise only as a build ends, when its port is idle.
+
+The three-tap bench left a fifth survivor, pass control's ``issue_last`` computed outside the issue state, and on the four-tap RTL the command proves that mutant equivalent.
 
 Layout against the RTL
 ======================
 
 The sign-off command compares the final netlist with the RTL register by register.
-It proves 2,532 of the 2,875 registers' next states and every output, clock, reset and macro input, and the 343 points that it leaves undecided, the multiplier products among them, rest on 64 random runs of 20,000 cycles.
-In those runs the products of the time interpolator differ from the RTL at the first pass after reset (run r02, 268 differences).
+On the three-tap build it proved 2,532 of the 2,875 registers' next states and every output, clock, reset and macro input, and the 343 points that it left undecided, the multiplier products among them, rested on 64 random runs of 20,000 cycles.
+In those runs the products of the time interpolator differed from the RTL at the first pass after reset, with 268 differences in run r02 and again in run r05.
 
-The differing bits all have a flow clone in their fan-in, such as the clone of ``bank_weight_copy0[11]``, the sign bit of a weight copy.
-The weight copies and products have no reset and load on the pass's gated clock, so at the pass's first edge a product takes the power-up value of the weight copy, which the design overwrites one edge later and never uses.
+The differing bits all had a flow clone in their fan-in, such as the clone of ``bank_weight_copy0[11]``, the sign bit of a weight copy.
+The weight copies and products had no reset then and load on the pass's gated clock, so at the pass's first edge a product took the power-up value of the weight copy, which the design overwrites one edge later and never uses.
 The random runs start the RTL register and its source in the netlist alike, but give a clone of a scan flop without a reset a start state of its own.
 A small design with one such clone showed this alone: with plain flops, or with scan flops that have a reset, its clone passed, and with a scan flop and no reset it failed whatever the clone's name.
 The routed netlist of run r02 with its 81 clones folded back into their sources passed the random runs with no difference.
 The miss is therefore listed as a fault of the sign-off command in ``signoff/pending``, not of the design.
 
-In its place the register-load check (``scripts/check_loads.tcl``) shows for every clone in the clone report that its data, clock, reset and scan enable come from the same nets as its source's, through buffers only.
+Since commit b8ee500 the registers that the layout may copy take the core reset.
+These are the time interpolator's weight and ``H`` copies, the equalizer's ``Y`` copies, the stream input's store and reference fields, the accumulator's and builder's bank selects, the builder's differences, and pass control's descriptor, weight, select and advance registers.
+A clone of one of them starts from its source's state after reset, in the random runs as in the small design above.
+The products still have no reset, but the weight copies that feed them and their clones now leave reset at 0.
+Whether the random runs of the ``rtl`` check pass will be shown by the four-tap sign-off run, and the pending entry stays until then.
+
+The first four-tap placement made 100 clones, and the sources of all but two had a reset.
+Those two were the sign bits of the estimate builder's differences, ``difference_i[16]`` and ``difference_q[16]``, and commit b8ee500 gave them the reset too.
+
+In place of the random runs, the register-load check (``scripts/check_loads.tcl``) shows for every clone in the clone report that its data, clock, reset and scan enable come from the same nets as its source's, through buffers only.
 A clone and its source then hold the same value from their first shared edge on, which is what the random runs would have shown.
 The check fails on its bad input, a database in which a clone loses its source's data.
 
@@ -130,15 +143,14 @@ Coverage
 ========
 
 The bench runs count line and branch coverage of the RTL, and nothing in the RTL switches coverage off, so no exclusion is needed.
-Run r05 measured 99.7% of lines (715 of 717) and 98.6% of branches (282 of 286), against 90% for each.
+On the RTL of commit b8ee500 the bench covers all 782 lines and 299 of the 302 branches (99.0%), against 90% for each.
+The last ``else`` of the merged-weight loop in pass control, which the three-tap bench of run r05 could not reach, is covered now, since with four taps a tap can lie between the oldest valid tap and the newest, and so is ``close_older`` at its largest value, which the workload's long segments reach.
 
 .. list-table::
    :header-rows: 1
 
    * - not covered
      - why
-   * - pass control, the last ``else`` of the merged-weight loop (two lines and a branch)
-     - with three taps no tap lies between the oldest valid tap and the newest, so the branch serves only a build with four taps
    * - reset synchronizer, ``test_mode`` taking the pin
      - the bench holds ``test_mode`` at 0, and shift is covered by the scan shift check
    * - pass control, the idle walk state without a start

@@ -87,3 +87,36 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 33,791
      - 59.0%
      - :doc:`r05_signoff`
+   * - r06, four taps, from a clean checkout
+     - 8180995
+     - routed, ECO, GDS, full sign-off
+     - -0.954 (sign-off)
+     - -8.993 (sign-off)
+     - +0.082 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 36,813
+     - 59.9%
+     - :doc:`r06_placement`, :doc:`r06_signoff`
+   * - r07, from a clean checkout
+     - 846db71
+     - stopped in detailed routing when its make was ended by mistake; superseded by r08
+     - -0.542 (flow, global route)
+     - -5.421 (flow, global route)
+     - +0.029 at the fast corner (flow, global route)
+     - 0
+     - not reached
+     - 36,708 at global route
+     - 59.8%
+     - this table
+   * - r08, from a clean checkout
+     - 99dd7c6
+     - stopped after timing repair on the tree, when run r06 showed the tie-net names
+     - +0.154 (flow, after the tree)
+     - 0 (flow, after the tree)
+     - +0.038 at the fast corner (flow, after the tree)
+     - not reached
+     - not reached
+     - 35,554 after the tree
+     - 59.1%
+     - this table
