@@ -519,7 +519,7 @@ Runs r02 to r05 were routed with that island.
 
 The tap adder and the equalizer fill the sub-bands east of the island, the combiner sits between the combiner macros, and the register file under the north pins.
 The stream enters on the west edge and leaves on the east edge.
-The AXI, interrupt, clock, reset and scan pins are on the north edge between the two north macros, in a fixed order from west to east: the AXI channels and ``irq`` in front of the register file, the clocks near the middle where both trees start, then the resets and the test pins.
+The AXI, interrupt, clock, reset and scan pins are on the north edge between the two north macros, in a fixed order from west to east: the AXI channels and ``irq`` in front of the register file, then the clocks, where both trees start, the resets and the test pins (*sweetpea-ceq integration notes*, section Outline and pins).
 
 Tap count
 ---------

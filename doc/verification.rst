@@ -130,7 +130,11 @@ Since commit b8ee500 the registers that the layout may copy take the core reset.
 These are the time interpolator's weight and ``H`` copies, the equalizer's ``Y`` copies, the stream input's store and reference fields, the accumulator's and builder's bank selects, the builder's differences, and pass control's descriptor, weight, select and advance registers.
 A clone of one of them starts from its source's state after reset, in the random runs as in the small design above.
 The products still have no reset, but the weight copies that feed them and their clones now leave reset at 0.
-Whether the random runs of the ``rtl`` check pass will be shown by the four-tap sign-off run, and the pending entry stays until then.
+On the four-tap build of run r09 the random runs pass, so the pending entry for them is removed.
+The same run fails the proofs of that check, with 1,289 of 3,064 registers' next states, one output (``s_axi_rdata[31]``) and 118 macro inputs differing, and 50 RTL registers without a partner in the netlist.
+Among those 50 are registers that took the reset at commit b8ee500 and never leave their reset value, such as ``u_pass_control.phase[2]``, which synthesis now removes as constants.
+The proof then leaves them free on the RTL side, which is the likely cause of the differences, and it is not yet shown.
+The equivalence check proves the final netlist equal to the synthesized one, and the bench passes on both netlists from random starts, so no run shows a difference at the ports.
 
 The first four-tap placement made 100 clones, and the sources of all but two had a reset.
 Those two were the sign bits of the estimate builder's differences, ``difference_i[16]`` and ``difference_q[16]``, and commit b8ee500 gave them the reset too.

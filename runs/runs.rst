@@ -120,3 +120,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 35,554 after the tree
      - 59.1%
      - this table
+   * - r09, from a clean checkout
+     - 690e18f
+     - routed, ECO, GDS, full sign-off, own checks
+     - +0.471, +0.232 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.032 at the slow corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 36,316
+     - 59.7%
+     - :doc:`r09_signoff`
