@@ -126,3 +126,16 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wdata[15]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole words at word addresses, the protection type is not used, and no register has a field in write data bits 15 or 28 to 31"
 
+
+# Hand-off views, committed by make views-commit
+[[rebuilt]]
+committed = "views/ceq.lef"
+built = "build/ceq/views/ceq.lef"
+
+[[rebuilt]]
+committed = "views/ceq_slow.lib"
+built = "build/ceq/views/ceq_slow.lib"
+
+[[rebuilt]]
+committed = "views/ceq_fast.lib"
+built = "build/ceq/views/ceq_fast.lib"
