@@ -82,6 +82,7 @@ The scan shift simulation went through all eight chains, 421 to 448 flops on eac
 The read path takes 8 cycles against 9, and its seven stages keep between 0.588 ns (stage 3, products to the ``H`` copies) and 6.963 ns of setup slack against 0.5 ns on sign-off's parasitics.
 No datapath register drives more than 24 loads, and each of the 99 clones matches its source's data, clock, reset and scan enable (clone report in ``runs/r09_clones.txt``).
 Nothing is drawn on TopMetal2, and the four-state simulation shows no unknown control output after reset.
+On this run's final database and views, ``make own-checks-bad`` saw every own check fail on its bad input, all ten of them, the three spoiled SDCs of the views check among them.
 
 Clock trees
 ===========
