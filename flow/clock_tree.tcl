@@ -84,6 +84,140 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Far sinks
+# A gate with few registers gets a small tree whose leaf clusters may join
+# registers far apart. In run r09 one leaf buffer below the register file's
+# active-settings gate drove four registers beside it and two clones of one
+# of them that the clone stage had put 450 to 700 um away, by their loads;
+# the clones' clock pins saw up to 383 ps of slew at the typical corner,
+# against 150. A register or gate clock pin farther than CLOCK_LEAF_REACH
+# from the cell that drives its clock gets a leaf buffer beside it, shared
+# with the other far sinks of that net within a cluster's diameter.
+# That buffer adds a stage to a branch that its long wire already makes
+# late: in trial r10b the active-settings gate's registers, all of them
+# over 250 um from their branch buffers, reached their clock 0.27 to
+# 0.65 ns after the register mean at the slow corner. The leaf buffer
+# therefore takes its clock from the node of its branch, up to the gate,
+# whose arrival comes nearest the register mean less CLOCK_LEAF_STAGE, on a
+# node with room for one more load; the trim below balances the rest.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach [expr {$::env(CLOCK_LEAF_REACH) * $dbu}]
+set diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    set iterm [$inst findITerm CLK]
+  } elseif {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [pin_point $driver] driver_x driver_y
+  lassign [pin_point $iterm] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+    dict lappend far_sinks [$net getName] [list $iterm $x $y]
+  }
+}
+set leaf_buffers 0
+set leaf_sinks 0
+set leaf_raised 0
+set register_sum 0.0
+set register_count 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set pin [sta::find_pin [$inst getName]/CLK]
+  if {"clk_core" in [get_name [get_property $pin clocks]]} {
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+}
+set leaf_target [expr {$register_sum / $register_count - $::env(CLOCK_LEAF_STAGE)}]
+# Nodes of a branch from a net upwards, each as its net and the arrival at
+# its driver, ending at a gate's output or below the root
+proc branch_nodes {net} {
+  set nodes {}
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    lappend nodes [list $net [get_property [sta::find_pin [$driver getName]] arrival_max_rise]]
+    if {![string match sg13g2_buf_* $cell]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $nodes
+}
+dict for {net_name sinks} $far_sinks {
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter && [llength $group] < $::env(CTS_CLUSTER_SIZE)} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    incr leaf_buffers
+    incr leaf_sinks [llength $group]
+    insert_buffer -load_pins [lmap sink $group {[lindex $sink 0] getName}] -buffer_cell $::env(CLOCK_LEAF_BUFFER) \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
+      -buffer_name clock_leaf_buffer$leaf_buffers -net_name clock_leaf$leaf_buffers
+    set input [[[lindex $group 0 0] getNet] getITerms]
+    foreach other $input {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    set best {}
+    set best_error 1e9
+    foreach node [branch_nodes [$block findNet $net_name]] {
+      lassign $node net arrival
+      set loads [llength [lsearch -all -not -inline [lmap other [$net getITerms] {$other isInputSignal}] 0]]
+      if {$net ne [$block findNet $net_name] && $loads >= $::env(CTS_CLUSTER_SIZE)} continue
+      if {abs($arrival - $leaf_target) < $best_error} {
+        set best_error [expr {abs($arrival - $leaf_target)}]
+        set best $net
+      }
+    }
+    if {$best ne "" && $best ne [$block findNet $net_name]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+      incr leaf_raised
+    }
+  }
+}
+utl::info FLW 47 "$leaf_sinks clock sinks farther than $::env(CLOCK_LEAF_REACH) um from their drivers get $leaf_buffers leaf buffers, $leaf_raised of them on a higher node"
+if {$leaf_buffers} {
+  estimate_parasitics -placement
+}
+
 # Register tree trim
 # The tree builder balances each gate's subtree by an estimate and adds its
 # balancing buffers whole, which on run r05 left the register file's gates
@@ -380,10 +514,10 @@ foreach iterm $sram_clock_pins {
   utl::info FLW 43 [format "%s leads the clk_core mean by %.3f ns" [$iterm getName] [sram_clock_lead $iterm $core_mean]]
 }
 
-# The trim buffers, delay and SRAM chains are clock nets, routed like the trees
+# The leaf and trim buffers, delay and SRAM chains are clock nets, routed like the trees
 foreach inst [$block getInsts] {
   if {![string match clock_trim_buffer* [$inst getName]] && ![string match clk_axi_delay* [$inst getName]] \
-    && ![string match sram_clock_buffer* [$inst getName]]} continue
+    && ![string match sram_clock_buffer* [$inst getName]] && ![string match clock_leaf_buffer* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

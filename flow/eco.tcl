@@ -20,22 +20,61 @@ foreach inst [$block getInsts] {
 
 # SRAM clock leads on the extracted clocks
 # Routing moves each lead by up to about 0.2 ns from what the tree stage
-# set, so a pin outside the window gets one chain stage more or less.
+# set. In run r09 one stage more or less for each pin outside the window
+# was not enough, and the leads were not measured again: delay buffer 0
+# still led by 0.171 ns at sign-off and combiner 1 by 0.513 ns. A pin that
+# lies outside the window less a guard band now gets as many stages as its
+# chain's own extracted stage delays say, aiming at the middle of the window.
 source flow/sram_clock.tcl
 set core_mean [mean_clock_arrival clk_core slow]
+set lead_target [expr {($::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_MAX)) / 2.0}]
 set rejoined {}
+set chain_eco_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm A_CLK]
   set lead [sram_clock_lead $iterm $core_mean]
-  utl::info FLW 53 [format "%s leads the clk_core mean by %.3f ns after routing" [$iterm getName] $lead]
-  if {$lead < $::env(SRAM_LEAD_MIN)} {
-    set net [shorten_sram_chain $iterm]
-    if {$net ne "NULL"} {
-      lappend rejoined $net
+  set chain [sram_chain $iterm]
+  utl::info FLW 53 [format "%s leads the clk_core mean by %.3f ns after routing, %d chain stages" \
+    [$iterm getName] $lead [llength $chain]]
+  if {$lead < $::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_GUARD)} {
+    # Stages before the last one go, from the pin backwards, while each
+    # brings the lead nearer the target. The buffer by the pin stays.
+    set arrivals [lmap buffer $chain {late_arrival [$buffer getName]/A}]
+    set pin_arrival [late_arrival [$iterm getName]]
+    set drop 0
+    set predicted $lead
+    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+      set delay [expr {[lindex $arrivals [expr {$index + 1}]] - [lindex $arrivals $index]}]
+      if {abs($predicted + $delay - $lead_target) >= abs($predicted - $lead_target)} break
+      set predicted [expr {$predicted + $delay}]
+      incr drop
     }
-  } elseif {$lead > $::env(SRAM_LEAD_MAX)} {
-    lengthen_sram_chain $iterm $::env(SRAM_CLOCK_BUFFER) sram_clock_eco_buffer
+    for {set index 0} {$index < $drop} {incr index} {
+      set net [shorten_sram_chain $iterm]
+      if {$net ne "NULL"} {
+        lappend rejoined $net
+      }
+    }
+    utl::info FLW 55 [format "%s: %d chain stages removed, lead %.3f ns expected" [$iterm getName] $drop $predicted]
+  } elseif {$lead > $::env(SRAM_LEAD_MAX) - $::env(SRAM_LEAD_GUARD)} {
+    # Each stage added beside the pin's driver takes about the delay of the
+    # chain's last stage, which drives the same wire.
+    set last [lindex $chain end]
+    if {$last ne ""} {
+      set delay [expr {[late_arrival [$iterm getName]] - [late_arrival [$last getName]/A]}]
+    } else {
+      set delay $::env(SRAM_CLOCK_STAGE_DELAY)
+    }
+    # The nearest whole number of stages, which may be none: in trial r10b
+    # one stage forced on delay buffer 1 at 0.473 ns took it to 0.354 ns.
+    set add [expr {int(round(($lead - $lead_target) / $delay))}]
+    for {set index 0} {$index < $add} {incr index} {
+      incr chain_eco_buffers
+      lengthen_sram_chain $iterm $::env(SRAM_CLOCK_BUFFER) sram_clock_eco_buffer$chain_eco_buffers
+    }
+    utl::info FLW 55 [format "%s: %d chain stages added, lead %.3f ns expected" [$iterm getName] $add \
+      [expr {$lead - $add * $delay}]]
   }
 }
 
@@ -93,6 +132,27 @@ unset_dont_use $::env(HOLD_CELLS)
 split_macro_fanout $::env(MAX_FANOUT) $::env(FANOUT_BUFFER)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning
+
+# Hold cells on long nets
+# Hold repair places its delay cells by the driver and sees no wire on the
+# nets that it splits, so a weak delay cell can end up driving the whole of a
+# long route. In trial r10b one drove 1,460 um to an SRAM data pin and a
+# buffer, with 0.76 ns of slew at the pin against 0.595 ns. A new delay cell
+# whose net spans more than ECO_DRIVE_REACH gets a strong buffer beside it,
+# which drives the net in its place.
+set strong_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [lsearch -exact $::env(HOLD_CELLS) [[$inst getMaster] getName]] < 0} continue
+  set net [[$inst findITerm X] getNet]
+  set box [$net getTermBBox]
+  if {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) <= $::env(ECO_DRIVE_REACH) * $dbu} continue
+  lassign [$inst getLocation] x y
+  incr strong_buffers
+  insert_buffer -net [$net getName] -buffer_cell $::env(PIN_BUFFER) \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_drive_buffer -net_name hold_drive
+}
+utl::info FLW 56 "$strong_buffers new hold cells on nets over $::env(ECO_DRIVE_REACH) um get a buffer to drive them"
 
 # Only new and resized cells may move, so every other cell is locked while
 # they are legalized.

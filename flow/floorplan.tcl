@@ -168,9 +168,12 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names [lsort -dictionary $west_pins] -region left:$west_lo-$west_hi -group -order
 set_io_pin_constraint -pin_names [lsort -dictionary $east_pins] -region right:$east_lo-$east_hi -group -order
 
-# North pins from west to east: the AXI write and read channels with irq in
-# front of the register file, the clocks near the middle where both trees
-# start, then the resets and the test pins.
+# North pins from west to east: the AXI write and read channels with irq,
+# which the register file's registers face, then the clocks, whose trees
+# start at their pins, then the resets and the test pins. The pin placer
+# puts the ordered group where its nets pull it within the span between the
+# north macros: in run r09 from x = 993 to 1315 um, with the clocks at
+# 1265 um, 200 um east of the die's middle.
 set north_order {
   s_axi_awvalid s_axi_awready s_axi_awaddr* s_axi_awprot*
   s_axi_wvalid s_axi_wready s_axi_wdata* s_axi_wstrb*

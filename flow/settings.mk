@@ -94,6 +94,14 @@ CTS_ROOT_BUFFER := sg13g2_buf_16
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 50
 CTS_BUFFER_DISTANCE := 100
+# A clock pin farther than this from its driver gets a leaf buffer beside it.
+# On the tree of trial r10a most sinks that lay over 120 um from
+# their drivers were 100 to 250 um from a branch buffer, as the tree builder
+# places them; the 46 beyond 250 um hung on sparse subtrees below gates.
+CLOCK_LEAF_REACH := 250
+CLOCK_LEAF_BUFFER := sg13g2_buf_4
+# The leaf buffer and its long wire take about this much at the slow corner
+CLOCK_LEAF_STAGE := 0.3
 AXI_DELAY_BUFFER := sg13g2_buf_2
 AXI_CLOCK_TOLERANCE := 0.1
 # The SRAM clock pins lead the clk_core register mean by 0.4 ns at the slow
@@ -106,6 +114,11 @@ SRAM_CLOCK_STAGE_DELAY := 0.2
 # After routing, a lead outside the window gets a chain stage more or less
 SRAM_LEAD_MIN := 0.3
 SRAM_LEAD_MAX := 0.5
+# The ECO aims inside the window by this much, for the difference between
+# its extraction and sign-off's
+SRAM_LEAD_GUARD := 0.04
+# A hold cell that the ECO adds on a net longer than this gets a buffer
+ECO_DRIVE_REACH := 200
 
 # Timing repair on the tree
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
@@ -145,4 +158,4 @@ RC_FAST_FACTOR := 0.89
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r09
+RUN_NAME := r10

@@ -20,16 +20,30 @@ proc driver_inst {net} {
 }
 proc shorten_sram_chain {iterm} {
   set last [driver_inst [$iterm getNet]]
-  if {$last eq "NULL" || ![string match sram_clock_buffer* [$last getName]]} {
+  if {$last eq "NULL" || ![string match sram_clock*buffer* [$last getName]]} {
     return NULL
   }
   set before [driver_inst [[$last findITerm A] getNet]]
-  if {$before ne "NULL" && [string match sram_clock_buffer* [$before getName]]} {
+  if {$before ne "NULL" && [string match sram_clock*buffer* [$before getName]]} {
     remove_buffers [list [$before getName]]
     return [[$last findITerm A] getNet]
   }
   remove_buffers [list [$last getName]]
   return [$iterm getNet]
+}
+
+# Chain buffers from the tree node to the pin
+proc sram_chain {iterm} {
+  set chain {}
+  set inst [driver_inst [$iterm getNet]]
+  while {$inst ne "NULL" && [string match sram_clock*buffer* [$inst getName]]} {
+    set chain [linsert $chain 0 $inst]
+    set inst [driver_inst [[$inst findITerm A] getNet]]
+  }
+  return $chain
+}
+proc late_arrival {name} {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
 # One chain stage more, beside the buffer or tree node that drives the pin
