@@ -105,4 +105,4 @@ Rows R17 and R18 come from the change from three taps to four, for which every e
      - The random runs of the ``rtl`` check in the three-tap sign-off (runs r02 and r05) gave 268 differences from the RTL in the time interpolator's products at the first pass after reset. Each differing bit had in its fan-in a flow clone of a register without a reset, which the random runs start from a state of its own while its source starts like the RTL.
      - minor
      - The registers that the layout may copy take the core reset, so a clone starts from its source's state after reset. These are the time interpolator's weight and ``H`` copies, the equalizer's ``Y`` copies, the stream input's store and reference fields, the accumulator's and builder's bank selects, the builder's differences, and pass control's descriptor, weight, select and advance registers.
-     - the random runs of the ``rtl`` check pass in run r09, while its proofs fail on registers that synthesis removes as constants (*sweetpea-ceq verification*, section Layout against the RTL)
+     - the random runs of the ``rtl`` check pass from run r09 on; its proofs fail from the clone stage on, which the command's ``equiv`` proves equal to the synthesized netlist that passes them (run r10, *sweetpea-ceq verification*, section Layout against the RTL)

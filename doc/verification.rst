@@ -132,9 +132,11 @@ A clone of one of them starts from its source's state after reset, in the random
 The products still have no reset, but the weight copies that feed them and their clones now leave reset at 0.
 On the four-tap build of run r09 the random runs pass, so the pending entry for them is removed.
 The same run fails the proofs of that check, with 1,289 of 3,064 registers' next states, one output (``s_axi_rdata[31]``) and 118 macro inputs differing, and 50 RTL registers without a partner in the netlist.
-Among those 50 are registers that took the reset at commit b8ee500 and never leave their reset value, such as ``u_pass_control.phase[2]``, which synthesis now removes as constants.
-The proof then leaves them free on the RTL side, which is the likely cause of the differences, and it is not yet shown.
-The equivalence check proves the final netlist equal to the synthesized one, and the bench passes on both netlists from random starts, so no run shows a difference at the ports.
+Run r09's record named registers that synthesis removes as constants as the likely cause; the stage netlists of run r10 show otherwise (record ``runs/r10_rtl_stages.rst``).
+The synthesized netlist, the netlist after the scan swap and the netlist after global placement pass every item of the check, with the same removals, and the netlist after the clone stage fails the same items as run r09.
+There the 99 clones and 24 registers named like RTL registers are left without a partner, and so are 50 RTL registers of those names.
+The command's ``equiv`` proves the final netlist, clones included, equal to the synthesized one, and the synthesized netlist passes ``rtl``, so the command's own checks, taken in turn, prove what its ``rtl`` proofs do not.
+The three items stand in ``signoff/pending`` as faults of the command (rows beginning ``tool:``), with the clone comparison below standing in for the clones; the check's internals were not read.
 
 The first four-tap placement made 100 clones, and the sources of all but two had a reset.
 Those two were the sign bits of the estimate builder's differences, ``difference_i[16]`` and ``difference_q[16]``, and commit b8ee500 gave them the reset too.

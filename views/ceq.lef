@@ -1,4 +1,4 @@
-# Written by flow/views.tcl from the final database of run r09
+# Written by flow/views.tcl from the final database of run r10
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
