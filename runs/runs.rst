@@ -131,3 +131,69 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,316
      - 59.7%
      - :doc:`r09_signoff`
+   * - r10a, trial of the tree stage
+     - 7c7c2bc with clock leaf buffers at 120 um
+     - stopped in global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+     - :doc:`r10_closure`
+   * - r10b, trial
+     - 7c7c2bc with leaf buffers at 250 um and the lead ECO
+     - routed, ECO, GDS, sign-off on a copy of the build
+     - +0.608, +0.256 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.056 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck)
+     - 36,383
+     - 59.7%
+     - :doc:`r10_closure`
+   * - r10c, trial
+     - r10b with the ECO's hold-cell drive
+     - ECO, GDS, sign-off of slack, clocks and electrical on a copy
+     - +0.082 (flow)
+     - 0 (flow)
+     - +0.043 at the fast corner (flow)
+     - 0
+     - not run
+     - 36,373
+     - 59.7%
+     - :doc:`r10_closure`
+   * - r10d, trial
+     - r10c with clock gates moved to their registers
+     - stopped after global route
+     - -1.329 at global route (flow)
+     - -599.5 (flow)
+     - -0.030 at the slow corner (flow)
+     - not recorded
+     - not reached
+     - 36,839 at global route
+     - 60.5%
+     - :doc:`r10_closure`
+   * - r10e, the final state of run r10
+     - 01c5c49
+     - routed, ECO, GDS, views, full sign-off and own checks on a copy of the build
+     - +0.439, +0.091 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.066 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 36,481
+     - 59.8%
+     - :doc:`r10_closure`, :doc:`r10_rtl_stages`
+   * - r11, release 1.0 from a clean checkout
+     - 00f1e32
+     - routed, ECO, GDS, views, full sign-off, own checks, ``--release``
+     - +0.439, +0.091 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.066 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 36,481
+     - 59.8%
+     - :doc:`r11_release`

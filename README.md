@@ -4,40 +4,41 @@ sweetpea-ceq is the repetition channel-estimation and combining block of an NB-I
 It sits between the resource-element demapper (west) and the LLR demapper (east), estimates the channel from the reference REs of each group of repeated subframes, equalizes every data RE and adds the results over all repetitions of a transmission.
 It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V, 125 C), built with four taps and eight SRAMs, configured over AXI4-Lite.
 
-![Routed layout, run r09, each history bank and its read path in a colour of its own](runs/r09_routed.png)
+![Routed layout, run r11, each history bank and its read path in a colour of its own](runs/r11_routed.png)
 
 The block is **not signed off**.
-Run r09 built it from a clean checkout of commit 690e18f and ran the whole sign-off, which ended SIGNOFF FAIL: 26 checks pass, DRC, LVS, setup and hold in both modes at three corners among them, and two checks fail.
-Six register clock pins are over the 150 ps clock-slew limit at the typical corner (383 ps at worst), all below one small clock gate whose clones the layout placed far from it.
-The comparison of the final netlist with the RTL passes its random runs but not its proofs, most likely because synthesis now removes registers that take a reset and never leave it, which is not yet shown.
-Among the project's own checks, two SRAM clock leads are outside their window.
-Each miss stands in `signoff/pending` with its figure and cause, and `runs/r09_signoff.rst` gives the details.
+Release 1.0 is commit 00f1e32.
+Run r11 built it from a clean checkout of that commit with an empty build folder and ran the whole sign-off, 2,236 s in all, which ended SIGNOFF OPEN: 28 checks pass, DRC, LVS, setup and hold in both modes at three corners, clocks and electrical limits among them, and every project check passes in the same run.
+The one open check is the comparison of the final netlist with the RTL, whose proofs fail from the layout's clone stage on although the command's own equivalence check proves that netlist equal to the synthesized one, which passes the comparison; its random runs pass.
+Its three items stand in `signoff/pending` as faults of the sign-off command, with the project's clone comparison (`scripts/check_loads.tcl`) standing in for the clones (`runs/r10_rtl_stages.rst`).
+`signoff run signoff/ceq.toml --release` on the same build took 568 s and ended SIGNOFF FAIL with 30 checks passing, since the release bars allow nothing open and fail the three comparison items; `runs/r11_release.rst` is the release record, with the run's time and what was and was not run.
 RTL freeze is declared at commit b8ee500, the four-tap RTL: a later change to the RTL needs a reason from a report, a review or a failing test.
-Figures come from run r09 unless a row names another.
+Figures come from run r11 unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates | setup slack +0.471 ns (func), +0.232 ns (shift), extracted | r09 |
-| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r09 |
-| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.032 ns, +0.036 ns and +0.054 ns | r09 |
+| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates | setup slack +0.439 ns (func), +0.091 ns (shift), extracted | r11 |
+| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r11 |
+| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.158 ns, +0.108 ns and +0.066 ns | r11 |
 | throughput | at least 1,000 REs per 1,000 cycles inside an output burst | 1,000 | bench, workload run |
-| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r09, `scripts/check_latency.tcl` |
-| stage slack on that path after routing | at least 0.5 ns | 0.588 ns at the worst of seven stages, with the sign-off parasitics | r09, `scripts/check_latency.tcl` |
-| register loads | at most 24 per datapath register | 24 at most after cloning, with 99 clones listed against their sources in `runs/r09_clones.txt` | r09, `scripts/check_loads.tcl` |
-| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | **missed**: six of eight between 0.328 and 0.468 ns, delay buffer 0 at 0.171 ns and combiner 1 at 0.513 ns | r09, `scripts/check_clocks.tcl` |
-| clock trees | recorded | `clk_core` insertion delay 2.10 to 2.74 ns (mean 2.32 ns, skew 0.65 ns) at the slow corner, `clk_axi` mean within 0.10 ns of it | r09, `scripts/clock_arrivals.tcl` |
-| clock pins | slew at most 150 ps at the typical corner | **missed**: 383 ps at six pins | r09 |
-| cells | about 30,000 placed | 34,622 after placement and repair (r06), 36,316 routed with clock trees, hold and pin buffers, 612 of them tie cells | r06, r09 |
-| outline | rectangle 1.6:1, long side east-west | core 2109.60 x 1319.22 um (1.599), die 2129.76 x 1341.90 um, 2,857,925 um2 against at most 2,891,000 | r09 |
-| utilization | 54% at the floorplan, macros counted | 54.61% at the floorplan, 59.68% routed | r09 |
-| pins | stream in west, stream out east, the rest north | held by `scripts/check_floorplan.tcl`, north pins in the order of *sweetpea-ceq integration notes* | r09 |
-| routing layers | signals Metal1 to Metal5, grid TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | r09 |
-| static IR drop | at most 3% per rail | 0.070% (0.84 mV) on VDD and 0.063% (0.76 mV) on VSS, fed at the chip's TopMetal2 crossings | r09 |
-| power | no target | 32.3 mW at the typical corner on the workload run | r09 |
-| DRC and LVS | the kit's decks, no waiver | clean, 862 rules of the kit's DRC deck | r09 |
+| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r11, `scripts/check_latency.tcl` |
+| stage slack on that path after routing | at least 0.5 ns | 0.691 ns at the worst of seven stages, with the sign-off parasitics | r11, `scripts/check_latency.tcl` |
+| register loads | at most 24 per datapath register | 24 at most after cloning, with 99 clones listed against their sources in `runs/r11_clones.txt` | r11, `scripts/check_loads.tcl` |
+| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | 0.345 to 0.478 ns, all eight | r11, `scripts/check_clocks.tcl` |
+| clock trees | recorded | `clk_core` insertion delay 2.31 to 2.81 ns (mean 2.50 ns, skew 0.50 ns) at the slow corner, `clk_axi` mean within 0.07 ns of it | r11, `scripts/check_clocks.tcl` |
+| clock pins | slew at most 150 ps at the typical corner | 57 ps at worst | r11 |
+| cells | about 30,000 placed | 36,481 routed with clock trees, hold and pin buffers, 612 of them tie cells (35,869 without) | r11 |
+| outline | rectangle 1.6:1, long side east-west | core 2109.60 x 1319.22 um (1.599), die 2129.76 x 1341.90 um, 2,857,925 um2 against at most 2,891,000 | r11 |
+| utilization | 54% at the floorplan, macros counted | 54.61% at the floorplan, 59.78% routed | r11 |
+| pins | stream in west, stream out east, the rest north | held by `scripts/check_floorplan.tcl`, north pins in the order of *sweetpea-ceq integration notes* | r11 |
+| routing layers | signals Metal1 to Metal5, grid TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | r11 |
+| static IR drop | at most 3% per rail | 0.068% (0.82 mV) on VDD and 0.067% (0.80 mV) on VSS, fed at the chip's TopMetal2 crossings | r11 |
+| power | no target | 32.7 mW at the typical corner on the workload run | r11 |
+| DRC and LVS | the kit's decks, no waiver | clean, 862 rules of the kit's DRC deck | r11 |
 
 The sign-off SDCs set no slew limit of their own on clock paths, so the clock-pin slew is judged by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner.
-The placed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers and the read paths held beside their banks add to it, and no logic was cut or added to move it.
+The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees and the read paths held beside their banks add to it, and no logic was cut or added to move it; synthesis gives 27,955 cells.
+The sign-off command's `lock` check had nothing to compare in the record run, whose checkout lay apart from the project's locked limits, and passed in the `--release` run.
 
 ## Using the repository
 
