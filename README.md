@@ -71,4 +71,5 @@ The tools are the installed Yosys, OpenROAD, Verilator and Python 3, the IHP SG1
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | the specification, the interface, the verification plan and the design review |
+| `views/` | the hand-off LEF abstract and the slow and fast Liberty views, each naming its generator and run in its first line |
 | `runs/` | the run table and the records of runs that decided something |
