@@ -24,7 +24,7 @@ TIMING_SETTINGS := HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MA
 GRT_SETTINGS := MIN_CLOCK_LAYER METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION MAX_FANOUT FANOUT_BUFFER
 ROUTE_SETTINGS := ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
-ECO_SETTINGS := PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_LEAD_GUARD ECO_DRIVE_REACH SRAM_CLOCK_BUFFER HOLD_CELLS HOLD_MARGIN SETUP_MARGIN MAX_FANOUT FANOUT_BUFFER \
+ECO_SETTINGS := PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_LEAD_GUARD ECO_DRIVE_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_FAST_BUFFER HOLD_CELLS HOLD_MARGIN SETUP_MARGIN MAX_FANOUT FANOUT_BUFFER \
   METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_SETTINGS := FILL_CELLS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR MAX_REGISTER_LOADS
@@ -67,14 +67,14 @@ HASH_FLOORPLAN := $(call stage_hash,$(SESSION_FILES) flow/floorplan.tcl,$(HASH_S
 HASH_SCAN := $(call stage_hash,$(SESSION_FILES) flow/scan_swap.tcl,$(HASH_FLOORPLAN) $(call values,$(SCAN_SETTINGS)))
 HASH_PDN := $(call stage_hash,$(SESSION_FILES) flow/pdn.tcl,$(HASH_SCAN) $(call values,$(PDN_SETTINGS)))
 HASH_GPL := $(call stage_hash,$(SESSION_FILES) flow/global_place.tcl flow/read_paths.tcl flow/scan_stitch.tcl flow/tie_cells.tcl,$(HASH_PDN) $(call values,$(GPL_SETTINGS)))
-HASH_CLONE := $(call stage_hash,$(SESSION_FILES) flow/clone.tcl,$(HASH_GPL) $(call values,$(CLONE_SETTINGS)))
+HASH_CLONE := $(call stage_hash,$(SESSION_FILES) flow/clone.tcl flow/register_groups.tcl,$(HASH_GPL) $(call values,$(CLONE_SETTINGS)))
 HASH_REPAIR := $(call stage_hash,$(SESSION_FILES) flow/repair.tcl flow/fanout.tcl,$(HASH_CLONE) $(call values,$(REPAIR_SETTINGS)))
 HASH_DPL := $(call stage_hash,$(SESSION_FILES) flow/detail_place.tcl,$(HASH_REPAIR) $(call values,$(DPL_SETTINGS)))
 HASH_CTS := $(call stage_hash,$(SESSION_FILES) flow/clock_tree.tcl flow/sram_clock.tcl,$(HASH_DPL) $(call values,$(CTS_SETTINGS)))
 HASH_TIMING := $(call stage_hash,$(SESSION_FILES) flow/timing_repair.tcl flow/fanout.tcl,$(HASH_CTS) $(call values,$(TIMING_SETTINGS)))
 HASH_GRT := $(call stage_hash,$(SESSION_FILES) flow/global_route.tcl flow/fanout.tcl,$(HASH_TIMING) $(call values,$(GRT_SETTINGS)))
 HASH_ROUTE := $(call stage_hash,$(SESSION_FILES) flow/detail_route.tcl flow/extract.tcl,$(HASH_GRT) $(call values,$(ROUTE_SETTINGS)))
-HASH_ECO := $(call stage_hash,$(SESSION_FILES) flow/eco.tcl flow/fanout.tcl flow/sram_clock.tcl,$(HASH_ROUTE) $(call values,$(ECO_SETTINGS)))
+HASH_ECO := $(call stage_hash,$(SESSION_FILES) flow/eco.tcl flow/fanout.tcl flow/sram_clock.tcl flow/extract_stage.tcl flow/extract.tcl,$(HASH_ROUTE) $(call values,$(ECO_SETTINGS)))
 HASH_FINAL := $(call stage_hash,$(SESSION_FILES) flow/final.tcl flow/extract.tcl,$(HASH_ECO) $(call values,$(FINAL_SETTINGS)))
 HASH_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_FINAL) $(call values,$(GDS_SETTINGS)))
 HASH_VIEWS := $(call stage_hash,flow/views.tcl flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_GDS) $(call values,$(VIEW_SETTINGS)))
@@ -107,6 +107,13 @@ define openroad_stage
 	  || { tail -20 $(LOGS)/$(4).log; exit 1; }; \
 	echo "$(4) $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/$(4).$(5)
+endef
+
+# One OpenROAD session of a stage that runs several: script, input, output,
+# log name, environment
+define openroad_step
+STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(5) openroad -no_splash -exit $(1) > $(LOGS)/$(4).log 2>&1 \
+	  || { tail -20 $(LOGS)/$(4).log; exit 1; }
 endef
 
 .PHONY: synth floorplan scan pdn gpl clone repair dpl place cts timing grt route eco final gds views early check-floorplan check-floorplan-bad check-constraints ci-flow clean-flow
@@ -176,8 +183,16 @@ $(STAMPS)/grt.$(HASH_GRT): | $(STAMPS)/timing.$(HASH_TIMING)
 $(STAMPS)/route.$(HASH_ROUTE): | $(STAMPS)/grt.$(HASH_GRT)
 	$(call openroad_stage,flow/detail_route.tcl,$(BUILD)/5_grt.odb,$(BUILD)/5_route.odb,route,$(HASH_ROUTE))
 
+# The ECO runs twice, the second round on the first one's extracted layout
 $(STAMPS)/eco.$(HASH_ECO): | $(STAMPS)/route.$(HASH_ROUTE)
-	$(call openroad_stage,flow/eco.tcl,$(BUILD)/5_route.odb,$(BUILD)/5_eco.odb,eco,$(HASH_ECO))
+	@mkdir -p $(LOGS) $(REPORT_DIR) $(STAMPS)
+	rm -f $(STAMPS)/eco.*
+	start=$$SECONDS; \
+	$(call openroad_step,flow/eco.tcl,$(BUILD)/5_route.odb,$(BUILD)/5_eco1.odb,eco1,ECO_ROUND=1 ECO_SPEF=$(BUILD)/5_route); \
+	$(call openroad_step,flow/extract_stage.tcl,$(BUILD)/5_eco1.odb,,eco1_extract,SPEF_PREFIX=$(BUILD)/5_eco1); \
+	$(call openroad_step,flow/eco.tcl,$(BUILD)/5_eco1.odb,$(BUILD)/5_eco.odb,eco,ECO_ROUND=2 ECO_SPEF=$(BUILD)/5_eco1); \
+	echo "eco $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
+	touch $(STAMPS)/eco.$(HASH_ECO)
 
 $(STAMPS)/final.$(HASH_FINAL): | $(STAMPS)/eco.$(HASH_ECO)
 	$(call openroad_stage,flow/final.tcl,$(BUILD)/5_eco.odb,$(BUILD)/6_final.odb,final,$(HASH_FINAL))

@@ -296,7 +296,9 @@ Between two subframes, and between two passes, it leaves exactly two cycles with
 
 No datapath register drives more than 24 sinks, counted through buffers and inverters.
 The datapath registers are those of the pass pipeline (history capture, delay buffer, time interpolator, equalizer, combiner and stream output) and pass control's weight registers.
-The RTL keeps one copy of ``H``, ``Y`` and each weight for each product that reads it, and the flow clones any register still over the limit after global placement, choosing the clone's loads by location, and lists every clone against its source.
+The RTL keeps one copy of ``H``, ``Y`` and each weight for each product that reads it, and the flow clones any datapath or select register still over the limit after global placement, choosing the clone's loads by location, and lists every clone against its source.
+The select registers are pass control's bank selects and pass descriptor copies, the RS accumulator's fetch selects and the stream input's store fields.
+Control registers over the limit are not copied and get buffer trees in repair (six in run r12, ``settings[17]`` with 51 loads the largest), because a copy of the control flag ``group_close`` made the sign-off comparison with the RTL fail for every copy (*Run r12: the RTL comparison and the clones*).
 Both rules come from the combiner.
 RE ``i`` is read at E0 + 4 and written at E0 + 7 in macro ``i mod 2``.
 Inside a subframe the RE read in the same cycle as that write is ``i + 3``, which is in the other macro.
@@ -548,7 +550,9 @@ The 29 clock gates of the RTL are sinks of the upper tree, and each gated net ge
 A gate whose registers lie both north and south of the history island gets a copy for those on its far side, since the tree builder does not know that wires cross the island only through its gap (four gates got one in the three-tap run r05, six in the four-tap runs).
 A register or gate clock pin over 250 um from its driver gets a leaf buffer beside it, which takes its clock from the node of its branch whose arrival comes nearest the register mean less 0.3 ns; these are mostly flow clones placed by their loads far from their gate's other registers (32 leaf buffers in run r10, *Run r10: clock-pin slew, SRAM leads and the ECO drive*).
 The SRAM clock pins are taken off the tree while it is built and then hung on an earlier node through a chain of buffers, so that they are clocked 0.3 to 0.5 ns ahead of the mean register arrival at the slow corner.
-Routing moves each lead by up to about 0.35 ns, so the ECO on the routed database measures the leads again on extracted parasitics and, for a lead outside the window less 0.04 ns, adds or removes as many chain stages as the chain's own stage delays say, aiming at 0.4 ns.
+Routing moves each lead by up to about 0.35 ns, so the ECO on the routed database measures the leads again on extracted parasitics and, for a lead outside the window less 0.04 ns, aims at 0.4 ns.
+A lead that is too short first gets larger chain buffers, whose effect the timer measures exactly since the wires stay, and then loses stages, and a lead that is too long gains stages, each as many as the chain's own stage delays say.
+The ECO runs twice, the second time on the first one's extracted layout and without the 0.04 ns band, because a removed stage leaves its wire to the stages that stay and so removes less delay than its own (delay buffer 0 came to 0.280 ns in run r12 where 0.388 ns was expected).
 It always keeps the buffer by the pin, whose short wire holds the pin's slew.
 The clock nets are routed on Metal4 and Metal5, whose resistance the tree was built for.
 That lead is the delay-buffer read's margin (a 7.3 ns read in a 10 ns period), and it also eases hold at the SRAM inputs.

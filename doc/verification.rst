@@ -136,7 +136,11 @@ Run r09's record named registers that synthesis removes as constants as the like
 The synthesized netlist, the netlist after the scan swap and the netlist after global placement pass every item of the check, with the same removals, and the netlist after the clone stage fails the same items as run r09.
 There the 99 clones and 24 registers named like RTL registers are left without a partner, and so are 50 RTL registers of those names.
 The command's ``equiv`` proves the final netlist, clones included, equal to the synthesized one, and the synthesized netlist passes ``rtl``, so the command's own checks, taken in turn, prove what its ``rtl`` proofs do not.
-The three items stand in ``signoff/pending`` as faults of the command (rows beginning ``tool:``), with the clone comparison below standing in for the clones; the check's internals were not read.
+Run r12 found the copy behind it by folding copies back into their sources on the clone-stage netlist, one set at a time, and running the check on each (*Run r12: the RTL comparison and the clones*).
+With the single copy of ``group_close`` folded back, the check passed all items, on run r11's netlist and on a trial whose copies of that flag fed only loads outside its loops, while with the copies of ``mode`` or ``busy`` folded back instead it failed as before.
+``group_close`` is a control flag that enables about twenty pass-control registers at a group's close, and with its copy present the check took pass control's ``pass_bank`` and ``phase`` as recoded vectors and lost every copy's partner.
+Why this copy and not the others has that effect was not found, since the check's internals were not read.
+Since run r12 the layout copies only the datapath registers and the select registers, and leaves control registers over the limit to buffer trees, and the check's proofs pass on the clone-stage netlist, so the three pending rows are removed.
 
 The first four-tap placement made 100 clones, and the sources of all but two had a reset.
 Those two were the sign bits of the estimate builder's differences, ``difference_i[16]`` and ``difference_q[16]``, and commit b8ee500 gave them the reset too.

@@ -259,8 +259,24 @@ foreach entry $loads_before {
   }
 }
 
-# Clone every register over the limit. A copy adds a load to whatever drives
-# its D input, so we check again until no register is over.
+# Registers that the layout copies
+# The load limit binds the datapath registers, and the plan has the layout
+# copy them and the select registers (flow/register_groups.tcl). In run r11
+# the clone stage copied every register over the limit, control flags among
+# them, and the RTL comparison of sign-off then failed for all copies. With
+# the one copy of group_close, a stream-input flag that enables about twenty
+# pass-control registers, folded back into its source, it passed, on r11's
+# netlist and on one whose copies of group_close took only loads off loops
+# through it; with the copies of u_estimate_builder's mode and busy folded
+# back instead it failed. Control registers over the limit are therefore
+# left to the buffer trees of the repair stage, as the plan allows.
+source flow/register_groups.tcl
+proc is_cloned_group {name} {
+  return [expr {[is_datapath $name] || [is_select $name]}]
+}
+
+# Clone every datapath and select register over the limit. A copy adds a
+# load to whatever drives its D input, so we check again until none is over.
 set report [open $::env(REPORT_DIR)/clones.txt w]
 puts $report [format "%-60s %-60s %6s" register source loads]
 set clones 0
@@ -268,12 +284,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set over {}
   foreach entry [ranked_register_loads $block] {
     lassign $entry name loads
-    if {$loads > $limit} {
+    if {$loads > $limit && [is_cloned_group $name]} {
       lappend over $name
     }
   }
   if {![llength $over]} break
-  utl::info FLW 31 "round $round: [llength $over] registers over $limit loads"
+  utl::info FLW 31 "round $round: [llength $over] datapath and select registers over $limit loads"
   foreach name $over {
     incr clones [clone_register [$block findInst $name]]
   }
@@ -282,19 +298,28 @@ for {set round 1} {$round <= 3} {incr round} {
 # Summary
 set loads_after [ranked_register_loads $block]
 set over_after 0
+set control_over {}
 foreach entry $loads_after {
-  if {[lindex $entry 1] > $limit} {
+  lassign $entry name loads
+  if {$loads <= $limit} continue
+  if {[is_cloned_group $name]} {
     incr over_after
+  } else {
+    lappend control_over $entry
   }
 }
 puts $report ""
-puts $report [format "clones %d, registers over %d loads: %d before, %d after" $clones $limit \
-  [llength [lmap entry $loads_before { if {[lindex $entry 1] > $limit} { set entry } else continue }]] $over_after]
+puts $report [format "clones %d, datapath and select registers over %d loads: %d before, %d after" $clones $limit \
+  [llength [lmap entry $loads_before { if {[lindex $entry 1] > $limit && [is_cloned_group [lindex $entry 0]]} { set entry } else continue }]] $over_after]
 puts $report [format "worst register load before: %d (%s)" {*}[lreverse [lindex $loads_before 0]]]
 puts $report [format "worst register load after: %d (%s)" {*}[lreverse [lindex $loads_after 0]]]
+puts $report [format "control registers over %d loads, not copied: %d" $limit [llength $control_over]]
+foreach entry $control_over {
+  puts $report [format "  %-58s %6d" {*}$entry]
+}
 close $report
 if {$over_after} {
-  utl::error FLW 32 "$over_after registers still drive over $limit loads"
+  utl::error FLW 32 "$over_after datapath and select registers still drive over $limit loads"
 }
 
 # New cells join the supply nets

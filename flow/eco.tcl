@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Parasitics extracted after routing. Extraction in this session would drop
-# the router's patches from the database that we write.
-read_spef -corner slow $::env(BUILD_DIR)/5_route_slow.spef
-read_spef -corner fast $::env(BUILD_DIR)/5_route_fast.spef
+# the router's patches from the database that we write, so the make rule
+# extracts between the two rounds of this script in a session of its own.
+read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 
 # Cells as they stand, to find what the repair changes
 set before {}
@@ -25,9 +26,14 @@ foreach inst [$block getInsts] {
 # still led by 0.171 ns at sign-off and combiner 1 by 0.513 ns. A pin that
 # lies outside the window less a guard band now gets as many stages as its
 # chain's own extracted stage delays say, aiming at the middle of the window.
+# In run r12 that took delay buffer 0 from 0.032 ns to 0.280 ns, where 0.388
+# was expected, since the stages that stay drive the removed stages' wire
+# too. A second round on the extracted result therefore corrects any pin
+# still outside the window, without the guard band.
 source flow/sram_clock.tcl
 set core_mean [mean_clock_arrival clk_core slow]
 set lead_target [expr {($::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_MAX)) / 2.0}]
+set lead_guard [expr {$::env(ECO_ROUND) == 1 ? $::env(SRAM_LEAD_GUARD) : 0.0}]
 set rejoined {}
 set chain_eco_buffers 0
 foreach inst [$block getInsts] {
@@ -35,11 +41,31 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm A_CLK]
   set lead [sram_clock_lead $iterm $core_mean]
   set chain [sram_chain $iterm]
-  utl::info FLW 53 [format "%s leads the clk_core mean by %.3f ns after routing, %d chain stages" \
-    [$iterm getName] $lead [llength $chain]]
-  if {$lead < $::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_GUARD)} {
+  utl::info FLW 53 [format "round %d: %s leads the clk_core mean by %.3f ns, %d chain stages" \
+    $::env(ECO_ROUND) [$iterm getName] $lead [llength $chain]]
+  if {$lead < $::env(SRAM_LEAD_MIN) + $lead_guard} {
+    # Chain buffers first take the larger size, from the pin backwards, while
+    # each step brings the lead nearer the target. Their wires stay as they
+    # are, so the extracted parasitics still hold and the timer's lead is
+    # exact.
+    set upsized 0
+    foreach buffer [lreverse $chain] {
+      if {[[$buffer getMaster] getName] ne $::env(SRAM_CLOCK_BUFFER)} continue
+      replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_FAST_BUFFER)
+      set faster [sram_clock_lead $iterm $core_mean]
+      if {abs($faster - $lead_target) >= abs($lead - $lead_target)} {
+        replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_BUFFER)
+        break
+      }
+      set lead $faster
+      incr upsized
+    }
+    utl::info FLW 57 [format "%s: %d chain buffers upsized, lead %.3f ns" [$iterm getName] $upsized $lead]
+  }
+  if {$lead < $::env(SRAM_LEAD_MIN) + $lead_guard} {
     # Stages before the last one go, from the pin backwards, while each
     # brings the lead nearer the target. The buffer by the pin stays.
+    set chain [sram_chain $iterm]
     set arrivals [lmap buffer $chain {late_arrival [$buffer getName]/A}]
     set pin_arrival [late_arrival [$iterm getName]]
     set drop 0
@@ -57,7 +83,7 @@ foreach inst [$block getInsts] {
       }
     }
     utl::info FLW 55 [format "%s: %d chain stages removed, lead %.3f ns expected" [$iterm getName] $drop $predicted]
-  } elseif {$lead > $::env(SRAM_LEAD_MAX) - $::env(SRAM_LEAD_GUARD)} {
+  } elseif {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
     # Each stage added beside the pin's driver takes about the delay of the
     # chain's last stage, which drives the same wire.
     set last [lindex $chain end]
@@ -71,7 +97,7 @@ foreach inst [$block getInsts] {
     set add [expr {int(round(($lead - $lead_target) / $delay))}]
     for {set index 0} {$index < $add} {incr index} {
       incr chain_eco_buffers
-      lengthen_sram_chain $iterm $::env(SRAM_CLOCK_BUFFER) sram_clock_eco_buffer$chain_eco_buffers
+      lengthen_sram_chain $iterm $::env(SRAM_CLOCK_BUFFER) sram_clock_eco$::env(ECO_ROUND)_buffer$chain_eco_buffers
     }
     utl::info FLW 55 [format "%s: %d chain stages added, lead %.3f ns expected" [$iterm getName] $add \
       [expr {$lead - $add * $delay}]]

@@ -111,7 +111,9 @@ SRAM_CLOCK_TOLERANCE := 0.05
 SRAM_CLOCK_BUFFER := sg13g2_buf_4
 SRAM_CLOCK_STEP := 200
 SRAM_CLOCK_STAGE_DELAY := 0.2
-# After routing, a lead outside the window gets a chain stage more or less
+# After routing, a lead outside the window gets larger chain buffers or a
+# chain stage more or less
+SRAM_CLOCK_FAST_BUFFER := sg13g2_buf_8
 SRAM_LEAD_MIN := 0.3
 SRAM_LEAD_MAX := 0.5
 # The ECO aims inside the window by this much, for the difference between
@@ -158,4 +160,4 @@ RC_FAST_FACTOR := 0.89
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r10
+RUN_NAME := r12

@@ -197,3 +197,36 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,481
      - 59.8%
      - :doc:`r11_release`
+   * - r12a, trial
+     - 861b52d, clone stage keeping loads on loops through their source
+     - clone stage, ``rtl`` alone
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not reached
+     - 108 copies
+     - not recorded
+     - :doc:`r12_rtl_clones`
+   * - r12b, trial
+     - 861b52d, clone stage copying datapath and select registers only
+     - global route, ``rtl`` alone on the clone stage
+     - -0.116 at global route (flow, on the reset bypass bound), +0.31 on ``clk_core``
+     - -3.211 (flow)
+     - +0.016 at the fast corner (flow)
+     - 0
+     - not reached
+     - 36,289 at global route
+     - 59.7%
+     - :doc:`r12_rtl_clones`
+   * - r12c, trial
+     - r12b with the ECO in two rounds, chain buffers upsized for short SRAM leads
+     - routed, ECO, GDS, views
+     - -0.103 (flow, on the reset bypass bound)
+     - -2.613 (flow)
+     - +0.052 at the fast corner (flow)
+     - 0
+     - 0 router markers
+     - 36,465
+     - 59.8%
+     - :doc:`r12_release`

@@ -5,9 +5,6 @@ source scripts/check_results.tcl
 # Limit of the specification
 set max_loads 24
 
-set datapath_units {u_history u_delay_buffer u_time_interpolator u_equalizer u_combiner u_stream_out}
-set weight_registers {u_pass_control {bank_weight row}}
-
 if {![file exists $::env(CHECK_DB)]} {
   result database 0 "$::env(CHECK_DB) is missing"
   finish
@@ -16,61 +13,9 @@ read_db $::env(CHECK_DB)
 note database $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# Unit of each top-level net that a unit output drives
-# Flattening names a register after the net it drives, so a unit's output
-# register carries the top-level net's name rather than the unit's.
-proc output_ports {module} {
-  set ports {}
-  set file [open rtl/$module.sv]
-  foreach line [split [read $file] "\n"] {
-    set line [regsub {//.*$} $line ""]
-    if {[regexp {^\s*output\s} $line]} {
-      lappend ports [lindex [regexp -all -inline {\w+} $line] end]
-    }
-  }
-  close $file
-  return $ports
-}
-set unit_of_net {}
-set file [open rtl/ceq.sv]
-set instance ""
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(ceq_\w+)\s+(?:#\(.*\)\s*)?(u_\w+)\s*\($} $line -> module instance]} {
-    set outputs [output_ports $module]
-  } elseif {$instance ne "" && [regexp {^\s*\);} $line]} {
-    set instance ""
-  } elseif {$instance ne "" && [regexp {^\s*\.(\w+)\s*\((.*)\)\s*,?\s*$} $line -> port expression]} {
-    if {$port ni $outputs} continue
-    foreach net [regexp -all -inline {[A-Za-z_]\w*} $expression] {
-      dict set unit_of_net $net $instance
-    }
-  }
-}
-close $file
+# Datapath registers and units of the plan
+source flow/register_groups.tcl
 note units "[dict size $unit_of_net] top-level nets driven by unit outputs"
-
-# Unit and base name of a register, with any clone suffix removed
-proc register_origin {name} {
-  set name [regsub {_clone\d+$} $name ""]
-  set name [regsub {\$.*$} $name ""]
-  set parts [split $name .]
-  if {[llength $parts] > 1 && [string match u_* [lindex $parts 0]]} {
-    set unit [lindex $parts 0]
-    set base [lindex $parts end]
-  } else {
-    set base [lindex $parts 0]
-    set unit [expr {[dict exists $::unit_of_net [regsub {\\?\[.*$} $base ""]] \
-      ? [dict get $::unit_of_net [regsub {\\?\[.*$} $base ""]] : "top"}]
-  }
-  return [list $unit [regsub {\\?\[.*$} $base ""]]
-}
-proc is_datapath {name} {
-  lassign [register_origin $name] unit base
-  if {$unit in $::datapath_units} {
-    return 1
-  }
-  return [expr {[dict exists $::weight_registers $unit] && $base in [dict get $::weight_registers $unit]}]
-}
 
 # Real sinks of a net, through buffers and inverters
 # Antenna diodes that routing adds are not counted as loads.
