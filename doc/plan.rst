@@ -538,7 +538,7 @@ The flow shares tie cells after global placement and counts them that way in the
 The registers that the layout may copy take the core reset, so that a copy starts from its source's state after reset (*sweetpea-ceq verification*, section Layout against the RTL), and the reset pin of their flops no longer needs a tie cell.
 The four-tap RTL of commit b8ee500 synthesizes to 27,963 cells, the eight macros included.
 Its placement in run r06 counts 34,602 cells after repair, of which 650 are tie cells, 5,841 buffers and 3,117 flops (99 of them clones), at 57.86% utilization.
-Routed in the release run r11 it has 36,481 cells, of which 612 are tie cells, 7,628 buffers, 35 clock gates and 3,117 flops (99 of them clones), at 59.78% utilization.
+Routed in the release run r12 it has 36,465 cells, of which 612 are tie cells, 7,618 buffers, 35 clock gates and 3,110 flops (92 of them clones), at 59.81% utilization.
 Without its tie cells that is 3,493 cells more than the r01 count.
 Most of the rise comes from the clones and repair margins that the flow has gained since run r01, which took the three-tap placement from 29,940 cells (run r01b) to 31,840 (run r05).
 

@@ -230,3 +230,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,465
      - 59.8%
      - :doc:`r12_release`
+   * - r12, release 1.0.1 from a clean checkout
+     - b8b3262
+     - routed, ECO, GDS, views, full sign-off, own checks, ``--release``
+     - +0.781, +0.281 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.047 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 36,465
+     - 59.8%
+     - :doc:`r12_release`, :doc:`r12_rtl_clones`
