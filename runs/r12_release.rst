@@ -16,7 +16,9 @@ One own check failed in the same run: ``latency``, whose stage 3 (the time inter
 It stands in ``signoff/pending`` under the key ``latency``.
 The other six own checks passed, the clone comparison and all eight SRAM leads among them.
 
-The ``--release`` run and its verdict are recorded below.
+``signoff run signoff/ceq.toml --release`` on the same build, from the same checkout brought to commit 49d907d (these records, with ``runs/signoff.csv`` and ``signoff/pending`` of this run), took 442 s and ended **SIGNOFF PASS**: 31 checks pass, ``record`` among them, which finds the figures as this run wrote them.
+Its DRC notes that the kit's extra rules are not run on a release of over 10,000 cells, and that density was not checked.
+The sign-off command's verdict does not cover the project's own checks, so with the latency miss the block is still **not signed off**.
 
 What was run
 ============

@@ -10,6 +10,7 @@ The block is **not signed off**, since one of the project's own checks misses it
 Release 1.0.1 is commit b8b3262.
 Run r12 built it from a clean checkout of that commit with an empty build folder and ran the whole sign-off, 3,045 s in all, which ended SIGNOFF PASS with 30 checks passing, the comparison of the final netlist with the RTL among them (`runs/r12_release.rst`).
 The project's own latency check failed in the same run: stage 3 of the read path keeps 0.466 ns of setup slack against at least 0.5 ns, and it stands in `signoff/pending`.
+`signoff run signoff/ceq.toml --release` on the same build took 442 s and ended SIGNOFF PASS with 31 checks, the record among them.
 The other own checks passed.
 The RTL comparison, open in release 1.0, passes because the clone stage no longer copies control registers (`runs/r12_rtl_clones.rst`).
 RTL freeze is declared at commit b8ee500, the four-tap RTL: a later change to the RTL needs a reason from a report, a review or a failing test.
