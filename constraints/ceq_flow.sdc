@@ -13,6 +13,15 @@ set_input_delay {*}$core_clock 0.0 [get_ports test_mode]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
+# Read path margin
+# Each stage from the SRAM reads to out_data must keep 0.5 ns of setup slack
+# after routing, where repair aims at 0.1 ns. The time interpolator's products
+# and the H copies that they feed are the tightest stages (0.466 ns at stage 3
+# in run r12), so their registers take 0.4 ns more setup uncertainty here,
+# for repair only.
+set read_path_registers [get_cells {u_time_interpolator.product_* h_i_copy* h_q_copy*}]
+set_clock_uncertainty -setup 0.7 [get_pins -of_objects $read_path_registers -filter "name == CLK"]
+
 # Slew limit for repair
 # The SRAM inputs allow 0.6 ns at the slow corner, and nets into them that
 # were estimated within it came out up to 0.96 ns once routed and extracted.

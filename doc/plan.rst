@@ -249,6 +249,8 @@ The builder reads every sum before it writes any estimate of the same bank, and 
 A delay-buffer word holds the data REs of an even/odd subcarrier pair, the even one in [31:0] and the odd one in [63:32], each with I in the upper 16 bits.
 The RE of place ``s``, symbol ``l`` and subcarrier ``sc`` is at word ``(s * 14 + l) * P + sc div 2``, written by bit mask.
 The largest address is 671 for an NB-IoT group of 8 and 1,007 for an LTE-M group of 2, both inside 1,024 words.
+A pass reads the REs of a subcarrier pair one after the other, and the macro's output holds the word of its last read until it reads again, so the second RE of a pair reads no macro.
+Each macro keeps the address of the word at its output, and any write to that macro ends the hold, since a write leaves the output alone but may change the word.
 
 A combiner word holds ``SI`` in [63:42], ``SQ`` in [41:20] and ``SD`` in [19:0], the same layout as ``out_data``.
 The 1,024 words cover the largest ``K`` of 900.
@@ -551,10 +553,13 @@ A gate whose registers lie both north and south of the history island gets a cop
 A register or gate clock pin over 250 um from its driver gets a leaf buffer beside it, which takes its clock from the node of its branch whose arrival comes nearest the register mean less 0.3 ns; these are mostly flow clones placed by their loads far from their gate's other registers (32 leaf buffers in run r10, *Run r10: clock-pin slew, SRAM leads and the ECO drive*).
 The SRAM clock pins are taken off the tree while it is built and then hung on an earlier node through a chain of buffers, so that they are clocked 0.3 to 0.5 ns ahead of the mean register arrival at the slow corner.
 Routing moves each lead by up to about 0.35 ns, so the ECO on the routed database measures the leads again on extracted parasitics and, for a lead outside the window less 0.04 ns, aims at 0.4 ns.
-A lead that is too short first gets larger chain buffers, whose effect the timer measures exactly since the wires stay, and then loses stages, and a lead that is too long gains stages, each as many as the chain's own stage delays say.
+A lead that is too short first gets larger chain buffers, whose effect the timer measures exactly since the wires stay, and then loses stages, and a lead that is too long first gets back the smaller size on buffers that an earlier round enlarged and then gains stages, each as many as the chain's own stage delays say.
 The ECO runs twice, the second time on the first one's extracted layout and without the 0.04 ns band, because a removed stage leaves its wire to the stages that stay and so removes less delay than its own (delay buffer 0 came to 0.280 ns in run r12 where 0.388 ns was expected).
 It always keeps the buffer by the pin, whose short wire holds the pin's slew.
 The clock nets are routed on Metal4 and Metal5, whose resistance the tree was built for.
+The tree builder takes ``sg13g2_buf_8`` for roots, trunks and balancing chains, with a buffer every 200 um, and ``sg13g2_buf_4`` for sink clusters, register drivers and the trim, since eight registers and a 50 um cluster are 30 to 45 fF and the root buffer would otherwise land at every leaf branch point (release 1.0 had 381 ``buf_16`` in its tree).
+The tree is legalized before the trim, so that the trim balances the placement that stays.
+A few long clock nets detour round the SRAMs once routed and come out at up to 3.8 times the estimate, so the ECO trims the register arrivals again on the extracted clocks, in each of its rounds, down to a spread of 0.15 ns as the trim predicts it, and then adds ``clk_axi`` delay if that tree's mean falls more than 0.05 ns behind (*Run r13: clock balance and power*).
 That lead is the delay-buffer read's margin (a 7.3 ns read in a 10 ns period), and it also eases hold at the SRAM inputs.
 The ``clk_axi`` tree holds about 80 registers against about 3,000 on ``clk_core``, so buffers at its root bring its mean arrival to that of ``clk_core``, since the crossing between them is timed as one domain.
 
@@ -589,3 +594,4 @@ The tap count had been chosen from placed counts that held one tie cell for ever
 The random runs of the sign-off comparison between layout and RTL differed on registers whose fan-in held flow clones of registers without a reset, so the registers that the layout may copy now take the core reset (*sweetpea-ceq verification*, section Layout against the RTL).
 The bench cases were written again from the model for four taps, and the workload gained segments long enough for a pass to read all four taps.
 A later change to the RTL needs a reason from a report, a review or a failing test, and names it in its commit.
+Release 1.1 changed the delay buffer after the freeze, for the sign-off power report of release 1.0, in which the two delay buffers took 8.1 mW of 32.7 mW and read every word twice (*Run r13: clock balance and power*).

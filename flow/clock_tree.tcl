@@ -76,12 +76,114 @@ foreach inst [$block getInsts] {
 # The kit's cells allow a fanout of 8, clock nets too, so leaf clusters hold
 # at most 8 sinks. The clock gates are sinks of the upper tree, and each
 # gated net gets its own tree below its gate. Dummy loads are left out, so
-# every cell of the tree drives a clock pin.
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+# every cell of the tree drives a clock pin. Left to infer the cluster
+# buffer, the tree builder sizes it for a wire across the whole core and
+# falls back to the largest cell of the list, so we name it, and the
+# branches take the root buffer.
+set leaf_cell [lindex $::env(CTS_BUFFERS) end]
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -tree_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_buffer $leaf_cell -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Buffer sizes by stage
+# The tree builder also puts its root buffer at every leaf branch point, so
+# a gated tree too small for sink clusters drives its registers from it,
+# six or so to a buffer. A tree buffer that drives only register clock pins
+# takes the cluster buffer's size where the slew at its loads stays within
+# 0.2 ns at the slow corner, about 0.13 ns at the typical one, so that every
+# register hangs on the same cell. The cluster buffers of the gate tree
+# drive wires of up to 1.5 mm between gates and take the root buffer's size.
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set downsized 0
+set upsized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name]} continue
+  set net [[$inst findITerm X] getNet]
+  set registers_only 1
+  foreach iterm [load_pins $net] {
+    if {![is_register [$iterm getInst]]} {
+      set registers_only 0
+    }
+  }
+  set cell [[$inst getMaster] getName]
+  if {!$registers_only} {
+    if {$cell ne $::env(CTS_ROOT_BUFFER)} {
+      replace_cell $name $::env(CTS_ROOT_BUFFER)
+      incr upsized
+    }
+    continue
+  }
+  if {$cell eq $leaf_cell} continue
+  replace_cell $name $leaf_cell
+  set slew 0.0
+  foreach iterm [load_pins $net] {
+    set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+  }
+  if {$slew <= 0.2} {
+    incr downsized
+  } else {
+    replace_cell $name $cell
+  }
+}
+utl::info FLW 48 "$downsized register drivers take $leaf_cell, $upsized gate tree buffers take $::env(CTS_ROOT_BUFFER)"
+
+# Fanout of the tree
+# At the end of the tree stage of trial r13a, two branch buffers below the
+# estimate builder's south gate drove 16 registers each, over the kit's
+# fanout limit of 8. A tree net over the limit has its loads split by place,
+# along the longer axis of their spread, among leaf buffers of up to 8 loads
+# each, and the trim below removes no balancing buffer whose driver would
+# then exceed it.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads [load_pins $net]
+  if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+  set points {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set count [expr {int(ceil(double([llength $points]) / $::env(CTS_CLUSTER_SIZE)))}]
+  set size [expr {int(ceil(double([llength $points]) / $count))}]
+  for {set first 0} {$first < [llength $points]} {incr first $size} {
+    set group [lrange $points $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    incr split_buffers
+    insert_buffer -load_pins [lmap point $group {[lindex $point 0] getName}] -buffer_cell $leaf_cell \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
+      -buffer_name clock_split_buffer$split_buffers -net_name clock_split$split_buffers
+  }
+}
+utl::info FLW 49 "$split_buffers leaf buffers split tree nets over $::env(CTS_CLUSTER_SIZE) loads"
+
+# Legal places for the tree
+# The trim below balances the arrivals of this placement, so the tree
+# builder's buffers are legalized first. Legalized only at the end, they
+# moved the earliest registers by up to 60 ps after the trim.
+detailed_placement
 estimate_parasitics -placement
 
 # Far sinks
@@ -225,7 +327,7 @@ if {$leaf_buffers} {
 # gated subtrees up to 0.2 ns before it. We take the latest and the earliest
 # register in turn, by their late arrival at the slow corner. Above the
 # latest, the lowest balancing buffer goes whose removal keeps its subtree
-# no earlier than the earliest register. Above the earliest, a buffer goes
+# no earlier than the earliest register and its driver within 8 loads. Above the earliest, a buffer goes
 # in front of the highest node whose subtree stays no later than the latest
 # register, or else in front of the early registers on its own net. An
 # insertion that makes the latest register later is taken back. The resizer
@@ -284,7 +386,7 @@ set tried {}
 set step [expr {[llength $balance_delays] ? [tcl::mathop::+ {*}$balance_delays] / [llength $balance_delays] : 0.0}]
 set arrivals [core_register_arrivals $register_pins]
 set spread_before [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-for {set round 0} {$round < 60 && $step > 0} {incr round} {
+for {set round 0} {$round < 120 && $step > 0} {incr round} {
   set cones {}
   set paths {}
   dict for {iterm time} $arrivals {
@@ -309,6 +411,8 @@ for {set round 0} {$round < 60 && $step > 0} {incr round} {
     set name [[$input getInst] getName]
     if {![string match delaybuf_*_clk_core $name]} continue
     set delay [expr {[late_arrival $name/X] - [late_arrival $name/A]}]
+    set merged [expr {[llength [load_pins [$input getNet]]] - 1 + [llength [load_pins [[[$input getInst] findITerm X] getNet]]]}]
+    if {$merged > $::env(CTS_CLUSTER_SIZE)} continue
     if {[lindex [dict get $cones $input] 0] - $delay >= $low} {
       remove_buffers [list $name]
       incr trim_removed
@@ -517,7 +621,8 @@ foreach iterm $sram_clock_pins {
 # The leaf and trim buffers, delay and SRAM chains are clock nets, routed like the trees
 foreach inst [$block getInsts] {
   if {![string match clock_trim_buffer* [$inst getName]] && ![string match clk_axi_delay* [$inst getName]] \
-    && ![string match sram_clock_buffer* [$inst getName]] && ![string match clock_leaf_buffer* [$inst getName]]} continue
+    && ![string match sram_clock_buffer* [$inst getName]] && ![string match clock_leaf_buffer* [$inst getName]] \
+    && ![string match clock_split_buffer* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

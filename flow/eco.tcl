@@ -19,6 +19,270 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Register skew trim on the extracted clocks
+# The tree stage balances on placement estimates. A few long clock nets come
+# out of routing 1.6 to 3.8 times the estimate, where the router takes them
+# round the SRAMs on Metal4 and Metal5, and they make their branches up to
+# 0.44 ns later. We trim on the extracted parasitics, a move per round as the
+# tree stage does, working on whichever end lies farther from the register
+# mean. The late end loses a balancing buffer, or else a buffer of its branch
+# gets the next size. The early end gets a buffer in front of the highest
+# node whose subtree stays no later than the latest register.
+proc tree_inputs {iterm} {
+  set inputs {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $cell]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match sg13g2_buf_* $cell]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    lappend inputs $input
+    set net [$input getNet]
+  }
+  return $inputs
+}
+proc core_arrival {name} {
+  return [dict get [pin_clock_arrivals [sta::find_pin $name]] clk_core slow]
+}
+proc core_register_arrivals {pins} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm $pins {
+    set times [clock_arrivals $iterm]
+    if {[dict exists $times clk_core slow]} {
+      dict set arrivals $iterm [dict get $times clk_core slow]
+    }
+  }
+  return $arrivals
+}
+proc wire_capacitance {net} {
+  return [expr {[[sta::find_net [$net getName]] wire_capacitance [sta::find_scene slow] max] * 1e15}]
+}
+proc net_loads {net} {
+  return [lsearch -all -inline -not [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : ""}}] {}]
+}
+proc net_driver {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+proc cell_size {cell} {
+  return [lindex [split $cell _] end]
+}
+
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lappend register_pins [$inst findITerm CLK]
+  }
+}
+set arrivals [core_register_arrivals $register_pins]
+set times [dict values $arrivals]
+set trim_center [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set spread_before [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+set trim_sizes [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+set trim_cell [lindex $::env(CTS_BUFFERS) end]
+set trim_buffers 0
+set trim_removed 0
+set trim_resized 0
+set trim_loads {}
+set tried {}
+for {set round 0} {$round < $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
+  set cones {}
+  set paths {}
+  dict for {iterm time} $arrivals {
+    set path [tree_inputs $iterm]
+    dict set paths $iterm $path
+    foreach input $path {
+      if {[dict exists $cones $input]} {
+        lassign [dict get $cones $input] low high
+        dict set cones $input [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+      } else {
+        dict set cones $input [list $time $time]
+      }
+    }
+  }
+  set sorted [lsort -real -stride 2 -index 1 $arrivals]
+  lassign [lrange $sorted 0 1] early low
+  lassign [lrange $sorted end-1 end] late high
+  if {$high - $low <= $::env(CLOCK_TRIM_SPREAD)} break
+  set sides [expr {$high - $trim_center >= $trim_center - $low ? {late early} : {early late}}]
+
+  set changed 0
+  set added ""
+  foreach side $sides {
+    if {$side eq "late"} {
+      # A balancing buffer goes where one of its nets is a short stub, so
+      # that the driver before it takes over a wire of the same length.
+      foreach input [dict get $paths $late] {
+        set inst [$input getInst]
+        set name [$inst getName]
+        if {![string match delaybuf_*_clk_core $name] && ![string match clock_trim_buffer* $name]} continue
+        set delay [expr {[core_arrival $name/X] - [core_arrival $name/A]}]
+        if {[lindex [dict get $cones $input] 0] - $delay < $low} continue
+        set in_net [$input getNet]
+        set out_net [[$inst findITerm X] getNet]
+        set upstream [net_driver $in_net]
+        if {$upstream eq "NULL" || [cell_size [[$upstream getMaster] getName]] < [cell_size [[$inst getMaster] getName]]} continue
+        if {[llength [net_loads $in_net]] - 1 + [llength [net_loads $out_net]] > $::env(CTS_CLUSTER_SIZE)} continue
+        if {min([wire_capacitance $in_net], [wire_capacitance $out_net]) > $::env(CLOCK_TRIM_STUB)} continue
+        set load [lindex [net_loads $out_net] 0]
+        lappend trim_loads [list [[$load getInst] getName] [[$load getMTerm] getName]]
+        utl::info FLW 59 [format "%s removed, %.3f ns off %s" $name $delay [[$late getInst] getName]]
+        remove_buffers [list $name]
+        incr trim_removed
+        set changed 1
+        break
+      }
+      if {$changed} break
+
+      # Else the buffer of the branch that drives the most wire gets the next
+      # size, and keeps it if the latest register comes earlier and no
+      # register of its subtree falls below the earliest.
+      set candidates {}
+      foreach input [dict get $paths $late] {
+        set inst [$input getInst]
+        set cell [[$inst getMaster] getName]
+        set index [lsearch -exact $trim_sizes $cell]
+        if {$index < 0 || $index == [llength $trim_sizes] - 1 || [dict exists $tried [$inst getName]]} continue
+        lappend candidates [list $inst $cell [lindex $trim_sizes $index+1] [wire_capacitance [[$inst findITerm X] getNet]]]
+      }
+      foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+        lassign $candidate inst cell bigger
+        dict set tried [$inst getName] 1
+        replace_cell [$inst getName] $bigger
+        set trial [core_register_arrivals $register_pins]
+        set subtree [lmap iterm [dict keys $trial] {expr {[lsearch -exact [dict get $paths $iterm] [$inst findITerm A]] >= 0 ? [dict get $trial $iterm] : 1e9}}]
+        if {[dict get $trial $late] < $high - 0.005 && [tcl::mathfunc::min {*}$subtree] >= $low} {
+          utl::info FLW 59 [format "%s from %s to %s, %.3f ns off %s" [$inst getName] $cell $bigger \
+            [expr {$high - [dict get $trial $late]}] [[$late getInst] getName]]
+          incr trim_resized
+          set changed 1
+          break
+        }
+        replace_cell [$inst getName] $cell
+      }
+      if {$changed} break
+    } else {
+      set loads {}
+      foreach input [dict get $paths $early] {
+        if {[dict exists $tried [list [$input getName]]] || [lindex [dict get $cones $input] 1] + $::env(CLOCK_TRIM_STEP) > $high} break
+        set loads [list $input]
+      }
+      if {![llength $loads]} {
+        foreach other [[$early getNet] getITerms] {
+          if {[dict exists $arrivals $other] && [dict get $arrivals $other] + $::env(CLOCK_TRIM_STEP) <= $high} {
+            lappend loads $other
+          }
+        }
+      }
+      set names [lmap iterm $loads {$iterm getName}]
+      if {![llength $names] || [dict exists $tried $names]} continue
+      dict set tried $names 1
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      incr trim_buffers
+      insert_buffer -load_pins $names -buffer_cell $trim_cell \
+        -location [list [expr {$sum_x / [llength $loads] / double($dbu)}] [expr {$sum_y / [llength $loads] / double($dbu)}]] \
+        -buffer_name clock_trim_buffer_eco$::env(ECO_ROUND)_$trim_buffers -net_name clock_trim_eco$::env(ECO_ROUND)_$trim_buffers
+      set added [lindex $loads 0]
+      [$added getNet] setSigType CLOCK
+      if {[dict exists $cones $added]} {
+        lassign [dict get $cones $added] from to
+      } else {
+        set from [dict get $arrivals $added]
+        set to $from
+      }
+      utl::info FLW 59 [format "trim buffer before %s, subtree %.3f to %.3f ns" [lindex $names 0] $from $to]
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} break
+
+  # An insertion that makes the latest register later is taken back, found
+  # as the driver of its loads since insert_buffer numbers its name.
+  set arrivals [core_register_arrivals $register_pins]
+  if {$added ne "" && [tcl::mathfunc::max {*}[dict values $arrivals]] > $high} {
+    set inserted [[net_driver [$added getNet]] getName]
+    if {![string match clock_trim_buffer_eco* $inserted]} {
+      utl::error FLW 58 "no trim buffer drives [$added getName]"
+    }
+    utl::info FLW 59 "$inserted taken back"
+    remove_buffers [list $inserted]
+    lappend trim_loads [list [[$added getInst] getName] [[$added getMTerm] getName]]
+    incr trim_buffers -1
+    set arrivals [core_register_arrivals $register_pins]
+  }
+}
+set times [dict values $arrivals]
+utl::info FLW 57 [format "clk_core trim on the extracted clocks, %d rounds: %d balancing buffers removed, %d resized, %d added, register arrivals %.3f to %.3f ns (%.3f) against a spread of %.3f ns" \
+  $round $trim_removed $trim_resized $trim_buffers [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+  [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $spread_before]
+
+# clk_axi on the trimmed clk_core mean
+# The trim moves the clk_core register mean, and clk_axi follows it with
+# delay buffers at its root as at the tree stage.
+set axi_pins {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set iterm [$inst findITerm CLK]
+  if {[dict exists [clock_arrivals $iterm] clk_axi slow]} {
+    lappend axi_pins $iterm
+  }
+}
+proc axi_mean {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [dict get [clock_arrivals $iterm] clk_axi slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set trim_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set axi_port [$block findBTerm clk_axi]
+set port_box [$axi_port getBBox]
+set axi_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set axi_y [expr {[$port_box yMin] / double($dbu) - 10.0}]
+set axi_eco_buffers 0
+while {[axi_mean $axi_pins] < $trim_mean - $::env(AXI_CLOCK_TOLERANCE) / 2.0 && $axi_eco_buffers < 4} {
+  incr axi_eco_buffers
+  insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $::env(AXI_DELAY_BUFFER) \
+    -location [list [expr {$axi_x - 4.0 * $axi_eco_buffers}] $axi_y] \
+    -buffer_name clk_axi_eco$::env(ECO_ROUND)_delay$axi_eco_buffers -net_name clk_axi_eco$::env(ECO_ROUND)_delay$axi_eco_buffers
+}
+foreach inst [$block getInsts] {
+  if {![string match clk_axi_eco*_delay* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setSigType CLOCK
+    }
+  }
+}
+utl::info FLW 63 [format "clk_axi: %d delay buffers more, registers at %.3f ns against %.3f ns on clk_core" \
+  $axi_eco_buffers [axi_mean $axi_pins] $trim_mean]
+
 # SRAM clock leads on the extracted clocks
 # Routing moves each lead by up to about 0.2 ns from what the tree stage
 # set. In run r09 one stage more or less for each pin outside the window
@@ -60,7 +324,7 @@ foreach inst [$block getInsts] {
       set lead $faster
       incr upsized
     }
-    utl::info FLW 57 [format "%s: %d chain buffers upsized, lead %.3f ns" [$iterm getName] $upsized $lead]
+    utl::info FLW 61 [format "%s: %d chain buffers upsized, lead %.3f ns" [$iterm getName] $upsized $lead]
   }
   if {$lead < $::env(SRAM_LEAD_MIN) + $lead_guard} {
     # Stages before the last one go, from the pin backwards, while each
@@ -83,7 +347,26 @@ foreach inst [$block getInsts] {
       }
     }
     utl::info FLW 55 [format "%s: %d chain stages removed, lead %.3f ns expected" [$iterm getName] $drop $predicted]
-  } elseif {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
+  }
+  if {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
+    # Chain buffers that an earlier round upsized go back first, the same way
+    set downsized 0
+    foreach buffer [lreverse $chain] {
+      if {[[$buffer getMaster] getName] ne $::env(SRAM_CLOCK_FAST_BUFFER)} continue
+      replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_BUFFER)
+      set slower [sram_clock_lead $iterm $core_mean]
+      if {abs($slower - $lead_target) >= abs($lead - $lead_target)} {
+        replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_FAST_BUFFER)
+        break
+      }
+      set lead $slower
+      incr downsized
+    }
+    if {$downsized} {
+      utl::info FLW 62 [format "%s: %d chain buffers downsized, lead %.3f ns" [$iterm getName] $downsized $lead]
+    }
+  }
+  if {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
     # Each stage added beside the pin's driver takes about the delay of the
     # chain's last stage, which drives the same wire.
     set last [lindex $chain end]
@@ -211,6 +494,14 @@ foreach inst [$block getInsts] {
 }
 foreach net $rejoined {
   dict set touched [$net getName] $net
+}
+foreach pin $trim_loads {
+  set inst [$block findInst [lindex $pin 0]]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm [lindex $pin 1]] getNet]
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
 }
 utl::info FLW 52 "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_eco_repair_congestion.rpt

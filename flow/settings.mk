@@ -89,11 +89,18 @@ MAX_UTILIZATION := 75
 
 # Clock tree
 # Leaf clusters of 8 keep clock nets within the kit's fanout limit of 8.
-CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-CTS_ROOT_BUFFER := sg13g2_buf_16
+# CTS_BUFFERS is the cell of the register stage, the leaf clusters and the
+# trim, CTS_ROOT_BUFFER that of the roots, branches and balancing chains.
+# With buf_16 as the root buffer run r11's tree held 381 buf_16 and 708
+# buf_8, since the tree builder places the root buffer at every leaf branch
+# point and in every balancing chain.
+CTS_BUFFERS := sg13g2_buf_4
+CTS_ROOT_BUFFER := sg13g2_buf_8
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 50
-CTS_BUFFER_DISTANCE := 100
+# A buf_8 drives 200 um of clock wire and a few buffer inputs, about 60 fF,
+# at well under 0.1 ns of slew at the slow corner.
+CTS_BUFFER_DISTANCE := 200
 # A clock pin farther than this from its driver gets a leaf buffer beside it.
 # On the tree of trial r10a most sinks that lay over 120 um from
 # their drivers were 100 to 250 um from a branch buffer, as the tree builder
@@ -121,6 +128,14 @@ SRAM_LEAD_MAX := 0.5
 SRAM_LEAD_GUARD := 0.04
 # A hold cell that the ECO adds on a net longer than this gets a buffer
 ECO_DRIVE_REACH := 200
+# The ECO's clk_core trim on the extracted clocks stops at this spread, which
+# leaves room for the rerouting of the nets that it changes. A trim buffer
+# adds about CLOCK_TRIM_STEP, and a balancing buffer is removed only where
+# one of its nets carries under CLOCK_TRIM_STUB fF of wire.
+CLOCK_TRIM_SPREAD := 0.15
+CLOCK_TRIM_ROUNDS := 150
+CLOCK_TRIM_STEP := 0.1
+CLOCK_TRIM_STUB := 15
 
 # Timing repair on the tree
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
@@ -160,4 +175,4 @@ RC_FAST_FACTOR := 0.89
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r12
+RUN_NAME := r13

@@ -2,6 +2,8 @@
 // stream input writes one RE per cycle into the even or odd half of a word by
 // bit mask, and the pass reads one word per cycle at E0. We capture each
 // macro's word at E1 next to its pins and pick the RE's half into Y at E2.
+// A macro's output holds the word of its last read until it reads again, so
+// the second RE of a word that the pass has just read skips the macro.
 module ceq_delay_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,15 +43,37 @@ module ceq_delay_buffer (
   for (genvar m = 0; m < 2; m++) begin : buffer
     logic       store_hit;
     logic       issue_hit;
+    logic       read_hit;
+    logic       word_held;
+    logic [9:0] held_address;
     logic [9:0] address;
 
     assign store_hit = store_valid && store_buffer == 1'(m);
     assign issue_hit = issue_valid && issue_buffer == 1'(m);
+    assign read_hit = issue_hit && !(word_held && held_address == issue_address);
     assign address = store_hit ? store_address : issue_address;
+
+    // Word at the macro's output. A write leaves the output as it is but may
+    // change the word in the array, so it ends the hold.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_held <= 1'b0;
+      end else if (store_hit) begin
+        word_held <= 1'b0;
+      end else if (read_hit) begin
+        word_held <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge pass_clk) begin
+      if (read_hit) begin
+        held_address <= issue_address;
+      end
+    end
 
     ceq_sram_1024x64 memory (
       .clk        (clk),
-      .enable     (store_hit || issue_hit),
+      .enable     (store_hit || read_hit),
       .write      (store_hit),
       .address    (address),
       .write_data ({store_data, store_data}),

@@ -241,3 +241,25 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,465
      - 59.8%
      - :doc:`r12_release`, :doc:`r12_rtl_clones`
+   * - r13a, trial
+     - 212e252 with the delay buffer's read hold, the smaller tree cells and the ECO's skew trim
+     - routed, ECO, GDS, views, full sign-off on a copy of the build
+     - +0.710, +0.195 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.049 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 35,875
+     - 59.0%
+     - :doc:`r13_clock_power`
+   * - r13b, trial
+     - r13a with the read-path margin in the flow SDC and the tree's fanout held to 8
+     - routed, ECO, GDS, views
+     - +0.128 (flow, read-path margin included)
+     - 0 (flow)
+     - +0.035 at the fast corner (flow)
+     - 0
+     - 0 router markers
+     - 36,149
+     - 59.1%
+     - :doc:`r13_clock_power`

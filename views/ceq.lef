@@ -1,4 +1,4 @@
-# Written by flow/views.tcl from the final database of run r12
+# Written by flow/views.tcl from the final database of run r13
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
