@@ -4,7 +4,7 @@ sweetpea-ceq integration notes
 
 ``ceq`` is delivered as one flat hard macro with eight SRAMs inside, built with four taps.
 This page gives what chip integration needs beyond the ports and registers of *sweetpea-ceq interface*.
-Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r12, the release run of 1.0.1, unless a line says otherwise.
+Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r13, the release run of 1.1, unless a line says otherwise.
 
 Outline and pins
 ================
@@ -49,14 +49,14 @@ They are asked to accept exactly these points:
 * the latency from the closing RE of a transmission's last group at the west port to the first RE of its burst at the east port, at most 4,000 ``clk_core`` cycles, about 2,850 cycles for an NB-IoT group of 8 and 3,900 for LTE-M (*sweetpea-ceq design plan*, section Throughput);
 * ``in_ready`` low in the cycle after a group's closing RE and until no build or pass is pending, which on air is never reached, since the next group's first RE comes about 7,100 cycles after the close.
 
-.. include:: ../runs/r12_pins.rst
+.. include:: ../runs/r13_pins.rst
 
 Clocks and resets
 =================
 
 ``clk_core`` and ``clk_axi`` must come from one source, with ``clk_axi`` divided by two and its rising edges on every other ``clk_core`` rising edge at the block's pins.
 The block times the crossing between them as synchronous, so the chip's two clock trees must be balanced to each other at the block's pins.
-The block's own trees reach their registers 2.42 ns after the pins at the slow corner on average (``clk_core`` 2.17 to 2.71 ns, ``clk_axi`` mean 2.32 ns), and the ``clk_axi`` tree is built to the same mean, so the chip balances the two pins and not the registers behind them.
+The block's own trees reach their registers 2.35 ns after the pins at the slow corner on average (``clk_core`` 2.26 to 2.47 ns, ``clk_axi`` mean 2.38 ns; in release 1.0 2.31 to 2.81 ns and 2.43 ns), and the ``clk_axi`` tree is built to the same mean, so the chip balances the two pins and not the registers behind them.
 The Liberty views give the insertion delay of each clock pin, and the chip's tree must allow for it at each corner.
 Both resets are asynchronous and active low, and each is synchronized inside its domain.
 ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and ``rst_axi_n`` for at least 4 ``clk_axi`` cycles.
@@ -90,7 +90,7 @@ The Liberty views give the block's side of each budget.
 The table below reads them at each corner against the budgets of the functional SDC.
 Its margins leave out clock uncertainty and on-chip variation, which the views do not hold, so they are a guide and not a timing result.
 
-.. include:: ../runs/r12_view_table.rst
+.. include:: ../runs/r13_view_table.rst
 
 Power
 =====
@@ -100,8 +100,8 @@ Its supply pins are the TopMetal1 straps, 3 um wide every 100 um, running north-
 TopMetal2 belongs to the chip, and the block draws nothing on it.
 The chip is expected to run TopMetal2 stripes east-west across the block at a pitch of 200 um for each net, VDD at y = 100 um and every 200 um above and VSS 100 um higher, and to drop vias wherever a stripe crosses a strap of its own net.
 The block's static drop is judged with its supply fed only at those crossings, 147 for VDD and 126 for VSS in all.
-In run r12 it was 0.085% (1.02 mV) on VDD and 0.062% (0.74 mV) on VSS, against the budget of 3% on each rail.
-The power on the workload run was 32.9 mW at the typical corner.
+In run r13 it was 0.068% (0.81 mV) on VDD and 0.108% (1.30 mV) on VSS, against the budget of 3% on each rail.
+The power on the workload run was 28.9 mW at the typical corner (32.7 mW in release 1.0).
 
 Hand-off views
 ==============
@@ -109,7 +109,7 @@ Hand-off views
 ``make views`` writes, from the final database, the GDS, the LEF abstract, Liberty at the slow and the fast corner, each in an OpenROAD session of its own corner, the netlist without fill cells, the SPEF of each corner and the SDC of each mode, under ``build/ceq/views/``.
 ``make check-views`` reads each written SDC alone in a fresh session with the hand-off netlist, the kit's Liberty and the SPEF, and fails on a file that it sources, a warning while it is read or an unconstrained endpoint.
 
-.. list-table:: Slack from the hand-off views alone, run r12
+.. list-table:: Slack from the hand-off views alone, run r13
    :header-rows: 1
 
    * - mode
@@ -118,22 +118,22 @@ Hand-off views
      - hold
    * - func
      - slow
-     - +0.483
-     - +0.132
+     - +0.605
+     - +0.179
    * - func
      - fast
-     - +3.790
-     - +0.016
+     - +3.810
+     - +0.035
    * - shift
      - slow
-     - +0.204
-     - +0.132
+     - +0.073
+     - +0.179
    * - shift
      - fast
-     - +2.990
-     - +0.016
+     - +2.959
+     - +0.035
 
-These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +0.781 and +0.281 ns at the slow corner, hold +0.047 ns at the fast corner), which use the sign-off command's own extraction and library.
-The LEF abstract and both Liberty views are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: trial r12c wrote the committed views, and the release run r12 rebuilt them equal.
+These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +0.950 and +0.138 ns at the slow corner, hold +0.056 ns at the fast corner), which use the sign-off command's own extraction and library.
+The LEF abstract and both Liberty views are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: trial r13b wrote the committed views, and the release run r13 rebuilt them equal.
 The Liberty views hold no on-chip variation, since the timing-model writer ignores the derates, and they are written in mode ``func`` only, so ``scan_en`` and the AXI inputs that the design ignores have no arcs.
 The netlist, GDS and SPEF are not committed, and ``make views`` rebuilds them.

@@ -540,7 +540,7 @@ The flow shares tie cells after global placement and counts them that way in the
 The registers that the layout may copy take the core reset, so that a copy starts from its source's state after reset (*sweetpea-ceq verification*, section Layout against the RTL), and the reset pin of their flops no longer needs a tie cell.
 The four-tap RTL of commit b8ee500 synthesizes to 27,963 cells, the eight macros included.
 Its placement in run r06 counts 34,602 cells after repair, of which 650 are tie cells, 5,841 buffers and 3,117 flops (99 of them clones), at 57.86% utilization.
-Routed in the release run r12 it has 36,465 cells, of which 612 are tie cells, 7,618 buffers, 35 clock gates and 3,110 flops (92 of them clones), at 59.81% utilization.
+Routed in the release run r13 it has 36,149 cells, of which 628 are tie cells, 7,531 buffers, 36 clock gates and 3,129 flops (89 of them clones), at 59.11% utilization.
 Without its tie cells that is 3,493 cells more than the r01 count.
 Most of the rise comes from the clones and repair margins that the flow has gained since run r01, which took the three-tap placement from 29,940 cells (run r01b) to 31,840 (run r05).
 
@@ -549,7 +549,7 @@ Clocks
 
 Each clock has its own tree from its port, with at most 8 sinks on a leaf net, since the kit's Liberty limits every net to a fanout of 8.
 The 29 clock gates of the RTL are sinks of the upper tree, and each gated net gets its own subtree.
-A gate whose registers lie both north and south of the history island gets a copy for those on its far side, since the tree builder does not know that wires cross the island only through its gap (four gates got one in the three-tap run r05, six in the four-tap runs).
+A gate whose registers lie both north and south of the history island gets a copy for those on its far side, since the tree builder does not know that wires cross the island only through its gap (four gates got one in the three-tap run r05, six in the four-tap runs up to r12 and seven in r13).
 A register or gate clock pin over 250 um from its driver gets a leaf buffer beside it, which takes its clock from the node of its branch whose arrival comes nearest the register mean less 0.3 ns; these are mostly flow clones placed by their loads far from their gate's other registers (32 leaf buffers in run r10, *Run r10: clock-pin slew, SRAM leads and the ECO drive*).
 The SRAM clock pins are taken off the tree while it is built and then hung on an earlier node through a chain of buffers, so that they are clocked 0.3 to 0.5 ns ahead of the mean register arrival at the slow corner.
 Routing moves each lead by up to about 0.35 ns, so the ECO on the routed database measures the leads again on extracted parasitics and, for a lead outside the window less 0.04 ns, aims at 0.4 ns.

@@ -9,30 +9,8 @@ This record gives the causes that the reports showed, the trials, and the change
 Where the power went
 ====================
 
-The sign-off power run of r11 lists each instance.
-Grouped by role, at the typical corner on the workload:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - r11, mW
-     - share
-   * - SRAMs
-     - 16.65
-     - 51%
-   * - clock network (tree, balancing, trim, leaf and SRAM chain buffers, clock gates)
-     - 6.73
-     - 21%
-   * - flops
-     - 5.38
-     - 16%
-   * - other logic and repair buffers
-     - 3.98
-     - 12%
-   * - leakage, all cells
-     - 0.01
-     - 0%
+The sign-off power run of r11 puts 16.65 mW in the SRAMs (51%), 6.75 mW in the clock network (21%, tree, balancing, trim, leaf and SRAM chain buffers and clock gates), 5.38 mW in the flops (16%) and 3.96 mW in other logic and repair buffers (12%), at the typical corner on the workload; leakage is 0.01 mW of it.
+Its instance table gives each cell's share, and the table at the end of this record compares the releases.
 
 SRAMs
 -----
@@ -208,3 +186,55 @@ The trim predicted 0.144 ns: a pin that joins a net with extracted parasitics is
 Five later variants of the trim (booking that wire delay, a minimum gain for resizes, a cap on raising the early end, a ``clk_axi`` step) each stalled in detailed routing with 20 to 56 violations and were stopped; in one, all 20 were shorts of a 930 um net, merged by a balancing buffer's removal, to the Metal5 stripes over the SRAMs.
 A repeat of the first variant stalled too, in the routing pass after antenna repair, so the ECO's detailed routing does not always settle the same way.
 The flow therefore runs the trim in both rounds of the ECO, the second on the first one's extracted result, and adds ``clk_axi`` delay where its mean falls behind.
+
+Full-flow trials
+================
+
+Trial r13a built the new RTL with the smaller tree cells and the ECO trim from synthesis to the views, and the whole sign-off ran on a copy of its build.
+It met the spread (0.208 ns on sign-off's parasitics, insertion 2.22 ns on average) and the power (28.81 mW), with func setup +0.710 ns, shift +0.195 ns and fast hold +0.049 ns, but failed two checks.
+The electrical check found two branch buffers below the estimate builder's south gate driving 16 registers each, over the kit's fanout limit of 8; the tree stage now splits any tree net over 8 loads among leaf buffers and its trim removes no balancing buffer whose driver would exceed 8.
+The project's latency check, run on the flow's own extraction, found stage 3 at 0.394 ns and stage 2 at 0.547 ns against 0.5 ns: with the clock spread taken out, the time interpolator's products and the ``H`` copies lost the useful skew that they had had.
+The flow SDC now gives those registers' clock pins 0.4 ns more setup uncertainty than the 0.3 ns of the sign-off modes, so that repair aims at 0.5 ns on them, while sign-off times them with 0.3 ns as before.
+The record check failed too, as expected, since it compares with run r12's figures.
+
+Trial r13b added both fixes and was built in full once.
+In the flow's own reports it ends with a spread of 0.197 ns (insertion 2.272 to 2.470 ns), ``clk_axi`` 0.029 ns after ``clk_core``, SRAM leads 0.401 to 0.475 ns, stage slack 0.605 ns at worst (stage 2), no tree net over 8 loads, and fast hold +0.035 ns.
+Its tree stage, rebuilt alone with the committed script, came out identical to the trial's, instance by instance and net by net.
+
+.. list-table:: Power at the typical corner on the workload, mW, by the sign-off power run's groups
+   :header-rows: 1
+
+   * - group
+     - r11 (release 1.0)
+     - r12 (release 1.0.1)
+     - r13a
+   * - SRAMs
+     - 16.65
+     - 16.65
+     - 15.12
+   * - of which the delay buffers
+     - 8.06
+     - 8.05
+     - 6.53
+   * - clock network
+     - 6.75
+     - 6.86
+     - 4.34
+   * - flops
+     - 5.38
+     - 5.38
+     - 5.36
+   * - other logic and repair buffers
+     - 3.96
+     - 3.98
+     - 3.98
+   * - of all, leakage
+     - 0.01
+     - 0.01
+     - 0.01
+   * - total
+     - 32.74
+     - 32.87
+     - 28.81
+
+The groups are the sign-off command's own (macro, clock, sequential, combinational), and the delay buffers' share comes from its instance table.

@@ -263,3 +263,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,149
      - 59.1%
      - :doc:`r13_clock_power`
+   * - r13, release 1.1 from a clean checkout
+     - 9568344
+     - routed, ECO, GDS, views, full sign-off, own checks, ``--release``
+     - +0.950, +0.138 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.056 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 36,149
+     - 59.1%
+     - :doc:`r13_release`, :doc:`r13_clock_power`
