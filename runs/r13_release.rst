@@ -12,7 +12,9 @@ Verdict
 The sign-off command ended **SIGNOFF PASS**: 30 checks pass, and ``frozen``, ``levels``, ``faults`` and ``record`` had nothing to judge (``--record`` wrote ``runs/signoff.csv`` instead of comparing it).
 Every own check passed in the same run, and ``make own-checks-bad`` on the same build saw all ten fail on their bad inputs.
 
-The ``--release`` run is recorded below.
+``signoff run signoff/ceq.toml --release`` on the same build, from the same checkout brought to commit f112a94 (these records, with ``runs/signoff.csv`` of this run and an empty ``signoff/pending``), took 443 s and ended **SIGNOFF PASS**: 31 checks pass, ``lock`` and ``record`` among them.
+Its DRC notes that the kit's extra rules are not run on a release of over 10,000 cells, and that density was not checked.
+With the sign-off command's pass and every own check passing, release 1.1 is **signed off**.
 
 What was run
 ============

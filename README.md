@@ -8,7 +8,8 @@ It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V,
 
 Release 1.1 is commit 9568344.
 Run r13 built it from a clean checkout of that commit with an empty build folder and ran the whole sign-off, 2,335 s in all, which ended SIGNOFF PASS with 30 checks passing, and every one of the project's own checks passed in the same run (`runs/r13_release.rst`).
-`signoff run signoff/ceq.toml --release` on the same build is recorded there too.
+`signoff run signoff/ceq.toml --release` on the same build took 443 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.1.
+The kit's extra DRC rules, which the sign-off command leaves out of a release of over 10,000 cells, and its density rules were not run.
 Release 1.1 balances the clock trees to 0.20 ns of register skew and takes the power on the workload from 32.7 mW to 28.9 mW (`runs/r13_clock_power.rst`).
 RTL freeze is declared at commit b8ee500, the four-tap RTL; release 1.1 changed the delay buffer after it, for the power report of release 1.0, and a later change needs a reason from a report, a review or a failing test.
 Figures come from run r13 unless a row names another.
