@@ -112,7 +112,7 @@ Each of the four survivors changes nothing that the ports can show, by the reaso
 
 The three-tap bench left a fifth survivor, pass control's ``issue_last`` computed outside the issue state, and on the four-tap RTL the command proves that mutant equivalent.
 
-The RTL of release 1.1 lets the second RE of a delay-buffer word skip the macro (*sweetpea-ceq plan*, section Memories).
+The RTL of release 1.1 lets the second RE of a delay-buffer word skip the macro (*sweetpea-ceq design plan*, section Memories).
 On it the same draw catches 30 of 30 and 15 of 20, with the four survivors above and a fifth in the new logic: delay buffer 0's macro enabled on every cycle (``read_hit`` stuck at 1 in its enable).
 That mutant only adds reads. A skipped RE's word is then read again at the same address, and no write has come between, since a write ends the hold, so the output is the same word. A read on an idle cycle changes the macro's output while no RE is in the capture stage.
 Only the power on the workload shows it, which no test of the bench measures, and the command did not set it aside, since it also changes reads that are in use.
