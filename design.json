@@ -4,6 +4,7 @@
     "rtl/ceq_pkg.sv",
     "rtl/ceq_clock_gate.sv",
     "rtl/ceq_reset_sync.sv",
+    "rtl/ceq_id_straps.sv",
     "rtl/ceq_sram_256x48.sv",
     "rtl/ceq_sram_1024x64.sv",
     "rtl/ceq_sram_512x64.sv",

@@ -48,10 +48,21 @@ module ceq_regfile
   localparam logic [9:0] ACTIVE_GROUPS_ADDRESS = 10'h007;
   localparam logic [9:0] MARKER_ERRORS_ADDRESS = 10'h008;
 
-  localparam logic [31:0] ID_VALUE = 32'hCE01_0100 | 32'(TAPS);
+  localparam logic [15:0] ID_CODE = 16'hCE01;
+  localparam logic [7:0] ID_VERSION = 8'd1;
 
   // A reset row puts 1.0 on the tap of the group's own estimate.
   localparam logic [ROW_BITS-1:0] RESET_ROW = ROW_BITS'(1024) << ((TAPS - 2) * WEIGHT_BITS);
+
+  // version and TAPS fields of ID, each bit on its own tie cells
+  logic [15:0] id_straps;
+
+  ceq_id_straps #(
+    .WIDTH (16),
+    .VALUE ({ID_VERSION, 8'(TAPS)})
+  ) u_id_straps (
+    .value (id_straps)
+  );
 
   // AXI domain state
   logic axi_active;
@@ -309,7 +320,7 @@ module ceq_regfile
 
   always_comb begin
     case (request_address)
-      ID_ADDRESS: read_data = ID_VALUE;
+      ID_ADDRESS: read_data = {ID_CODE, id_straps};
       STATUS_ADDRESS: read_data = {29'd0, processing, receiving, idle};
       IRQ_STATUS_ADDRESS: read_data = {30'd0, irq_status};
       IRQ_ENABLE_ADDRESS: read_data = {30'd0, irq_enable};
