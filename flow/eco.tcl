@@ -429,7 +429,12 @@ set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $::env(REPORT_DIR)/5_eco_congestion.rpt
+# The router keeps a pointer to the report's file name, not a copy, so each
+# name stays in a variable of its own for the whole session. A name that was
+# freed left the report in a file named after a later command's argument.
+set ::congestion_report $::env(REPORT_DIR)/5_eco_congestion.rpt
+set ::repair_congestion_report $::env(REPORT_DIR)/5_eco_repair_congestion.rpt
+global_route -congestion_report_file $::congestion_report
 global_route -start_incremental
 
 # Repair with routed parasitics
@@ -504,7 +509,7 @@ foreach pin $trim_loads {
   }
 }
 utl::info FLW 52 "[dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_eco_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $::repair_congestion_report
 if {[dict size $touched]} {
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

@@ -19,7 +19,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 pin_access
-global_route -congestion_report_file $::env(REPORT_DIR)/5_grt_congestion.rpt -verbose
+# The router keeps a pointer to the report's file name, not a copy, so each
+# name stays in a variable of its own for the whole session.
+set ::congestion_report $::env(REPORT_DIR)/5_grt_congestion.rpt
+set ::repair_congestion_report $::env(REPORT_DIR)/5_grt_repair_congestion.rpt
+global_route -congestion_report_file $::congestion_report -verbose
 
 # Repair with routed wire lengths
 # Nets that detour around the macros are longer than placement estimated, so
@@ -35,7 +39,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_grt_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $::repair_congestion_report
 
 # Antennas
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)

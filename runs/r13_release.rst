@@ -14,6 +14,8 @@ Every own check passed in the same run, and ``make own-checks-bad`` on the same 
 
 ``signoff run signoff/ceq.toml --release`` on the same build, from the same checkout brought to commit f112a94 (these records, with ``runs/signoff.csv`` of this run and an empty ``signoff/pending``), took 443 s and ended **SIGNOFF PASS**: 31 checks pass, ``lock`` and ``record`` among them.
 Its DRC notes that the kit's extra rules are not run on a release of over 10,000 cells, and that density was not checked.
+The record run's DRC did run them: it reports 862 KLayout rules against the release run's 590, the kit's main deck and its extra rules in six parts, with no marker in any of them.
+An earlier version of this record said that the extra rules had not been run on this GDS, which held only for the release run.
 With the sign-off command's pass and every own check passing, release 1.1 is **signed off**.
 
 What was run
@@ -23,7 +25,7 @@ What was run
 * The whole sign-off, with the checkout beside the locked limits, so that ``lock`` compared them.
 * The project's own checks, and ``make own-checks-bad``.
 
-Not run: the kit's extra DRC rules and its density rules, which the sign-off command leaves out; a second antenna deck stricter than the kit's; timing of the block inside a chip.
+Not run: the kit's density rules, which the sign-off command leaves out unless asked; a second antenna deck stricter than the kit's; timing of the block inside a chip.
 
 Targets
 =======
