@@ -57,9 +57,26 @@ Case files
    * - 7
      - IRQ
      - wait 4 ``clk_axi`` cycles, then ``irq`` must equal argument 1 [0]
+   * - 8
+     - VERSION
+     - the next record, a READ or an IRQ, runs only when the bench expects the ``ID`` version in argument 1, and is skipped otherwise
 
 Operations run in order, one at a time, so a WRITE after an RE starts only once that RE is taken.
 ``expected.hex`` holds one line per output RE, 17 hex digits: ``out_last`` in bit 64 and ``out_data`` in [63:0].
+
+Register versions
+-----------------
+
+The bench expects the register behaviour of ``ID`` version 1, and ``+version=2`` makes it expect version 2, the behaviour of a metal-only change to the register file.
+Version 2 differs in two ways.
+``ID`` reads 2 in [15:8].
+``IRQ_STATUS.MARKER_ERROR`` is set at most once per transmission, by the first malformed RE after reset or after the end of a transmission (the event that sets ``IRQ_STATUS.DONE``), even if software has cleared it since.
+A malformed RE in the same cycle as that end still sets it if none has set it in that transmission.
+No test shows that last rule, because the first RE of the next transmission is taken only after the end, and the malformed REs of the ending transmission show long before it.
+``MARKER_ERRORS`` still counts every malformed RE.
+The model follows either version, and the generator builds every case for both.
+Where the two differ, only in what a READ or an IRQ record expects, the case holds the record once for each version, each behind a VERSION record.
+A bench run against a version 2 design needs ``+version=2`` on every entry of the run list, since the reset runs read ``ID`` too.
 
 Cases and runs
 ==============
@@ -80,7 +97,7 @@ Cases and runs
    * - ``registers``
      - reset values, read and write of each register, W1C, unmapped addresses, partial strobes, refused settings
    * - ``markers``
-     - malformed markers of every kind; the output equals that of the clean stream and ``MARKER_ERRORS`` counts them
+     - malformed markers of every kind; the output equals that of the clean stream and ``MARKER_ERRORS`` counts them; ``MARKER_ERROR`` cleared after the first malformed RE of a transmission, so that a second one in the same transmission sets it again in version 1 and not in version 2, and the next transmission's first one, on its first subframe, sets it in both
    * - ``weights``
      - merged weights that saturate, negative weights, a time interpolation that saturates
    * - ``short``

@@ -422,13 +422,18 @@ class Block:
     Beside each value the model keeps whether the order of operations fixes it.
     Reads return a mask of the bits that are fixed, and a write or IRQ check whose
     outcome is not fixed raises ModelError.
+
+    version is the ID version whose register rules the model follows. Version 2
+    reads 2 in ID and sets IRQ_STATUS.MARKER_ERROR only for the first malformed RE
+    of a transmission, while MARKER_ERRORS still counts every one.
     """
 
     # REs taken after a malformed one before its count is certain to show
     MARKER_SETTLE = 16
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=4, version=1):
         self.taps = taps
+        self.version = version
         self.reset()
 
     def reset(self):
@@ -443,7 +448,9 @@ class Block:
         self.processing = 0
         self.done_pending = []
         self.marker_settle = 0
+        self.marker_bit_settle = 0
         self.marker_bit_before = 0
+        self.marker_reported = False
         self.outputs = []
         self.log = []
         self.taken = 0
@@ -471,7 +478,7 @@ class Block:
         return not self.done_pending or self.irq_status & DONE
 
     def marker_bit_known(self):
-        return self.marker_settle == 0 or self.marker_bit_before
+        return self.marker_bit_settle == 0 or self.marker_bit_before
 
     # Stream
 
@@ -485,13 +492,18 @@ class Block:
 
         if self.marker_settle:
             self.marker_settle -= 1
+        if self.marker_bit_settle:
+            self.marker_bit_settle -= 1
         if malformed:
             self.malformed += 1
-            if self.marker_settle == 0:
-                self.marker_bit_before = self.irq_status & MARKER_ERROR
-            self.irq_status |= MARKER_ERROR
             self.marker_errors = min(self.marker_errors + 1, 0xFFFF)
             self.marker_settle = self.MARKER_SETTLE
+            if self.version == 1 or not self.marker_reported:
+                if self.marker_bit_settle == 0:
+                    self.marker_bit_before = self.irq_status & MARKER_ERROR
+                self.irq_status |= MARKER_ERROR
+                self.marker_bit_settle = self.MARKER_SETTLE
+            self.marker_reported = True
 
         self.outputs.extend(outputs)
         if passes is None:
@@ -503,10 +515,16 @@ class Block:
         if t.finished:
             self.transmission = None
             self.done_pending.append(len(self.outputs))
+
+            # Version 2 re-arms the marker interrupt when the transmission's
+            # last output RE leaves. No RE is taken between the closing RE and
+            # that point, so re-arming here gives the same result.
+            self.marker_reported = False
         return malformed
 
     def gap(self, cycles):
         self.marker_settle = max(0, self.marker_settle - cycles)
+        self.marker_bit_settle = max(0, self.marker_bit_settle - cycles)
         self.after_operation()
 
     def wait_out(self, count):
@@ -523,6 +541,7 @@ class Block:
             raise ModelError("waiting for idle inside an open transmission")
         self.processing = 0
         self.marker_settle = 0
+        self.marker_bit_settle = 0
         self.after_operation()
 
     def irq(self):
@@ -556,7 +575,7 @@ class Block:
     def read_register(self, address):
         full = 0xFFFFFFFF
         if address == ID:
-            return OKAY, 0xCE010100 | self.taps, full
+            return OKAY, 0xCE010000 | (self.version << 8) | self.taps, full
         if address == STATUS:
             idle = self.idle()
             value = (int(bool(idle)) << 0) | (int(self.receiving) << 1)
@@ -626,7 +645,7 @@ class Block:
             clear = data & (DONE | MARKER_ERROR)
             if clear & DONE and self.done_pending:
                 raise ModelError("DONE cleared while a transmission's end is still on its way")
-            if clear & MARKER_ERROR and self.marker_settle:
+            if clear & MARKER_ERROR and self.marker_bit_settle:
                 raise ModelError("MARKER_ERROR cleared while a malformed RE is still on its way")
             self.irq_status &= ~clear
             return OKAY

@@ -314,13 +314,49 @@ def test_marker_error_count_clears_on_write():
     assert block.read(MARKER_ERRORS)[1] == 0
 
 
+def test_version_2_reads_its_id():
+    assert Block(4, version=2).read(ID)[1] == 0xCE010204
+    assert Block(3, version=2).read(ID)[1] == 0xCE010203
+
+
+@pytest.mark.parametrize("version, second_sets", [(1, True), (2, False)])
+def test_marker_interrupt_once_per_transmission(version, second_sets):
+    settings = Settings(groups_minus_1=1)
+    words = subframe_words(settings, 0, 0, (8192, 0), (100, 50))
+    words += subframe_words(settings, 0, 1, (8192, 0), (100, 50))
+    words[10] ^= 1 << 44
+    words[200] ^= 1 << 40
+    block = Block(4, version=version)
+    block.write(NEXT_GROUPS, settings.groups_minus_1)
+    for word in words[:40]:
+        block.offer(word)
+    assert block.read(IRQ_STATUS)[1:] == (MARKER_ERROR, 0xFFFFFFFF)
+    assert block.write(IRQ_STATUS, MARKER_ERROR) == OKAY
+    for word in words[40:230]:
+        block.offer(word)
+    assert block.read(MARKER_ERRORS)[1:] == (2, 0xFFFFFFFF)
+    assert block.read(IRQ_STATUS)[1:] == (MARKER_ERROR if second_sets else 0, 0xFFFFFFFF)
+    for word in words[230:]:
+        block.offer(word)
+    block.wait_out(len(block.outputs))
+    block.wait_idle()
+    assert block.write(IRQ_STATUS, MARKER_ERROR | DONE) == OKAY
+
+    # The next transmission's first malformed RE sets the bit in both versions
+    words[0] ^= 1 << 46
+    for word in words[:40]:
+        block.offer(word)
+    assert block.read(IRQ_STATUS)[1:] == (MARKER_ERROR, 0xFFFFFFFF)
+    assert block.read(MARKER_ERRORS)[1] == 4
+
+
 # Committed cases
 
 def test_committed_cases_are_current(tmp_path):
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     taps = make_cases.m.read_taps(make_cases.REPOSITORY / "rtl" / "ceq_pkg.sv")
-    for name, build in make_cases.CASES.items():
-        build(taps).finish(tmp_path)
+    for name in make_cases.CASES:
+        make_cases.build_case(name, taps).finish(tmp_path)
         for file in ("stimulus.hex", "expected.hex", "README"):
             assert (tmp_path / name / file).read_text() == (cases / name / file).read_text(), \
                 f"{name}/{file} differs from the generator's output, run model/make_cases.py tests/cases"

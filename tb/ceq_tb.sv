@@ -12,6 +12,7 @@ module ceq_tb;
   localparam logic [3:0] OP_WAIT_OUT = 4'd5;
   localparam logic [3:0] OP_WAIT_IDLE = 4'd6;
   localparam logic [3:0] OP_IRQ = 4'd7;
+  localparam logic [3:0] OP_VERSION = 4'd8;
 
   // Registers
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -21,7 +22,7 @@ module ceq_tb;
   localparam logic [11:0] NEXT_GROUPS_ADDRESS = 12'h014;
   localparam logic [11:0] WEIGHT_ADDRESS = 12'h100;
   localparam int WEIGHT_ROWS = 15;
-  localparam logic [31:0] ID_VALUE = 32'hCE01_0100;
+  localparam logic [15:0] ID_CODE = 16'hCE01;
   localparam logic [31:0] ID_MASK = 32'hFFFF_FF00;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -69,6 +70,8 @@ module ceq_tb;
   int unsigned seed = 1;
   int unsigned jitter = 0;
   int unsigned watchdog_cycles = 0;
+  int unsigned version = 1;
+  logic [31:0] id_value = '0;
   bit options_ready = 1'b0;
   logic [31:0] random_state = 32'h2545_F491;
 
@@ -285,6 +288,25 @@ module ceq_tb;
     finish_run();
   endfunction
 
+  function automatic string register_name(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    case (word)
+      12'h000: return "ID";
+      12'h004: return "STATUS";
+      12'h008: return "IRQ_STATUS";
+      12'h00C: return "IRQ_ENABLE";
+      12'h010: return "NEXT_MODE";
+      12'h014: return "NEXT_GROUPS";
+      12'h018: return "ACTIVE_MODE";
+      12'h01C: return "ACTIVE_GROUPS";
+      12'h020: return "MARKER_ERRORS";
+      default: ;
+    endcase
+    if (word >= WEIGHT_ADDRESS && word < WEIGHT_ADDRESS + 12'(8 * WEIGHT_ROWS)) return $sformatf("%s(%0d)", word[2] ? "WEIGHT_HI" : "WEIGHT_LO", (word - WEIGHT_ADDRESS) / 8);
+    return "unmapped";
+  endfunction
+
   function automatic string re_text(logic [64:0] value);
     return $sformatf("last %0d I %0d Q %0d D %0d", value[64], $signed(value[63:42]), $signed(value[41:20]), value[19:0]);
   endfunction
@@ -312,6 +334,8 @@ module ceq_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("jitter=%d", jitter));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("version=%d", version));
+    id_value = {ID_CODE, 8'(version), 8'h00};
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h2545_F491;
     options_ready = 1'b1;
@@ -356,6 +380,7 @@ module ceq_tb;
     logic [95:0] record;
     logic [64:0] result;
     bit ended;
+    bit guarded;
 
     loaded.stimulus_first = stimulus.size();
     loaded.expected_first = expected.size();
@@ -364,6 +389,7 @@ module ceq_tb;
     if (file == 0) fatal($sformatf("cannot open %s", path));
     line_number = 0;
     ended = 1'b0;
+    guarded = 1'b0;
     while ($fgets(line, file) > 0) begin
       line_number++;
       line = trim(line);
@@ -372,7 +398,9 @@ module ceq_tb;
         fatal($sformatf("%s line %0d is not a 24-digit record", path, line_number));
       end
       void'($sscanf(line, "%h", record));
-      if (record[95:92] > OP_IRQ) fatal($sformatf("%s line %0d has unknown operation %0d", path, line_number, record[95:92]));
+      if (record[95:92] > OP_VERSION) fatal($sformatf("%s line %0d has unknown operation %0d", path, line_number, record[95:92]));
+      if (guarded && record[95:92] != OP_READ && record[95:92] != OP_IRQ) fatal($sformatf("%s line %0d follows a version record but is no READ or IRQ", path, line_number));
+      guarded = (record[95:92] == OP_VERSION);
       stimulus.push_back(record);
       if (record[95:92] == OP_END) ended = 1'b1;
     end
@@ -807,7 +835,7 @@ module ceq_tb;
       end
       if (s_axi_arvalid && s_axi_arready) s_axi_arvalid_next = 1'b0;
       if (s_axi_rvalid && s_axi_rready) begin
-        if (s_axi_rresp != OKAY || (s_axi_rdata & ID_MASK) != ID_VALUE) fail($sformatf("ID read %h, response %0d", s_axi_rdata, s_axi_rresp));
+        if (s_axi_rresp != OKAY || (s_axi_rdata & ID_MASK) != id_value) fail($sformatf("ID read %h, response %0d", s_axi_rdata, s_axi_rresp));
         s_axi_rready_next = 1'b0;
         read_done = 1'b1;
       end
@@ -957,7 +985,7 @@ module ceq_tb;
       else in_flight_normal++;
       if (response != SLVERR && response != record[73:72]) fail($sformatf("write of %03h cut by a core reset answered %0d", record[91:80], response));
     end else if (response != record[73:72]) begin
-      fail($sformatf("write of %h to %03h answered %0d, expected %0d", record[63:32], record[91:80], response, record[73:72]));
+      fail($sformatf("write of %h to %03h (%s) answered %0d, expected %0d", record[63:32], record[91:80], register_name(record[91:80]), response, record[73:72]));
     end
   endtask
 
@@ -984,7 +1012,7 @@ module ceq_tb;
         if (response != record[73:72] || (data & mask) != (record[63:32] & mask)) fail($sformatf("read of %03h cut by a core reset returned %h, response %0d", record[91:80], data, response));
       end
     end else if (response != record[73:72] || (data & mask) != (record[63:32] & mask)) begin
-      fail($sformatf("read of %03h returned %h response %0d, expected %h under mask %h, response %0d", record[91:80], data, response, record[63:32], mask, record[73:72]));
+      fail($sformatf("read of %03h (%s) returned %h response %0d, expected %h under mask %h, response %0d", record[91:80], register_name(record[91:80]), data, response, record[63:32], mask, record[73:72]));
     end
   endtask
 
@@ -1012,7 +1040,7 @@ module ceq_tb;
     axi_acquire(PLAYER);
     repeat (4) @(posedge clk_axi);
     @(negedge clk_axi);
-    if (owner_epoch == epoch && irq != value) fail($sformatf("irq is %0d, expected %0d", irq, value));
+    if (owner_epoch == epoch && irq != value) fail($sformatf("irq is %0d, expected %0d from IRQ_STATUS and IRQ_ENABLE", irq, value));
     axi_release();
   endtask
 
@@ -1051,6 +1079,8 @@ module ceq_tb;
         OP_WAIT_OUT: wait_outputs(int'(record[63:32]), owner_epoch);
         OP_WAIT_IDLE: wait_idle(owner_epoch);
         OP_IRQ: check_irq(record[32], owner_epoch);
+        // The record after a version record serves only the version it names
+        OP_VERSION: if (record[63:32] != 32'(version)) index++;
         OP_END: begin
           wait_outputs(expect_count, owner_epoch);
           if (final_case && owner_epoch == epoch) repeat (QUIET_CYCLES) @(posedge clk_core);
@@ -1124,7 +1154,7 @@ module ceq_tb;
     case (kind)
       0: begin
         axi_read(ID_ADDRESS, data, response, completed);
-        if (response != OKAY || (data & ID_MASK) != ID_VALUE) fail($sformatf("ID read after a core reset returned %h, response %0d", data, response));
+        if (response != OKAY || (data & ID_MASK) != id_value) fail($sformatf("ID read after a core reset returned %h, response %0d", data, response));
       end
       1: begin
         axi_read(NEXT_MODE_ADDRESS, data, response, completed);
@@ -1212,7 +1242,7 @@ module ceq_tb;
     read = (random_below(2) == 0);
     if (read) begin
       axi_read(ID_ADDRESS, data, response, completed);
-      if (completed && response == OKAY && (data & ID_MASK) != ID_VALUE) fail($sformatf("ID read around a reset returned %h", data));
+      if (completed && response == OKAY && (data & ID_MASK) != id_value) fail($sformatf("ID read around a reset returned %h", data));
     end else begin
       axi_write(IRQ_ENABLE_ADDRESS, 32'(irq_enable), 4'hF, response, completed);
     end
@@ -1329,7 +1359,7 @@ module ceq_tb;
           case (kind)
             0: begin
               axi_read(ID_ADDRESS, data, response, completed);
-              if (completed && (response != OKAY || (data & ID_MASK) != ID_VALUE)) fail($sformatf("ID read before an AXI reset returned %h, response %0d", data, response));
+              if (completed && (response != OKAY || (data & ID_MASK) != id_value)) fail($sformatf("ID read before an AXI reset returned %h, response %0d", data, response));
             end
             1: begin
               axi_write(IRQ_ENABLE_ADDRESS, 32'(new_enable), 4'hF, response, completed);
@@ -1442,7 +1472,7 @@ module ceq_tb;
       outcome = "O";
       if (owner_epoch != epoch) in_flight_normal++;
       if (offset < 0) check_accept_time(accepted);
-      if (response != OKAY || (!write && (data & ID_MASK) != ID_VALUE)) fail($sformatf("access around a reset returned %h, response %0d", data, response));
+      if (response != OKAY || (!write && (data & ID_MASK) != id_value)) fail($sformatf("access around a reset returned %h, response %0d", data, response));
     end
 
     if (!core) begin
@@ -1455,7 +1485,7 @@ module ceq_tb;
         next_groups = data[10:0];
       end else begin
         axi_read(ID_ADDRESS, data, response, completed);
-        if (!completed || response != OKAY || (data & ID_MASK) != ID_VALUE) fail($sformatf("ID read after an AXI reset returned %h, response %0d", data, response));
+        if (!completed || response != OKAY || (data & ID_MASK) != id_value) fail($sformatf("ID read after an AXI reset returned %h, response %0d", data, response));
       end
       axi_release();
       stop_traffic();
@@ -1495,7 +1525,8 @@ module ceq_tb;
 
   initial begin
     wait (options_ready);
-    $display("run: test %s, case %s, period %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
+    $display("run: test %s, case %s, period %0.3f ns, seed %0d, version %0d", test_name, case_name, period_ns, seed, version);
+    if (version < 1 || version > 2) fatal($sformatf("+version=%0d, the bench knows versions 1 and 2", version));
     if (watchdog_cycles == 0) watchdog_cycles = 1000000;
     power_up();
     case (test_name)
