@@ -276,7 +276,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Continuous integration: model tests, the bench with coverage and mutants,
-# and the flow through global placement with its checks
+# the delay-buffer read check, and the flow through global placement with its
+# checks
 SIGNOFF_CI_OUT := build/signoff-ci
 
 .PHONY: ci model-test cases bench-signoff
@@ -289,7 +290,7 @@ cases:
 bench-signoff:
 	signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j 8
 
-ci: model-test bench-signoff ci-flow
+ci: model-test bench-signoff check-reads ci-flow
 
 # Sign-off: the whole build from synthesis to GDS and views, the sign-off
 # command in full, then the project's own checks. Both parts run, and the

@@ -18,6 +18,7 @@ OWN_SESSION = CHECK_DB=$(1) CHECK_WORK=$(OWN_WORK)/$(2) CHECK_SDC=$(OWN_SDC) CHE
 # One command for each check, with its database or input as the argument
 own_scan_shift = python3 scripts/check_scan_shift.py --db $(1) --work $(OWN_WORK)/scan_shift$(2)
 own_fourstate = python3 scripts/check_fourstate.py --work $(OWN_WORK)/fourstate$(2) $(1)
+own_reads = python3 scripts/check_reads.py --work $(OWN_WORK)/reads$(2) $(1)
 own_latency = $(call OWN_SESSION,$(1),latency$(2)) openroad -no_splash -exit scripts/check_latency.tcl
 own_loads = $(call OWN_SESSION,$(1),loads$(2)) openroad -no_splash -exit scripts/check_loads.tcl
 own_clocks = $(call OWN_SESSION,$(1),clocks$(2)) openroad -no_splash -exit scripts/check_clocks.tcl
@@ -29,9 +30,9 @@ own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_D
 # to $(REPORT_DIR)/view_timing.txt.
 OWN_VIEWS ?= $(VIEW_DIR)
 
-OWN_CHECKS := scan_shift fourstate latency loads clocks topmetal2 views
+OWN_CHECKS := scan_shift fourstate reads latency loads clocks topmetal2 views
 
-.PHONY: own-checks own-checks-bad check-views
+.PHONY: own-checks own-checks-bad check-views check-reads
 
 # Every check runs, and the target fails if any of them does
 own-checks:
@@ -41,6 +42,7 @@ own-checks:
 	  case $$check in \
 	    scan_shift) command='$(call own_scan_shift,$(OWN_DB))' ;; \
 	    fourstate) command='$(call own_fourstate,)' ;; \
+	    reads) command='$(call own_reads,)' ;; \
 	    latency) command='$(call own_latency,$(OWN_DB))' ;; \
 	    loads) command='$(call own_loads,$(OWN_DB))' ;; \
 	    clocks) command='$(call own_clocks,$(OWN_DB))' ;; \
@@ -60,10 +62,14 @@ own-checks:
 check-views:
 	$(call own_views,$(OWN_VIEWS))
 
+# Reads only the RTL, so CI runs it too
+check-reads:
+	$(call own_reads,)
+
 # Each check must fail on its bad input, on the item that the input spoils.
 # The load check has a second bad input for its clone comparison, and the
 # views check one for each way an SDC can fail to stand alone. This target
-# passes only when all ten are caught.
+# passes only when all eleven are caught.
 OWN_BAD := $(OWN_WORK)/bad
 # A spoiled func SDC needs only one corner, and its table stays out of the reports
 OWN_VIEWS_BAD = CHECK_MODES=func CHECK_CORNERS=slow VIEW_TABLE=$(OWN_BAD)/view_timing.txt
@@ -71,6 +77,7 @@ own-checks-bad:
 	@mkdir -p $(OWN_BAD)
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/scan.odb openroad -no_splash -exit tests/cases/bad_scan/edit.tcl > $(OWN_BAD)/scan_edit.log
 	python3 tests/cases/bad_fourstate/edit.py $(OWN_BAD)/ceq_axi_slave.sv
+	python3 tests/cases/bad_reads/edit.py $(OWN_BAD)/ceq_delay_buffer.sv
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/latency.odb openroad -no_splash -exit tests/cases/bad_latency/edit.tcl > $(OWN_BAD)/latency_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads.odb openroad -no_splash -exit tests/cases/bad_loads/edit.tcl > $(OWN_BAD)/loads_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clone.odb openroad -no_splash -exit tests/cases/bad_clone/edit.tcl > $(OWN_BAD)/clone_edit.log
@@ -87,6 +94,7 @@ own-checks-bad:
 	}; \
 	expect scan_shift '$(call own_scan_shift,$(OWN_BAD)/scan.odb,_bad)' 'FAIL chain 3:'; \
 	expect fourstate '$(call own_fourstate,--replace rtl/ceq_axi_slave.sv=$(OWN_BAD)/ceq_axi_slave.sv,_bad)' 'FAIL s_axi_bvalid:'; \
+	expect reads '$(call own_reads,--replace rtl/ceq_delay_buffer.sv=$(OWN_BAD)/ceq_delay_buffer.sv,_bad)' 'delay buffer 0 reads word'; \
 	expect latency '$(call own_latency,$(OWN_BAD)/latency.odb,_bad)' 'FAIL delay_buffer_latency:'; \
 	expect loads '$(call own_loads,$(OWN_BAD)/loads.odb,_bad)' 'FAIL datapath_loads:'; \
 	expect clone '$(call own_loads,$(OWN_BAD)/clone.odb,_clone_bad)' 'FAIL clone_row:'; \
