@@ -109,30 +109,51 @@ On the RTL of commit b8ee500 the workload run takes 80,054 cycles and measures 1
 Mutant survivors
 ================
 
-On the RTL of commit b8ee500 the bench catches 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic.
+On the RTL of commit 7e87fe3 the bench catches 30 of the 30 mutants drawn over all modules and 15 of the 20 drawn in control logic (sign-off run of the design, bench and mutants on that RTL with the bench of release 1.2).
 The command proved one more mutant of the first draw and three of the second equivalent to the design, and set one of the first draw aside by its own rule, so these are not counted.
-Each of the four survivors changes nothing that the ports can show, by the reasoning below, so no test can catch it.
+The bench of release 1.1 gives the same draw and the same verdicts on that RTL.
+Each of the five survivors changes nothing that the ports can show, by the reasoning below, so no test of the bench can catch it.
+The last one still breaks a rule of the specification, and the delay-buffer read check catches it (see *Delay-buffer reads*).
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - draw number
+     - mutant
      - why no port shows it
-   * - pass control loads ``bank_weight`` in every walk state, not only in the merge state
+   * - 92
+     - pass control loads ``bank_weight`` in every walk state, not only in the merge state
      - Inside a pass the extra loads repeat the current value. When a pass starts, the load at the end of its first gap cycle merges the new pass's taps with the old row, and the merge state loads the right weights one edge later. After an idle walk the time interpolator's clock is stopped at that point, and when the pass follows another at once, the weight copies hold the wrong value only for the empty issue slot of that gap cycle.
-   * - the stream input's store strobe ``store_valid`` loses its reset
+   * - 99
+     - the stream input's store strobe ``store_valid`` loses its reset
      - It can differ only in the first cycle of a core reset, when it writes 0 into the even half of word 0 of delay buffer 0, since the store fields reset to 0. A pass reads only the halves that its own group wrote after the reset, so the stray write is always written over before it is read.
-   * - the builder's ``history_write`` also in its first four slots
+   * - 100
+     - the builder's ``history_write`` also in its first four slots
      - The extra writes come in slots 1 to 4 of a step, while the address is still the step's reference-sum word, which slot 0 has already read (in the last step, the word after the sums in use). The build reads each sum once, and the next group that claims the bank starts every sum afresh with its first reference RE.
-   * - pass control's ``build_bank`` follows ``group_bank`` except at a close
+   * - 102
+     - pass control's ``build_bank`` follows ``group_bank`` except at a close
      - The group bank changes only at a close, and at that edge the mutant keeps the value that the design loads. The builder samples the build bank at the next edge, with ``build_start``, and otherwise only as a build ends, when its port is idle.
+   * - 107
+     - delay buffer 0's macro enabled in every cycle (``read_hit`` stuck at 1 in its enable)
+     - The mutant only adds reads. A skipped RE's word is read again at the same address with no write between, since a write ends the hold, so the output is the same word. A read in an idle cycle changes the macro's output while no RE is in the capture stage. Only the power shows it, and the command does not set it aside, since it also changes reads that are in use.
 
-The three-tap bench left a fifth survivor, pass control's ``issue_last`` computed outside the issue state, and on the four-tap RTL the command proves that mutant equivalent.
+On the RTL of commit b8ee500, before the second RE of a delay-buffer word skipped the macro, the same draw caught 30 of 30 and 16 of 20, with the first four survivors.
+The three-tap bench left one more, pass control's ``issue_last`` computed outside the issue state, which the command proves equivalent on the four-tap RTL.
 
-The RTL of release 1.1 lets the second RE of a delay-buffer word skip the macro (*sweetpea-ceq design plan*, section Memories).
-On it the same draw catches 30 of 30 and 15 of 20, with the four survivors above and a fifth in the new logic: delay buffer 0's macro enabled on every cycle (``read_hit`` stuck at 1 in its enable).
-That mutant only adds reads. A skipped RE's word is then read again at the same address, and no write has come between, since a write ends the hold, so the output is the same word. A read on an idle cycle changes the macro's output while no RE is in the capture stage.
-Only the power on the workload shows it, which no test of the bench measures, and the command did not set it aside, since it also changes reads that are in use.
+Delay-buffer reads
+==================
+
+A pass reads each delay-buffer word once, for both REs of its subcarrier pair (*sweetpea-ceq design plan*, section Memories).
+A second read of the word returns the same data, so the ports cannot show whether the rule holds.
+The read check (``scripts/check_reads.py``, ``make check-reads``) plays every entry of the bench's run list again under a top of its own, ``ceq_reads_tb``, which holds the bench and watches the enable, write and address pins of both macros.
+A run fails when a macro reads a word that it has already read since its last write, or when a macro is never read, and the bench itself must still pass.
+The next group of a macro writes it before that group's pass reads it, so this allows exactly one read of each word in a pass.
+The check looks inside the design, which the sign-off bench must not do, so it runs in CI and with the own checks instead, and its catch does not count in the mutant draw.
+It builds with Verilator as the bench does, with plain models of the kit's clock gate and tie cells (``tb/kit_cells.sv``).
+
+On the RTL of commit 7e87fe3 all 12 runs pass, with 2,016 reads of each macro for 3,840 writes in the ``nbiot_group8`` run, one read for each of the 84 words of a subframe.
+Its bad input (``tests/cases/bad_reads``) is survivor 107 above, macro 0 enabled in every cycle, and every run fails at 175 ns, the second clock edge after ``rst_core_n`` rises, when macro 0 reads word 0 again.
+A copy that reads the macro for every RE, as release 1.0 did, fails every run too, at the second RE of the first pair that a pass reads.
 
 Layout against the RTL
 ======================
@@ -176,6 +197,7 @@ Coverage
 
 The bench runs count line and branch coverage of the RTL, and nothing in the RTL switches coverage off, so no exclusion is needed.
 On the RTL of commit b8ee500 the bench covers all 782 lines and 299 of the 302 branches (99.0%), against 90% for each.
+On the RTL of commit 7e87fe3 the bench of release 1.2 covers all 793 lines and 307 of the 310 branches (99.0%), with the same three branches left out (sign-off run of the design, bench and coverage on that RTL).
 The last ``else`` of the merged-weight loop in pass control, which the three-tap bench of run r05 could not reach, is covered now, since with four taps a tap can lie between the oldest valid tap and the newest, and so is ``close_older`` at its largest value, which the workload's long segments reach.
 
 .. list-table::

@@ -46,12 +46,13 @@ The tools are the installed Yosys, OpenROAD, Verilator and Python 3, the IHP SG1
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench on the RTL with coverage and mutants through `signoff`, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model tests, the bench on the RTL with coverage and mutants through `signoff`, the delay-buffer read check, and the flow through global placement with its checks and `signoff run --early` |
 | `make cases` | writes the bench cases in `tests/cases/` again from the model |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and repair |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | the whole flow to GDS and views, `signoff run signoff/ceq.toml`, then the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | the project's own checks on the final layout, and `make own-checks-bad` shows each failing on its bad input |
+| `make check-reads` | every bench run again with a count of the delay-buffer macro reads, which must not read a word twice in a pass (also part of `make own-checks`) |
 | `make check-views` | reads each hand-off SDC alone with the hand-off netlist and SPEF in a fresh OpenROAD session (also part of `make own-checks`) |
 | `make clone-report`, `make pin-table`, `make view-table` | the clone report, the stream pin tables and the Liberty view table from the final database and views |
 | `make views-commit` | copies the LEF and Liberty views into `views/` |
@@ -63,7 +64,7 @@ The tools are the installed Yosys, OpenROAD, Verilator and Python 3, the IHP SG1
 |---|---|
 | `rtl/` | SystemVerilog of `ceq`, one module per file |
 | `model/` | the bit-exact Python model, its tests and the case generator |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, the top of the delay-buffer read check and the scan and four-state benches |
 | `tests/cases/` | generated bench cases and the bad inputs of the project's own checks |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
