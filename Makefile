@@ -77,7 +77,7 @@ HASH_ROUTE := $(call stage_hash,$(SESSION_FILES) flow/detail_route.tcl flow/extr
 HASH_ECO := $(call stage_hash,$(SESSION_FILES) flow/eco.tcl flow/fanout.tcl flow/sram_clock.tcl flow/extract_stage.tcl flow/extract.tcl,$(HASH_ROUTE) $(call values,$(ECO_SETTINGS)))
 HASH_FINAL := $(call stage_hash,$(SESSION_FILES) flow/final.tcl flow/extract.tcl,$(HASH_ECO) $(call values,$(FINAL_SETTINGS)))
 HASH_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_FINAL) $(call values,$(GDS_SETTINGS)))
-HASH_VIEWS := $(call stage_hash,flow/views.tcl flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_GDS) $(call values,$(VIEW_SETTINGS)))
+HASH_VIEWS := $(call stage_hash,flow/views.tcl flow/abstract_lef.py flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_GDS) $(call values,$(VIEW_SETTINGS)))
 
 # A stamp whose output is gone no longer counts
 forget = $(if $(wildcard $(BUILD)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))
@@ -218,6 +218,8 @@ $(STAMPS)/views.$(HASH_VIEWS): | $(STAMPS)/gds.$(HASH_GDS)
 	start=$$SECONDS; \
 	STAGE_INPUT=$(BUILD)/6_final.odb openroad -no_splash -exit flow/views.tcl > $(LOGS)/views.log 2>&1 \
 	  || { tail -20 $(LOGS)/views.log; exit 1; }; \
+	STAGE_INPUT=$(BUILD)/6_final.odb openroad -no_init -no_splash -python -exit flow/abstract_lef.py > $(LOGS)/views_lef.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_lef.log; exit 1; }; \
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner STAGE_INPUT=$(BUILD)/6_final.odb openroad -no_splash -exit flow/timing_view.tcl \
 	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \

@@ -23,18 +23,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $fill_masters $views/$::env(TOP).v
 
-# Abstract with every used layer blocked over the block
-# The header names the script and the run. It holds no date, so that the
-# committed copy equals one rebuilt from the same database.
-set lef $views/$::env(TOP).lef
-write_abstract_lef -bloat_occupied_layers $lef
-set file [open $lef]
-set text [read $file]
-close $file
-set file [open $lef w]
-puts $file "# Written by flow/views.tcl from the final database of run $::env(RUN_NAME)"
-puts -nonewline $file $text
-close $file
+# Abstract with every used layer blocked
+# The ports that the mission-mode constraints clock are marked as clock pins
+# in this session's copy of the database. flow/abstract_lef.py then adds the antenna figures, blocks the whole die
+# and writes the header, which holds no date, so that the committed copy
+# equals one rebuilt from the same database.
+read_sdc constraints/ceq_func.sdc
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    [[ord::get_db_block] findBTerm [get_full_name $source]] setSigType CLOCK
+  }
+}
+write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/6_abstract.lef
 
 # Parasitics
 source flow/extract.tcl
