@@ -130,6 +130,143 @@ if {[info exists ::env(VIEW_MODE)] && [info exists ::env(VIEW_CORNER)]} {
   finish
 }
 
+# LEF abstract
+# Every signal pin must carry its antenna figures, since a chip router that
+# finds none sees no gate behind an input and no diffusion behind an output.
+# The ports clocked in the written SDCs must be clock pins, and every layer
+# that the block owns must be blocked over the whole die.
+set lef_file $views/$top.lef
+set block_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set lines {}
+if {[file exists $lef_file]} {
+  read_lef $::env(TECH_LEF)
+  utl::teeStringBegin
+  set read_ok [expr {![catch {read_lef $lef_file} message]}]
+  set printed [utl::teeStringEnd]
+  set warnings [lsearch -all -inline -regexp [split $printed "\n"] {^\[(WARNING|ERROR)}]
+  result lef_read [expr {$read_ok && ![llength $warnings]}] \
+    "$lef_file [expr {$read_ok ? "read" : "stopped: $message"}] with the kit's technology LEF, [llength $warnings] warnings[expr {[llength $warnings] ? ": [join [lrange $warnings 0 4] {; }]" : ""}]"
+  set file [open $lef_file]
+  set lines [split [read $file] "\n"]
+  close $file
+} else {
+  result lef_read 0 "$lef_file is missing"
+}
+
+# Pins and obstructions as written
+set pins {}
+set obstructions {}
+set size {}
+set pin ""
+set section ""
+foreach line $lines {
+  if {[regexp {^  SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+    set size [list 0 0 $width $height]
+  } elseif {[regexp {^  PIN (\S+)$} $line -> pin]} {
+    dict set pins $pin {}
+  } elseif {$pin ne "" && $line eq "  END $pin"} {
+    set pin ""
+  } elseif {$pin ne ""} {
+    dict append pins $pin "$line\n"
+  } elseif {$line eq "  OBS"} {
+    set section obstructions
+  } elseif {$section eq "obstructions" && $line eq "  END"} {
+    set section ""
+  } elseif {$section eq "obstructions" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    dict set obstructions $layer {}
+  } elseif {$section eq "obstructions" && [regexp {^\s+RECT\s+(.*\S)\s+;} $line -> rect]} {
+    dict lappend obstructions $layer $rect
+  }
+}
+
+# Antenna figures
+set number {[0-9]+(?:\.[0-9]+)?}
+set missing {}
+set inputs 0
+set unloaded 0
+set outputs 0
+set signal_pins 0
+dict for {pin text} $pins {
+  if {[regexp {USE (POWER|GROUND) ;} $text]} continue
+  incr signal_pins
+  set direction ""
+  regexp {DIRECTION (\S+) ;} $text -> direction
+  set gate [regexp "\n\\s+ANTENNAMODEL OXIDE1 ;\n\\s+ANTENNAGATEAREA ($number) ;" $text -> gate_area]
+  set diffusion [expr {[regexp "ANTENNADIFFAREA ($number) ;" $text -> diffusion_area] && $diffusion_area > 0}]
+  set lacks {}
+  if {![regexp {ANTENNAMODEL OXIDE1 ;} $text]} {
+    lappend lacks "antenna model"
+  }
+  if {$direction in {INPUT INOUT}} {
+    if {!$gate} {
+      lappend lacks "gate area"
+    } else {
+      incr inputs
+      if {$gate_area == 0} {
+        incr unloaded
+      }
+    }
+  }
+  if {$direction in {OUTPUT INOUT}} {
+    if {!$diffusion} {
+      lappend lacks "diffusion area"
+    } else {
+      incr outputs
+    }
+  }
+  if {[llength $lacks]} {
+    lappend missing "$pin has no [join $lacks { and no }]"
+  }
+}
+if {!$inputs && !$outputs} {
+  lappend missing "no signal pin found"
+}
+result lef_antenna [expr {![llength $missing]}] \
+  [expr {[llength $missing] ? "missing figures: [join [lrange $missing 0 4] {; }] ([llength $missing] of $signal_pins signal pins)" : "$inputs inputs with their gate area ($unloaded of them reach no gate and give 0), $outputs outputs with their diffusion area"}]
+
+# Clock pins
+set clock_ports {}
+set sdc_files [lsort [glob -nocomplain $views/${top}_*.sdc]]
+foreach sdc $sdc_files {
+  set file [open $sdc]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^create_clock .*\[get_ports \{?([^\]\}]+)\}?\]} $line -> ports]} {
+      lappend clock_ports {*}$ports
+    }
+  }
+  close $file
+}
+set clock_ports [lsort -unique $clock_ports]
+set clock_pins {}
+dict for {pin text} $pins {
+  if {[regexp {USE CLOCK ;} $text]} {
+    lappend clock_pins $pin
+  }
+}
+set clock_pins [lsort $clock_pins]
+result lef_clock [expr {[llength $clock_ports] && $clock_ports eq $clock_pins}] \
+  "clock ports in [llength $sdc_files] written SDCs: [expr {[llength $clock_ports] ? $clock_ports : "none"}], pins with USE CLOCK: [expr {[llength $clock_pins] ? $clock_pins : "none"}]"
+
+# Obstructions
+set open_layers {}
+foreach layer $block_layers {
+  set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+  set covered 0
+  foreach rect $rects {
+    set covered [expr {$covered || ([llength $size] == 4 && [lmap a $rect b $size {expr {abs($a - $b) < 0.001}}] eq {1 1 1 1})}]
+  }
+  if {!$covered} {
+    lappend open_layers "$layer ([expr {[llength $rects] ? [join $rects {, }] : "no obstruction"}])"
+  }
+}
+foreach layer [dict keys $obstructions] {
+  if {$layer ni $block_layers} {
+    lappend open_layers "$layer is the chip's and must stay free"
+  }
+}
+result lef_obstruction [expr {![llength $open_layers]}] \
+  [expr {[llength $open_layers] ? "not blocked over the die $size: [join $open_layers {; }]" : "[join $block_layers {, }] blocked over the die $size"}]
+
 # Every mode and corner
 set modes [expr {[info exists ::env(CHECK_MODES)] ? $::env(CHECK_MODES) : "func shift"}]
 set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "slow fast"}]
