@@ -68,11 +68,14 @@ check-reads:
 
 # Each check must fail on its bad input, on the item that the input spoils.
 # The load check has a second bad input for its clone comparison, and the
-# views check one for each way an SDC can fail to stand alone. This target
-# passes only when all eleven are caught.
+# views check one for each way an SDC can fail to stand alone and one for
+# each figure of the LEF abstract. This target passes only when all fourteen
+# are caught.
 OWN_BAD := $(OWN_WORK)/bad
-# A spoiled func SDC needs only one corner, and its table stays out of the reports
+# A spoiled func SDC needs only one corner, a spoiled LEF none, and their
+# tables stay out of the reports
 OWN_VIEWS_BAD = CHECK_MODES=func CHECK_CORNERS=slow VIEW_TABLE=$(OWN_BAD)/view_timing.txt
+OWN_LEF_BAD = CHECK_MODES= CHECK_CORNERS= VIEW_TABLE=$(OWN_BAD)/view_timing_lef.txt
 own-checks-bad:
 	@mkdir -p $(OWN_BAD)
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/scan.odb openroad -no_splash -exit tests/cases/bad_scan/edit.tcl > $(OWN_BAD)/scan_edit.log
@@ -83,7 +86,7 @@ own-checks-bad:
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clone.odb openroad -no_splash -exit tests/cases/bad_clone/edit.tcl > $(OWN_BAD)/clone_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clocks.odb openroad -no_splash -exit tests/cases/bad_clocks/edit.tcl > $(OWN_BAD)/clocks_edit.log
 	$(KLAYOUT_PYTHON) tests/cases/bad_topmetal2/make_gds.py $(OWN_BAD)/topmetal2.gds
-	for fault in source port unconstrained; do \
+	for fault in source port unconstrained antenna clock obstruction; do \
 	  python3 tests/cases/bad_views/edit.py $$fault $(OWN_VIEWS) $(OWN_BAD)/views_$$fault; \
 	done
 	@missed=""; \
@@ -103,5 +106,8 @@ own-checks-bad:
 	expect views_source '$(call own_views,$(OWN_BAD)/views_source,_bad_source,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_alone:'; \
 	expect views_port '$(call own_views,$(OWN_BAD)/views_port,_bad_port,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_read:'; \
 	expect views_unconstrained '$(call own_views,$(OWN_BAD)/views_unconstrained,_bad_unconstrained,$(OWN_VIEWS_BAD))' 'FAIL func/slow/constrained:'; \
+	expect views_antenna '$(call own_views,$(OWN_BAD)/views_antenna,_bad_antenna,$(OWN_LEF_BAD))' 'FAIL lef_antenna: missing figures: in_valid has no gate area'; \
+	expect views_clock '$(call own_views,$(OWN_BAD)/views_clock,_bad_clock,$(OWN_LEF_BAD))' 'FAIL lef_clock:'; \
+	expect views_obstruction '$(call own_views,$(OWN_BAD)/views_obstruction,_bad_obstruction,$(OWN_LEF_BAD))' 'FAIL lef_obstruction:'; \
 	if [ -n "$$missed" ]; then echo "bad inputs not caught:$$missed"; exit 1; fi; \
 	echo "every own check failed on its bad input"
