@@ -149,6 +149,7 @@ The read check (``scripts/check_reads.py``, ``make check-reads``) plays every en
 A run fails when a macro reads a word that it has already read since its last write, or when a macro is never read, and the bench itself must still pass.
 The next group of a macro writes it before that group's pass reads it, so this allows exactly one read of each word in a pass.
 The check looks inside the design, which the sign-off bench must not do, so it runs in CI and with the own checks instead, and its catch does not count in the mutant draw.
+As an extra bench of the sign-off configuration it passes the bench check, but the mutant draw builds the design without its hierarchy and then cannot find the macros' pins (tried once on the RTL of commit 10f312a), so it stays an own check.
 It builds with Verilator as the bench does, with plain models of the kit's clock gate and tie cells (``tb/kit_cells.sv``).
 
 On the RTL of commit 7e87fe3 all 12 runs pass, with 2,016 reads of each macro for 3,840 writes in the ``nbiot_group8`` run, one read for each of the 84 words of a subframe.
