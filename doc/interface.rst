@@ -228,7 +228,7 @@ A write to a read-only register answers OKAY and changes nothing.
      - ``ID``
      - RO
      - 0xCE01_0104
-     - block code 0xCE01 in [31:16], version 1 in [15:8], ``TAPS`` (4) in [7:0]
+     - block code 0xCE01 in [31:16], register version (1) in [15:8], ``TAPS`` (4) in [7:0]
    * - 0x004
      - ``STATUS``
      - RO
@@ -286,6 +286,10 @@ Reads of ``WEIGHT_LO`` and ``WEIGHT_HI`` return the table, not the staging regis
 After reset every row holds 1024 (1.0) on tap 2 and 0 on the other taps, so each subframe uses its own group's estimate until software loads a table.
 The staging register resets to 0.
 A build with ``TAPS`` = 3 has no tap 3. Its ``ID`` reads 0xCE01_0103, its taps 0 to 2 weight groups ``n - 1`` to ``n + 1``, its reset rows hold 1024 on tap 1, and the [27:16] field of ``WEIGHT_HI`` reads 0 and ignores writes.
+
+The version field counts revisions of what software can see: it goes up by one with each change to a register, a field or the block's behaviour, and reads 1 in releases 1.0 to 1.2.
+Layout-only releases leave it alone.
+Each bit of the version and ``TAPS`` fields comes from a tie cell of its own, so a metal-only change can set the version together with the fix that it marks (*sweetpea-ceq integration notes*, section Metal-only changes).
 
 A malformed RE shows in ``MARKER_ERRORS`` and ``IRQ_STATUS.MARKER_ERROR`` within 8 ``clk_core`` cycles of its transfer.
 ``IRQ_STATUS.DONE`` is set within 4 ``clk_core`` cycles after the RE with ``out_last`` leaves the east port, and ``STATUS.idle`` does not rise before it is set.
