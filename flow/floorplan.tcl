@@ -8,12 +8,13 @@ set dbu [$tech getDbUnitsPerMicron]
 
 # Outline from the synthesized cell and macro area
 # Each tie cell is counted once for every TIE_FANOUT pins it drives, since
-# after placement one tie cell serves that many nearby pins.
+# after placement one tie cell serves that many nearby pins. The ID straps
+# stay as they are, the idle cell of each pair too, and count once each.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set copies 1
-  if {[string match sg13g2_tie* [$master getName]]} {
+  if {[string match sg13g2_tie* [$master getName]] && ![string match $::env(ID_STRAPS) [$inst getName]]} {
     set copies 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -199,8 +200,27 @@ place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER
 # Tie cells
 # Synthesis leaves one tie cell of each kind. Every load gets its own here,
 # which the placer puts beside it, and global placement then shares them.
+# The ID straps are dont_touch meanwhile, so that the repair leaves every
+# bit on its own pair and keeps the idle cells. The flag goes again after
+# it, since global_connect skips dont_touch cells and the grid stage would
+# leave them without supply.
+set straps {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(ID_STRAPS) [$inst getName]]} {
+    lappend straps $inst
+  }
+}
+if {[llength $straps] != 32} {
+  utl::error FLW 6 "expected 32 ID strap cells matching $::env(ID_STRAPS), found [llength $straps]"
+}
+foreach inst $straps {
+  $inst setDoNotTouch 1
+}
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+foreach inst $straps {
+  $inst setDoNotTouch 0
+}
 
 # Reports
 set report [open $::env(REPORT_DIR)/2_floorplan_macros.txt w]
@@ -214,5 +234,14 @@ foreach inst [concat $delay_buffers $combiners $history_banks] {
 }
 close $report
 stage_report 2_floorplan 0
+
+# The floorplan's cell and macro area stays on the block, so that the spare
+# cells can be reported against it after placement
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+odb::dbDoubleProperty_create $block floorplan_area $placed_area
 
 write_db $::env(STAGE_OUTPUT)

@@ -9,6 +9,10 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # Read paths moved beside their banks, the rest placed again round them
 source flow/read_paths.tcl
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# ID straps and spare cells, fixed on free sites while the read paths are
+# still locked
+source flow/spare_cells.tcl
 foreach name $read_path_cells {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst ne "NULL"} {

@@ -127,6 +127,7 @@ proc remove_idle_driver {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set inst [[lindex [$net getITerms] 0] getInst]
     set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} break
     set input NULL
     if {[string match sg13g2_buf* $master]} {
       set input [[$inst findITerm A] getNet]

@@ -36,6 +36,8 @@ ISLAND_HALO := 40
 # the global router's adjustments a 200 um gap offers about 500 tracks; at
 # 40 um the nets detoured around the island and missed setup by 3 ns.
 ISLAND_GAP := 200
+# The ID register's version and TAPS bits, each from its own pair of tie cells
+ID_STRAPS := u_regfile.u_id_straps.*
 # Metal1 carries only cell pins and rails, TopMetal1 only the grid
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
@@ -70,6 +72,12 @@ READ_PATH_FILL := 65
 # than 41 um from its tie cell.
 TIE_TILE := 40
 TIE_FANOUT := 8
+# Spare cells for metal-only changes, cell and count for each cluster. The
+# register file's cluster gets more gates and a third flop. Each cluster is
+# laid out in lines of at most SPARE_LINE_WIDTH um, one above the other.
+SPARE_CELLS := sg13g2_sdfrbpq_1 2 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_buf_2 1
+SPARE_REGFILE_CELLS := sg13g2_sdfrbpq_1 3 sg13g2_inv_1 4 sg13g2_nand2_1 3 sg13g2_nor2_1 4 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1
+SPARE_LINE_WIDTH := 30
 
 # Register cloning
 MAX_REGISTER_LOADS := 24

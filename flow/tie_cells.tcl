@@ -5,6 +5,8 @@
 # a tile one tie cell at their centre. The rest are removed. Most loads are an
 # SRAM's unused BIST pins, a few microns apart on its pin edge. A net must
 # not share its tie cell's name, or the netlist and the SPEF name both alike.
+# Tie cells that are dont_touch, the ID straps and the spare cells' own,
+# stay as they are.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -15,7 +17,7 @@ foreach {master_name port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set old {}
   set tiles [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $master} continue
+    if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} continue
     lappend old $inst
     set net [[$inst findITerm $port] getNet]
     if {$net ne "NULL"} {
