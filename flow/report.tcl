@@ -3,9 +3,10 @@
 proc stage_report {stage {placed 1}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set counts [dict create cells 0 macros 0 flops 0 ties 0 buffers 0 gates 0]
+  set counts [dict create cells 0 macros 0 flops 0 ties 0 buffers 0 gates 0 spares 0]
   set cell_area 0.0
   set macro_area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -18,6 +19,12 @@ proc stage_report {stage {placed 1}} {
     if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
     dict incr counts cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      if {![string match sg13g2_tie* $name]} {
+        dict incr counts spares
+      }
+    }
     switch -glob $name {
       sg13g2_*dfrbp* { dict incr counts flops }
       sg13g2_tie* { dict incr counts ties }
@@ -28,11 +35,12 @@ proc stage_report {stage {placed 1}} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set report [open $::env(REPORT_DIR)/$stage.txt w]
-  puts $report [format "cells %d (flops %d, tie cells %d, buffers %d, clock gates %d), macros %d" \
+  puts $report [format "cells %d (flops %d, tie cells %d, buffers %d, clock gates %d, spare cells %d), macros %d" \
     [dict get $counts cells] [dict get $counts flops] [dict get $counts ties] [dict get $counts buffers] \
-    [dict get $counts gates] [dict get $counts macros]]
-  puts $report [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
-  puts $report [format "utilization %.2f%% with macros" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    [dict get $counts gates] [dict get $counts spares] [dict get $counts macros]]
+  puts $report [format "cell area %.0f um2, macro area %.0f um2, spare cells and their tie cells %.0f um2" $cell_area $macro_area $spare_area]
+  puts $report [format "utilization %.2f%% with macros, %.2f%% without the spare cells" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * ($cell_area + $macro_area - $spare_area) / $core_area}]]
 
   # Unplaced cells have no wires, and their high-fanout nets are not yet buffered
   if {!$placed} {

@@ -7,16 +7,23 @@ set sram_lead_min 0.3
 set sram_lead_max 0.5
 
 # Utilization
-# Fill and decap cells are left out, macros are counted.
+# Fill and decap cells are left out, macros are counted. The spare cells
+# and their tie cells are given apart.
 set area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {$area + $cell_area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-note utilization [format "%.2f%% with macros (%.0f of %.0f um2)" [expr {100.0 * $area / $core_area}] $area $core_area]
+note utilization [format "%.2f%% with macros (%.0f of %.0f um2), %.2f%% without the %.0f um2 of spare cells" \
+  [expr {100.0 * $area / $core_area}] $area $core_area [expr {100.0 * ($area - $spare_area) / $core_area}] $spare_area]
 
 result clock_tree $tree_built [expr {$tree_built ? "both clock ports drive a built tree" \
   : "a clock port still drives its registers itself, so skew, insertion delay and the SRAM offset cannot be judged"}]
