@@ -183,4 +183,4 @@ RC_FAST_FACTOR := 0.89
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r13
+RUN_NAME := r14
