@@ -311,10 +311,10 @@ signoff:
 # sign-off command does not measure
 include scripts/own_checks.mk
 
-# Supply feed points of signoff/ceq.toml from the power grid
+# Supply feed points of the sign-off configurations from the power grid
 .PHONY: power-sources
 power-sources: pdn
-	STAGE_INPUT=$(BUILD)/3_pdn.odb SOURCE_PITCH=200 SOURCE_FIRST=100 SIGNOFF_CONFIG=signoff/ceq.toml \
+	STAGE_INPUT=$(BUILD)/3_pdn.odb SOURCE_PITCH=200 SOURCE_FIRST=100 SIGNOFF_CONFIG=signoff/ceq_common.toml \
 	  openroad -no_splash -exit scripts/power_sources.tcl
 
 # Hand-off reports and committed views

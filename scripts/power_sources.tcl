@@ -1,4 +1,4 @@
-# Supply feed points for signoff/ceq.toml from the block's TopMetal1 straps
+# Supply feed points for the sign-off configuration from the block's TopMetal1 straps
 #
 # The chip's TopMetal2 stripes run east-west, SOURCE_PITCH um apart for each
 # net, VDD from SOURCE_FIRST um and VSS half a pitch higher. A feed point

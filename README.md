@@ -56,7 +56,7 @@ The tools are the installed Yosys, OpenROAD, Verilator and Python 3, the IHP SG1
 | `make check-views` | reads each hand-off SDC alone with the hand-off netlist and SPEF in a fresh OpenROAD session (also part of `make own-checks`) |
 | `make clone-report`, `make pin-table`, `make view-table` | the clone report, the stream pin tables and the Liberty view table from the final database and views |
 | `make views-commit` | copies the LEF and Liberty views into `views/` |
-| `make power-sources` | writes the IR check's feed points in `signoff/ceq.toml` from the power grid |
+| `make power-sources` | writes the IR check's feed points in `signoff/ceq_common.toml` from the power grid |
 
 ## Layout of the repository
 
