@@ -198,14 +198,19 @@ $(STAMPS)/eco.$(HASH_ECO): | $(STAMPS)/route.$(HASH_ROUTE)
 $(STAMPS)/final.$(HASH_FINAL): | $(STAMPS)/eco.$(HASH_ECO)
 	$(call openroad_stage,flow/final.tcl,$(BUILD)/5_eco.odb,$(BUILD)/6_final.odb,final,$(HASH_FINAL))
 
-# GDS streamed by KLayout from the final DEF and the kit's cell layouts
+# GDS streamed by KLayout from the final DEF and the kit's cell layouts:
+# build folder, log folder
+define stream_gds
+klayout -b -r flow/stream_gds.py -rd technology=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" -rd gds="$(STDCELL_GDS) $(SRAM_GDS)" \
+	  -rd def_file=$(1)/6_final.def -rd top=$(TOP) -rd output=$(1)/6_final.gds > $(2)/gds.log 2>&1 \
+	  || { tail -20 $(2)/gds.log; exit 1; }
+endef
+
 $(STAMPS)/gds.$(HASH_GDS): | $(STAMPS)/final.$(HASH_FINAL)
 	rm -f $(STAMPS)/gds.*
 	start=$$SECONDS; \
-	klayout -b -r flow/stream_gds.py -rd technology=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) \
-	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" -rd gds="$(STDCELL_GDS) $(SRAM_GDS)" \
-	  -rd def_file=$(BUILD)/6_final.def -rd top=$(TOP) -rd output=$(BUILD)/6_final.gds > $(LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(LOGS)/gds.log; exit 1; }; \
+	$(call stream_gds,$(BUILD),$(LOGS)); \
 	echo "gds $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/gds.$(HASH_GDS)
 
@@ -214,21 +219,26 @@ $(STAMPS)/gds.$(HASH_GDS): | $(STAMPS)/final.$(HASH_FINAL)
 VIEW_DIR := $(BUILD)/views
 export VIEW_DIR
 
+# Views of one build: build folder, log folder, environment
+define write_views
+$(3) STAGE_INPUT=$(1)/6_final.odb openroad -no_splash -exit flow/views.tcl > $(2)/views.log 2>&1 \
+	  || { tail -20 $(2)/views.log; exit 1; }; \
+	$(3) STAGE_INPUT=$(1)/6_final.odb openroad -no_init -no_splash -python -exit flow/abstract_lef.py > $(2)/views_lef.log 2>&1 \
+	  || { tail -20 $(2)/views_lef.log; exit 1; }; \
+	for corner in slow fast; do \
+	  $(3) VIEW_CORNER=$$corner STAGE_INPUT=$(1)/6_final.odb openroad -no_splash -exit flow/timing_view.tcl \
+	    > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	done; \
+	for mode in func shift; do \
+	  $(3) VIEW_MODE=$$mode STAGE_INPUT=$(1)/6_final.odb openroad -no_splash -exit flow/constraint_view.tcl \
+	    > $(2)/views_$$mode.log 2>&1 || { tail -20 $(2)/views_$$mode.log; exit 1; }; \
+	done
+endef
+
 $(STAMPS)/views.$(HASH_VIEWS): | $(STAMPS)/gds.$(HASH_GDS)
 	rm -f $(STAMPS)/views.*
 	start=$$SECONDS; \
-	STAGE_INPUT=$(BUILD)/6_final.odb openroad -no_splash -exit flow/views.tcl > $(LOGS)/views.log 2>&1 \
-	  || { tail -20 $(LOGS)/views.log; exit 1; }; \
-	STAGE_INPUT=$(BUILD)/6_final.odb openroad -no_init -no_splash -python -exit flow/abstract_lef.py > $(LOGS)/views_lef.log 2>&1 \
-	  || { tail -20 $(LOGS)/views_lef.log; exit 1; }; \
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner STAGE_INPUT=$(BUILD)/6_final.odb openroad -no_splash -exit flow/timing_view.tcl \
-	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done; \
-	for mode in func shift; do \
-	  VIEW_MODE=$$mode STAGE_INPUT=$(BUILD)/6_final.odb openroad -no_splash -exit flow/constraint_view.tcl \
-	    > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
-	done; \
+	$(call write_views,$(BUILD),$(LOGS)); \
 	cp $(BUILD)/6_final.gds $(VIEW_DIR)/$(TOP).gds; \
 	echo "views $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/views.$(HASH_VIEWS)
