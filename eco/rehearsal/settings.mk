@@ -1,0 +1,2 @@
+# Bench plusargs of the changed design
+ECO_PLUSARGS := +version=2
