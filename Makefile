@@ -243,6 +243,100 @@ $(STAMPS)/views.$(HASH_VIEWS): | $(STAMPS)/gds.$(HASH_GDS)
 	echo "views $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/views.$(HASH_VIEWS)
 
+# Metal-only ECO
+# A change is a folder of eco/ that holds change.tcl, the connections that it
+# makes on spare and tie cells, rtl.patch, the RTL change that it stands
+# for, and settings.mk with the bench plusargs of the changed design. The
+# ECO build starts from the final database of build/ceq, and the RTL patch
+# is applied to a copy for its synthesis and sign-off.
+ECO ?= rehearsal
+ECO_DIR := eco/$(ECO)
+include $(ECO_DIR)/settings.mk
+ECO_BUILD := build/ceq_eco
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_THREADS ?= $(THREADS)
+ECO_PATCHED := $(patsubst b/%,%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(ECO_DIR)/rtl.patch))
+ECO_SYNTH_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_BUILD)/$(file),$(file)))
+ECO_METAL_SETTINGS := SPARE_PATTERN ECO_FANIN_DEPTH ECO_THREADS METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER \
+  ROUTE_ITERATIONS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
+export SPARE_PATTERN ECO_FANIN_DEPTH
+
+HASH_ECO_RTL := $(call stage_hash,$(ECO_PATCHED) $(ECO_DIR)/rtl.patch $(ECO_DIR)/settings.mk $(DESIGN_JSON) flow/eco_design.py,$(ECO))
+HASH_ECO_SYNTH := $(call stage_hash,flow/synth.tcl,$(HASH_ECO_RTL) $(call values,$(SYNTH_SETTINGS)))
+HASH_ECO_METAL := $(call stage_hash,$(SESSION_FILES) flow/eco_metal.tcl flow/eco_change.tcl flow/report.tcl flow/extract.tcl $(ECO_DIR)/change.tcl,$(HASH_FINAL) $(call values,$(ECO_METAL_SETTINGS)))
+HASH_ECO_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_ECO_METAL) $(call values,$(GDS_SETTINGS)))
+HASH_ECO_VIEWS := $(call stage_hash,flow/views.tcl flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_ECO_GDS) $(call values,$(VIEW_SETTINGS)))
+
+forget_eco = $(if $(wildcard $(ECO_BUILD)/$(2)),,$(shell rm -f $(ECO_STAMPS)/$(1).*))
+$(call forget_eco,rtl,design.json)
+$(call forget_eco,synth,1_synth.v)
+$(call forget_eco,metal,6_final.odb)
+$(call forget_eco,gds,6_final.gds)
+$(call forget_eco,views,views/$(TOP).lef)
+
+.PHONY: eco-rtl eco-synth eco-metal eco-gds eco-views eco-signoff rehearsal
+eco-rtl: $(ECO_STAMPS)/rtl.$(HASH_ECO_RTL)
+eco-synth: $(ECO_STAMPS)/synth.$(HASH_ECO_SYNTH)
+eco-metal: $(ECO_STAMPS)/metal.$(HASH_ECO_METAL)
+eco-gds: $(ECO_STAMPS)/gds.$(HASH_ECO_GDS)
+eco-views: $(ECO_STAMPS)/views.$(HASH_ECO_VIEWS)
+
+# A patch that no longer applies exactly fails, rather than landing with fuzz
+$(ECO_STAMPS)/rtl.$(HASH_ECO_RTL):
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS)
+	rm -f $(ECO_STAMPS)/rtl.*
+	for file in $(ECO_PATCHED); do mkdir -p $(ECO_BUILD)/$$(dirname $$file); cp $$file $(ECO_BUILD)/$$file; done
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/rtl.patch
+	python3 flow/eco_design.py --design $(DESIGN_JSON) --build $(ECO_BUILD) --patched $(ECO_PATCHED) \
+	  --plusargs "$(ECO_PLUSARGS)" --output $(ECO_BUILD)/design.json
+	touch $@
+
+$(ECO_STAMPS)/synth.$(HASH_ECO_SYNTH): | $(ECO_STAMPS)/rtl.$(HASH_ECO_RTL)
+	rm -f $(ECO_STAMPS)/synth.*
+	start=$$SECONDS; \
+	SYNTH_FILES="$(ECO_SYNTH_FILES)" BUILD_DIR=$(ECO_BUILD) REPORT_DIR=$(ECO_REPORTS) \
+	  yosys -q -l $(ECO_LOGS)/synth.log -c flow/synth.tcl > /dev/null || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }; \
+	echo "synth $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
+	touch $@
+
+$(ECO_STAMPS)/metal.$(HASH_ECO_METAL): | $(STAMPS)/final.$(HASH_FINAL)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS)
+	rm -f $(ECO_STAMPS)/metal.*
+	start=$$SECONDS; \
+	THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_BUILD) REPORT_DIR=$(ECO_REPORTS) ECO_CHANGE=$(ECO_DIR)/change.tcl \
+	  ECO_BASE_SPEF=$(BUILD)/6_final STAGE_INPUT=$(BUILD)/6_final.odb STAGE_OUTPUT=$(ECO_BUILD)/6_final.odb \
+	  openroad -no_splash -exit flow/eco_metal.tcl > $(ECO_LOGS)/metal.log 2>&1 || { tail -20 $(ECO_LOGS)/metal.log; exit 1; }; \
+	echo "metal $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
+	touch $@
+
+$(ECO_STAMPS)/gds.$(HASH_ECO_GDS): | $(ECO_STAMPS)/metal.$(HASH_ECO_METAL)
+	rm -f $(ECO_STAMPS)/gds.*
+	start=$$SECONDS; \
+	$(call stream_gds,$(ECO_BUILD),$(ECO_LOGS)); \
+	echo "gds $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
+	touch $@
+
+$(ECO_STAMPS)/views.$(HASH_ECO_VIEWS): | $(ECO_STAMPS)/gds.$(HASH_ECO_GDS)
+	rm -f $(ECO_STAMPS)/views.*
+	start=$$SECONDS; \
+	$(call write_views,$(ECO_BUILD),$(ECO_LOGS),THREADS=$(ECO_THREADS) VIEW_DIR=$(ECO_BUILD)/views RUN_NAME="$(RUN_NAME) with ECO $(ECO)"); \
+	cp $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/views/$(TOP).gds; \
+	echo "views $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
+	touch $@
+
+# Sign-off of the ECO build against its start. The rehearsal repeats the
+# trial change from a clean checkout: the base build, then the ECO.
+ECO_SIGNOFF_FLAGS ?=
+eco-signoff:
+	$(MAKE) eco-synth eco-views
+	signoff run signoff/ceq_eco.toml $(ECO_SIGNOFF_FLAGS)
+
+rehearsal:
+	$(MAKE) gds
+	$(MAKE) eco-signoff ECO=rehearsal
+
 # Checks
 EARLY_STAGE ?= dpl
 EARLY_DB := $(BUILD)/4_$(EARLY_STAGE).odb

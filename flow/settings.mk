@@ -180,6 +180,12 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 RC_SLOW_FACTOR := 1.11
 RC_FAST_FACTOR := 0.89
 
+# Metal-only ECO
+# Spares are found by this instance name, and a fan-in query looks this many
+# cells back from its pin.
+SPARE_PATTERN := spare_*
+ECO_FANIN_DEPTH := 4
+
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.

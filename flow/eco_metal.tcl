@@ -1,0 +1,504 @@
+# Metal-only ECO on the final database
+# Spare and tie cells take new connections, and only the nets that change are
+# routed again. No cell is added, removed, moved or resized, and the fill
+# stays, so every layer below Metal1 is the base release's.
+
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/report.tcl
+source flow/extract.tcl
+source flow/eco_change.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc timing_summary {} {
+  set summary {}
+  foreach corner {slow fast} {
+    dict set summary $corner [list [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  return $summary
+}
+
+proc path_slack {name delay} {
+  set paths [find_timing_paths -through [sta::find_net $name] -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {from to} {
+  lassign [center $from] x1 y1
+  lassign [center $to] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / $::dbu}]
+}
+
+proc antenna_nets {file} {
+  check_antennas -report_file $file
+  set handle [open $file]
+  set nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
+  close $handle
+  return [lmap {line name} $nets {set name}]
+}
+
+# Base timing on the base's own parasitics
+read_spef -corner slow $::env(ECO_BASE_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_BASE_SPEF)_fast.spef
+set timing_before [timing_summary]
+
+# Cells and wires as they stand
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return [list [$wire length] [$wire count]]
+}
+set wires_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set wires_before [$net getName] [wire_signature $net]
+  }
+}
+
+# Antenna violations that the base has already are the base's own
+set antennas_before [antenna_nets $::env(REPORT_DIR)/eco_metal_antennas_base.txt]
+
+# Change description
+read_change $::env(ECO_CHANGE)
+utl::info FLW 71 "[dict size $::change(spares)] spares and [llength $::change(edits)] edits in $::env(ECO_CHANGE)"
+
+# Free spares
+# A spare is free while every input that a change may use hangs on a tie
+# cell: the D pin of a flip-flop, whose clock, reset and scan pins are wired
+# already, or every input of a gate.
+proc spare_inputs {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return [list [$inst findITerm D]]
+  }
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+proc spare_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+proc is_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver $net]
+  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match $::env(SPARE_PATTERN) [$inst getName]]} continue
+  set inputs [spare_inputs $inst]
+  set tied [llength $inputs]
+  foreach iterm $inputs {
+    set tied [expr {$tied && [is_tied $iterm]}]
+  }
+  if {$tied} {
+    lappend free $inst
+  }
+}
+utl::info FLW 72 "[llength $free] free spares match $::env(SPARE_PATTERN)"
+
+# What each spare joins: a net that it reads, the cells that read its
+# output, and other spares
+set joins {}
+foreach edit $::change(edits) {
+  lassign $edit kind pin net
+  if {$kind ne "connect"} continue
+  if {[lindex $pin 0] eq "spare"} {
+    if {[lindex $net 0] eq "output"} {
+      dict lappend joins [lindex $pin 1] [list spare [lindex $net 1]]
+    } else {
+      dict lappend joins [lindex $pin 1] [list net $net]
+    }
+  }
+  if {[lindex $net 0] eq "output"} {
+    if {[lindex $pin 0] eq "spare"} {
+      dict lappend joins [lindex $net 1] [list spare [lindex $pin 1]]
+    } else {
+      dict lappend joins [lindex $net 1] [list cell [$pin getInst]]
+    }
+  }
+}
+
+# Wire that a spare at a place would add: to the nearest pin of each net
+# that it reads, and to each cell and chosen spare that it joins
+proc net_reach {inst net} {
+  return [tcl::mathfunc::min {*}[lmap iterm [$net getITerms] {distance $inst [$iterm getInst]}]]
+}
+proc wire_length {inst label} {
+  set length 0.0
+  foreach end [dict get $::joins $label] {
+    lassign $end kind object
+    switch $kind {
+      cell {
+        set length [expr {$length + [distance $inst $object]}]
+      }
+      spare {
+        if {[dict exists $::chosen $object]} {
+          set length [expr {$length + [distance $inst [dict get $::chosen $object]]}]
+        }
+      }
+      net {
+        set length [expr {$length + [net_reach $inst $object]}]
+      }
+    }
+  }
+  return $length
+}
+proc placed_ends {label} {
+  set count 0
+  foreach end [dict get $::joins $label] {
+    if {[lindex $end 0] ne "spare" || [dict exists $::chosen [lindex $end 1]]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc nearest_spare {label type} {
+  set best ""
+  foreach inst $::free {
+    if {![string match sg13g2_${type}_* [[$inst getMaster] getName]]} continue
+    set length [wire_length $inst $label]
+    if {$best eq "" || $length < $best_length} {
+      set best $inst
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 74 "no free spare of type $type for $label"
+  }
+  return $best
+}
+
+# Spares are chosen in the order declared, each as soon as something that
+# it joins is placed, and each the free one of its type that adds the least
+# wire. Each is then chosen again in turn against all the others, since an
+# early choice sees only part of what it joins, until no choice changes.
+set chosen {}
+dict for {label type} $::change(spares) {
+  if {![dict exists $joins $label]} {
+    utl::error FLW 73 "spare $label joins nothing"
+  }
+}
+while {[dict size $chosen] < [dict size $::change(spares)]} {
+  set progress 0
+  dict for {label type} $::change(spares) {
+    if {[dict exists $chosen $label] || ![placed_ends $label]} continue
+    set inst [nearest_spare $label $type]
+    dict set chosen $label $inst
+    set free [lsearch -all -inline -not -exact $free $inst]
+    set progress 1
+  }
+  if {!$progress} {
+    utl::error FLW 73 "spares [lmap label [dict keys $::change(spares)] {expr {[dict exists $chosen $label] ? [continue] : $label}}] join only each other"
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set changed 0
+  dict for {label type} $::change(spares) {
+    set current [dict get $chosen $label]
+    lappend free $current
+    set inst [nearest_spare $label $type]
+    if {$inst ne $current && [wire_length $inst $label] < [wire_length $current $label]} {
+      dict set chosen $label $inst
+      set changed 1
+    } else {
+      set inst $current
+    }
+    set free [lsearch -all -inline -not -exact $free $inst]
+  }
+  if {!$changed} break
+}
+
+# Distances for the report, taken before the change connects anything
+set spare_ends {}
+dict for {label inst} $chosen {
+  set ends {}
+  foreach end [dict get $joins $label] {
+    lassign $end kind object
+    switch $kind {
+      cell {
+        lappend ends [format "%.1f %s" [distance $inst $object] [$object getName]]
+      }
+      spare {
+        lappend ends [format "%.1f %s" [distance $inst [dict get $chosen $object]] $object]
+      }
+      net {
+        lappend ends [format "%.1f %s" [net_reach $inst $object] [$object getName]]
+      }
+    }
+  }
+  dict set spare_ends $label $ends
+}
+
+# Base timing through the nets that the change reaches
+set slack_before {}
+foreach edit $::change(edits) {
+  foreach item [lrange $edit 1 end] {
+    if {[lindex $item 0] in {spare output}} continue
+    set net [expr {[string match *dbITerm* $item] ? [$item getNet] : $item}]
+    if {$net ne "NULL" && ![dict exists $slack_before [$net getName]]} {
+      dict set slack_before [$net getName] [list [path_slack [$net getName] max] [path_slack [$net getName] min]]
+    }
+  }
+}
+
+# Global routes for the incremental router
+# Every net of the base is routed, so the global router routes none of them
+# and keeps them as they are.
+set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route
+global_route -start_incremental
+
+# Edits
+# Spares and their tie cells are dont_touch, which odb enforces on every
+# connection, so the flag is lifted for the edit and set again after it.
+set held {}
+proc lift {object} {
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::held $object
+  }
+}
+proc spare_pin {reference} {
+  lassign $reference kind label pin
+  return [find_iterm [dict get $::chosen $label] $pin]
+}
+set touched {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+dict for {label inst} $chosen {
+  if {[$block findNet $label] ne "NULL"} {
+    utl::error FLW 75 "net $label exists already"
+  }
+  lift $inst
+  set output [spare_output $inst]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $label]
+    $output connect $net
+  } else {
+    if {[llength [$net getBTerms]]} {
+      utl::error FLW 75 "[$inst getName] drives a port"
+    }
+    lift $net
+    $net rename $label
+  }
+  touch $net
+}
+foreach edit $::change(edits) {
+  lassign $edit kind pin target
+  if {[lindex $pin 0] eq "spare"} {
+    set pin [spare_pin $pin]
+  }
+  if {$kind eq "connect"} {
+    if {[lindex $target 0] eq "output"} {
+      set target [[spare_output [dict get $chosen [lindex $target 1]]] getNet]
+    }
+    lift [$pin getInst]
+    lift [$pin getNet]
+    lift $target
+    touch [$pin getNet]
+    $pin disconnect
+    $pin connect $target
+    touch $target
+  } else {
+    set to $target
+    if {[lindex $to 0] eq "spare"} {
+      set to [spare_pin $to]
+    }
+    if {![$pin isOutputSignal] || ![$to isOutputSignal]} {
+      utl::error FLW 76 "move takes output pins: [$pin getName], [$to getName]"
+    }
+    set net [$pin getNet]
+    set old [$to getNet]
+    if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] > 1} {
+      utl::error FLW 76 "[$to getName] drives [$old getName], which has loads"
+    }
+    foreach object [list [$pin getInst] [$to getInst] $net $old] {
+      lift $object
+    }
+    $pin disconnect
+    $to disconnect
+    $to connect $net
+    touch $net
+
+    # The net takes the name of the one that TO drove, as a new synthesis
+    # would name it after its driver
+    if {$old ne "NULL"} {
+      set name [$old getName]
+      if {[$old getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old getWire]
+      }
+      set held [lsearch -all -inline -not -exact $held $old]
+      odb::dbNet_destroy $old
+      dict unset touched $name
+      dict unset touched [$net getName]
+      $net rename $name
+      touch $net
+    }
+  }
+}
+
+# Every changed net must still have exactly one driver, or none and no loads
+set emptied {}
+dict for {name net} $touched {
+  set drivers 0
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers == 0 && $loads == 0} {
+    lappend emptied $name
+  } elseif {$drivers != 1} {
+    utl::error FLW 77 "net $name has $drivers drivers after the change"
+  }
+}
+
+# Nets that changed lose their wires and are routed again
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name $emptied {
+  set net [dict get $touched $name]
+  set held [lsearch -all -inline -not -exact $held $net]
+  odb::dbNet_destroy $net
+  dict unset touched $name
+}
+global_route -end_incremental
+
+# Read back from the final database, the clock nets' wires break their
+# non-default rules' wider spacing beside Metal1 pins and rails in a few
+# hundred places, though the kit's deck passes them, so the router also
+# reroutes some clock nets and their neighbours far from the change. Taking
+# the rules off for the run does not serve, since the router then writes
+# every such net back at the default width.
+detailed_route -output_drc $::env(REPORT_DIR)/eco_metal_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
+# Base layers unchanged
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed_cells $name
+  }
+}
+if {[llength $changed_cells] || [llength [$block getInsts]] != [dict size $cells_before]} {
+  utl::error FLW 78 "cells changed: [lrange $changed_cells 0 9]"
+}
+
+# Nets whose wires differ from the base, the router's neighbours included
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+    lappend rerouted $name
+  }
+}
+
+set antennas_after [antenna_nets $::env(REPORT_DIR)/eco_metal_antennas.txt]
+set antennas_new [lmap name $antennas_after {expr {$name in $antennas_before ? [continue] : $name}}]
+set route_violations 0
+if {[file exists $::env(REPORT_DIR)/eco_metal_drc.rpt]} {
+  set handle [open $::env(REPORT_DIR)/eco_metal_drc.rpt]
+  set route_violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+
+write_db $::env(STAGE_OUTPUT)
+write_def $::env(BUILD_DIR)/6_final.def
+
+# Reports with extracted parasitics
+extract_corners $::env(BUILD_DIR)/6_final
+set timing_after [timing_summary]
+clock_report 6_final
+stage_report 6_final
+
+set report [open $::env(REPORT_DIR)/eco_metal.txt w]
+puts $report "change $::env(ECO_CHANGE) on $::env(STAGE_INPUT)"
+puts $report ""
+puts $report [format "%-32s %-26s %-17s %8s %8s  %s" label spare cell x y "distance to what it joins (um)"]
+dict for {label inst} $chosen {
+  lassign [center $inst] x y
+  set ends [dict get $spare_ends $label]
+  puts $report [format "%-32s %-26s %-17s %8.2f %8.2f  %s" $label [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] [join $ends ", "]]
+}
+puts $report ""
+puts $report "nets changed by the description: [dict size $touched], emptied and removed: [llength $emptied]"
+foreach name [lsort [dict keys $touched]] {
+  puts $report "  $name"
+}
+puts $report "nets whose wires changed: [llength $rerouted]"
+foreach name [lsort $rerouted] {
+  puts $report "  $name"
+}
+puts $report "cells changed: 0, routing violations: $route_violations"
+puts $report "nets with antenna violations: [llength $antennas_before] before ([join $antennas_before {, }]),\
+  [llength $antennas_after] after, [llength $antennas_new] new ([join $antennas_new {, }])"
+puts $report ""
+puts $report "worst slack, flow SDC        setup before  after   hold before  after"
+foreach corner {slow fast} {
+  lassign [dict get $timing_before $corner] setup_before hold_before
+  lassign [dict get $timing_after $corner] setup_after hold_after
+  puts $report [format "  %-26s %9.3f %9.3f %9.3f %9.3f" $corner $setup_before $setup_after $hold_before $hold_after]
+}
+puts $report ""
+puts $report "worst paths through each changed net, flow SDC, ns"
+puts $report [format "  %-40s %13s %13s %13s %13s" net "setup before" after "hold before" after]
+foreach name [lsort [concat [dict keys $touched] $emptied]] {
+  lassign {"" ""} setup_before hold_before
+  if {[dict exists $slack_before $name]} {
+    lassign [dict get $slack_before $name] setup_before hold_before
+  }
+  lassign {"" ""} setup_after hold_after
+  if {[dict exists $touched $name]} {
+    set setup_after [path_slack $name max]
+    set hold_after [path_slack $name min]
+  }
+  puts $report [format "  %-40s %13s %13s %13s %13s" $name $setup_before $setup_after $hold_before $hold_after]
+}
+close $report
+
+if {$route_violations} {
+  utl::error FLW 79 "$route_violations routing violations after detailed routing"
+}
+if {[llength $antennas_new]} {
+  utl::error FLW 79 "new antenna violations on [join $antennas_new {, }], which a metal-only change cannot mend with diodes"
+}

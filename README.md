@@ -56,6 +56,9 @@ The tools are the installed Yosys, OpenROAD, Verilator and Python 3, the IHP SG1
 | `make check-views` | reads each hand-off SDC alone with the hand-off netlist and SPEF in a fresh OpenROAD session (also part of `make own-checks`) |
 | `make clone-report`, `make pin-table`, `make view-table` | the clone report, the stream pin tables and the Liberty view table from the final database and views |
 | `make views-commit` | copies the LEF and Liberty views into `views/` |
+| `make eco-metal` | the metal-only ECO `eco/$ECO` (default `rehearsal`) on the final database of `build/ceq`, routed, extracted and written to `build/ceq_eco` |
+| `make eco-signoff` | the ECO's GDS and views and the synthesis of its patched RTL, then `signoff run signoff/ceq_eco.toml` |
+| `make rehearsal` | the base build to GDS, then the trial ECO `eco/rehearsal` and its sign-off |
 | `make power-sources` | writes the IR check's feed points in `signoff/ceq_common.toml` from the power grid |
 
 ## Layout of the repository
@@ -69,7 +72,8 @@ The tools are the installed Yosys, OpenROAD, Verilator and Python 3, the IHP SG1
 | `constraints/` | SDC by mode and interface |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configurations of the block and of its ECO build, the settings that they share, and the specification's limits |
+| `eco/` | metal-only changes, a folder each: the connections on spare and tie cells, the RTL patch that they stand for and the bench plusargs of the changed design |
 | `doc/` | the specification, the interface, the verification plan and the design review |
 | `views/` | the hand-off LEF abstract and the slow and fast Liberty views, each naming its generator and run in its first line |
 | `runs/` | the run table and the records of runs that decided something |
