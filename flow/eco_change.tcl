@@ -4,14 +4,15 @@
 #   spare LABEL TYPE     claims the nearest free spare of kit cell sg13g2_TYPE_*,
 #                        whose output then drives a net named LABEL
 #   connect PIN NET      PIN leaves its net and joins NET
-#   move FROM TO         the net on output pin FROM moves to output pin TO,
-#                        and FROM is left open
+#   move FROM TO         output pins FROM and TO trade nets, so that the loads
+#                        of FROM move to TO, whose own net must have none
 # A pin is {cell INSTANCE PIN}, {register NAME PIN} for the flip-flop that
 # keeps RTL register NAME, {spare LABEL PIN}, or {fanin PIN NET} for the one
 # input pin in the combinational fan-in of PIN that NET reaches, directly or
-# through buffers. A net is {net NAME},
-# {on PIN} for the net on a pin, or {output LABEL} for a spare's output.
-# Names are written as in the RTL netlist, without the database's escapes.
+# through buffers. A net is {net NAME}, {on PIN} for the net on a pin, or
+# {output LABEL} for a spare's output. Names are written as in the RTL
+# netlist, without the database's escapes. Every query is answered on the
+# base database, before any edit.
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]

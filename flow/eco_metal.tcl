@@ -348,19 +348,20 @@ foreach edit $::change(edits) {
     $to connect $net
     touch $net
 
-    # The net takes the name of the one that TO drove, as a new synthesis
-    # would name it after its driver
+    # FROM keeps the idle net of TO, so that it stays in the netlist as the
+    # idle cell of a strap pair does, and the two nets trade names, since a
+    # new synthesis would name each after its driver.
     if {$old ne "NULL"} {
-      set name [$old getName]
-      if {[$old getWire] ne "NULL"} {
-        odb::dbWire_destroy [$old getWire]
-      }
-      set held [lsearch -all -inline -not -exact $held $old]
-      odb::dbNet_destroy $old
+      $pin connect $old
+      set name [$net getName]
+      set idle_name [$old getName]
       dict unset touched $name
-      dict unset touched [$net getName]
-      $net rename $name
+      dict unset touched $idle_name
+      $net rename "$name.eco_swap"
+      $old rename $name
+      $net rename $idle_name
       touch $net
+      touch $old
     }
   }
 }
