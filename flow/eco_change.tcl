@@ -8,11 +8,12 @@
 #                        of FROM move to TO, whose own net must have none
 # A pin is {cell INSTANCE PIN}, {register NAME PIN} for the flip-flop that
 # keeps RTL register NAME, {spare LABEL PIN}, or {fanin PIN NET} for the one
-# input pin in the combinational fan-in of PIN that NET reaches, directly or
-# through buffers. A net is {net NAME}, {on PIN} for the net on a pin, or
-# {output LABEL} for a spare's output. Names are written as in the RTL
-# netlist, without the database's escapes. Every query is answered on the
-# base database, before any edit.
+# input pin in the fan-in of PIN that NET reaches, directly or through
+# buffers, among the cells that drive PIN alone ({fanin PIN NET inverted}
+# for NET through an odd number of inverters). A net is {net NAME}, {on PIN}
+# for the net on a pin, or {output LABEL} for a spare's output. Names are
+# written as in the RTL netlist, without the database's escapes. Every query
+# is answered on the base database, before any edit.
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
@@ -68,39 +69,69 @@ proc is_sequential {inst} {
   return [expr {[$master isBlock] || [$master isSequential]}]
 }
 
-proc is_buffer {inst} {
+proc liberty_cell {inst} {
   set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-  return [expr {$cell ne "" && $cell ne "NULL" && [$cell is_buffer]}]
+  return [expr {$cell eq "" ? "NULL" : $cell}]
 }
 
-# A net carries another if it is that net or hangs from it through buffers,
-# such as repair's
-proc carries {net target} {
+proc cell_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Polarity in which a net carries another: 0 if it is that net or hangs
+# from it through buffers (such as repair's), 1 if through an odd number of
+# inverters, and -1 if not at all
+proc polarity {net target} {
+  set inverted 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {$net eq $target} {
-      return 1
+      return $inverted
     }
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return 0
+    if {$driver eq "NULL"} break
+    set cell [liberty_cell [$driver getInst]]
+    if {$cell eq "NULL"} break
+    if {[$cell is_inverter]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![$cell is_buffer]} {
+      break
     }
-    set net [[lindex [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+    set net [[cell_input [$driver getInst]] getNet]
   }
-  return 0
+  return -1
 }
 
-# Fan-in search, breadth first through combinational cells, nearest first
-proc fanin_pin {iterm net} {
+# Loads of a net, antenna diodes aside
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Fan-in search, breadth first and nearest first, through the cells whose
+# output reaches PIN alone. A pin found there can be rewired without
+# changing any other register's next state.
+proc fanin_pin {iterm net inverted} {
   set level [list $iterm]
   for {set depth 0} {$depth < $::env(ECO_FANIN_DEPTH)} {incr depth} {
     set found {}
     set next {}
     foreach input $level {
-      set driver [net_driver [$input getNet]]
+      set driven [$input getNet]
+      set driver [net_driver $driven]
       if {$driver eq "NULL" || [is_sequential [$driver getInst]]} continue
+      if {[load_count $driven] != 1} continue
       foreach other [[$driver getInst] getITerms] {
         if {![$other isInputSignal] || [$other getNet] eq "NULL"} continue
-        if {[carries [$other getNet] $net]} {
+        if {[polarity [$other getNet] $net] == $inverted} {
           lappend found $other
         } else {
           lappend next $other
@@ -115,7 +146,7 @@ proc fanin_pin {iterm net} {
     }
     set level $next
   }
-  change_error "no pin that [$net getName] reaches within $::env(ECO_FANIN_DEPTH) cells of [$iterm getName]"
+  change_error "no pin that [$net getName] reaches within $::env(ECO_FANIN_DEPTH) cells of [$iterm getName] that drive it alone"
 }
 
 # A pin resolves to a dbITerm, or stays {spare LABEL PIN} until the spare
@@ -139,13 +170,16 @@ proc resolve_pin {query} {
       return [list spare $label $pin]
     }
     fanin {
-      lassign $query pin net
+      lassign $query pin net sense
       set iterm [resolve_pin $pin]
       set target [resolve_net $net]
       if {[llength $iterm] != 1 || [llength $target] != 1} {
         change_error "fanin takes pins and nets of the base design"
       }
-      return [fanin_pin $iterm $target]
+      if {$sense ni {"" inverted}} {
+        change_error "fanin takes inverted or nothing after its net, not $sense"
+      }
+      return [fanin_pin $iterm $target [expr {$sense eq "inverted"}]]
     }
   }
   change_error "unknown pin query $kind"

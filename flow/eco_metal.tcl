@@ -249,6 +249,45 @@ dict for {label inst} $chosen {
   dict set spare_ends $label $ends
 }
 
+# Registers and ports whose next state or value each rewired input of a
+# base cell reaches, for the report
+proc reached_endpoints {iterm} {
+  set reached {}
+  set seen {}
+  set cells [list [$iterm getInst]]
+  for {set depth 0} {$depth < 32 && [llength $cells]} {incr depth} {
+    set next {}
+    foreach inst $cells {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach bterm [[$output getNet] getBTerms] {
+          dict set reached [$bterm getName] 1
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          set cell [$load getInst]
+          if {[dict exists $seen [$cell getName]]} continue
+          dict set seen [$cell getName] 1
+          if {[is_sequential $cell]} {
+            dict set reached [$cell getName] 1
+          } else {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set cells $next
+  }
+  return [lsort [dict keys $reached]]
+}
+set rewired {}
+foreach edit $::change(edits) {
+  lassign $edit kind pin
+  if {$kind eq "connect" && [lindex $pin 0] ne "spare" && [$pin isInputSignal]} {
+    dict set rewired [$pin getName] [reached_endpoints $pin]
+  }
+}
+
 # Base timing through the nets that the change reaches
 set slack_before {}
 foreach edit $::change(edits) {
@@ -460,6 +499,11 @@ dict for {label inst} $chosen {
   set ends [dict get $spare_ends $label]
   puts $report [format "%-32s %-26s %-17s %8.2f %8.2f  %s" $label [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / $dbu}] [expr {$y / $dbu}] [join $ends ", "]]
+}
+puts $report ""
+puts $report "inputs of base cells rewired, and the registers and ports that they reach"
+dict for {name reached} $rewired {
+  puts $report "  $name: [join $reached {, }]"
 }
 puts $report ""
 puts $report "nets changed by the description: [dict size $touched], emptied and removed: [llength $emptied]"
