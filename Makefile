@@ -267,7 +267,7 @@ HASH_ECO_RTL := $(call stage_hash,$(ECO_PATCHED) $(ECO_DIR)/rtl.patch $(ECO_DIR)
 HASH_ECO_SYNTH := $(call stage_hash,flow/synth.tcl,$(HASH_ECO_RTL) $(call values,$(SYNTH_SETTINGS)))
 HASH_ECO_METAL := $(call stage_hash,$(SESSION_FILES) flow/eco_metal.tcl flow/eco_change.tcl flow/report.tcl flow/extract.tcl $(ECO_DIR)/change.tcl,$(HASH_FINAL) $(call values,$(ECO_METAL_SETTINGS)))
 HASH_ECO_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_ECO_METAL) $(call values,$(GDS_SETTINGS)))
-HASH_ECO_VIEWS := $(call stage_hash,flow/views.tcl flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_ECO_GDS) $(call values,$(VIEW_SETTINGS)))
+HASH_ECO_VIEWS := $(call stage_hash,flow/views.tcl flow/abstract_lef.py flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_ECO_GDS) $(call values,$(VIEW_SETTINGS)))
 
 forget_eco = $(if $(wildcard $(ECO_BUILD)/$(2)),,$(shell rm -f $(ECO_STAMPS)/$(1).*))
 $(call forget_eco,rtl,design.json)
@@ -321,7 +321,7 @@ $(ECO_STAMPS)/gds.$(HASH_ECO_GDS): | $(ECO_STAMPS)/metal.$(HASH_ECO_METAL)
 $(ECO_STAMPS)/views.$(HASH_ECO_VIEWS): | $(ECO_STAMPS)/gds.$(HASH_ECO_GDS)
 	rm -f $(ECO_STAMPS)/views.*
 	start=$$SECONDS; \
-	$(call write_views,$(ECO_BUILD),$(ECO_LOGS),THREADS=$(ECO_THREADS) VIEW_DIR=$(ECO_BUILD)/views RUN_NAME="$(RUN_NAME) with ECO $(ECO)"); \
+	$(call write_views,$(ECO_BUILD),$(ECO_LOGS),THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_BUILD) VIEW_DIR=$(ECO_BUILD)/views RUN_NAME="$(RUN_NAME) with ECO $(ECO)"); \
 	cp $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/views/$(TOP).gds; \
 	echo "views $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
 	touch $@

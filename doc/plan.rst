@@ -585,6 +585,52 @@ The first stages of the reset synchronizers stay out of the chains.
 In mode ``shift`` both clocks run at 25 MHz from the tester, ``test_mode`` is 1, and ``scan_en`` is timed as an input.
 The SRAMs are not in the chains.
 
+ECO readiness
+=============
+
+A late functional fix should cost only metal masks, so the layout carries spare cells and a metal-programmable ``ID`` from release 1.2 on.
+A fix is first written as an RTL patch, then mapped by hand onto spare gates and flops, and the metal-only ECO stage makes the new connections and routes them again (*sweetpea-ceq integration notes*, section Metal-only changes).
+
+ID straps
+---------
+
+The version and ``TAPS`` fields of ``ID`` come from 16 pairs of tie cells, one tie-high and one tie-low for each bit, in their own module (``u_regfile.u_id_straps.g_bit[N].u_high`` and ``u_low``).
+Synthesis and the flow keep both cells of every pair, and the idle one on purpose.
+Each pair abuts, tie-high on the west, and is fixed beside the read-multiplexer gate that its bit drives, 1 to 5 um away, below the north pins next to the register file.
+A bit changes when that gate's input moves from one tie output to the other, a Metal1 or Metal2 edit of a few microns.
+The version field counts what software can see: it goes up by one with a change to a register, a field or the block's behaviour, and stays at 1 for a layout-only release, so it reads 1 in release 1.2 (*sweetpea-ceq interface specification*, section Registers).
+
+Spare cells
+-----------
+
+Spare cells sit in eleven clusters beside the units of the data flow: the register file at its interrupt registers, the stream input and output, pass control, the estimate builder, the read path of each history bank, and the two halves of the equalizer, whose registers span about 1 mm east-west.
+Each cluster is placed at the centre of its unit's registers, on the nearest free sites outside the macro halos and the island's keep-out, which also covers the gap between the island's columns, and is fixed right after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells
+   * - each of ten
+     - 2 ``sg13g2_sdfrbpq_1``, 2 ``sg13g2_inv_1``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 1 ``sg13g2_a21oi_1``, 1 ``sg13g2_buf_2``, 2 tie-low cells
+   * - register file
+     - 3 ``sg13g2_sdfrbpq_1``, 4 ``sg13g2_inv_1``, 3 ``sg13g2_nand2_1``, 4 ``sg13g2_nor2_1``, 1 ``sg13g2_a21oi_1``, 1 ``sg13g2_mux2_1``, 1 ``sg13g2_buf_2``, 4 tie-low cells
+
+That makes 117 spare cells (23 flops) and 24 tie cells, 2,324 um2 or 0.47% of the standard-cell area at global placement, within the budget of 1%.
+Utilization at the floorplan is 54.61% without them and 54.69% with them, in the outline of release 1.1.
+Spares are named ``spare_<cluster>_<cell>_<n>`` (``spare_regfile_nor2_3``), their tie cells ``spare_<cluster>_tie_<n>``.
+Every gate input is tied low by a tie cell of its own cluster, with at most 8 loads on it, and every output is open.
+Gates and tie cells are dont_touch, and all spares are FIRM, so that repair, the clock tree and detailed placement leave them where they are.
+
+The spare flops are clocked from the ``clk_core`` root before the tree is built, so the tree builder balances them with the ungated registers and they count in the skew.
+An ECO that uses one then leaves the clock tree as it is.
+Each spare flop takes its reset and scan enable from the nearest register of its unit, so a flop put to use leaves reset with its neighbours without new wiring, at the cost of 23 reset loads that repair buffers like the rest.
+A spare flop with a tied reset would have no defined state after reset once used.
+The flops are stitched into the chains by location like any other, with D tied low, so they are tested while unused.
+A used spare flop has its D taken off the tie cell and joined to the new logic, and its Q drives the new loads beside the next flop's scan input.
+It keeps its place in its chain, so every chain keeps its length and order, and only the test patterns through that flop change.
+A flop left out of the chains would be untested once used, or would need a scan connection in the ECO.
+
 RTL freeze
 ==========
 
@@ -595,3 +641,4 @@ The random runs of the sign-off comparison between layout and RTL differed on re
 The bench cases were written again from the model for four taps, and the workload gained segments long enough for a pass to read all four taps.
 A later change to the RTL needs a reason from a report, a review or a failing test, and names it in its commit.
 Release 1.1 changed the delay buffer after the freeze, for the sign-off power report of release 1.0, in which the two delay buffers took 8.1 mW of 32.7 mW and read every word twice (*Run r13: clock balance and power*).
+Release 1.2 moved the version and ``TAPS`` fields of ``ID`` into tie cells of their own (see *ECO readiness*), since as synthesis constants they left a metal-only change nothing to connect to.
