@@ -274,3 +274,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,149
      - 59.1%
      - :doc:`r13_release`, :doc:`r13_clock_power`
+   * - ECO rehearsal, trial
+     - 2a41b12, on the final database of a 1.2 build with spare cells made ahead of its commit
+     - metal-only ECO, GDS, views, full sign-off of the ECO build
+     - +0.882, +0.129 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.045 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 35,864
+     - 59.0%
+     - :doc:`eco_rehearsal`
