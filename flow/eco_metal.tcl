@@ -1,7 +1,4 @@
-# Metal-only ECO on the final database
-# Spare and tie cells take new connections, and only the nets that change are
-# routed again. No cell is added, removed, moved or resized, and the fill
-# stays, so every layer below Metal1 is the base release's.
+# Metal-only ECO on the final database, by new connections on spare and tie cells
 
 set ::clock_tree_built 1
 source flow/open.tcl
