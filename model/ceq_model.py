@@ -442,6 +442,7 @@ class Block:
         self.irq_enable = 0
         self.irq_status = 0
         self.marker_errors = 0
+        self.marker_errors_known = True
         self.weights = [reset_row(self.taps) for _ in range(WEIGHT_ROWS)]
         self.staging = [0, 0]
         self.transmission = None
@@ -605,7 +606,8 @@ class Block:
         if address == ACTIVE_GROUPS:
             return OKAY, self.active.groups_minus_1, full
         if address == MARKER_ERRORS:
-            return OKAY, self.marker_errors, full if self.marker_settle == 0 else 0
+            known = self.marker_settle == 0 and self.marker_errors_known
+            return OKAY, self.marker_errors, full if known else 0
         row, high = self.weight_register(address)
         if row is not None:
             return OKAY, self.weight_word(self.weights[row], high), full
@@ -665,6 +667,7 @@ class Block:
             if self.marker_settle:
                 raise ModelError("MARKER_ERRORS cleared while a malformed RE is still on its way")
             self.marker_errors = 0
+            self.marker_errors_known = True
             return OKAY
 
         # Weight table, idle only

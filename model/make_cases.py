@@ -22,6 +22,10 @@ WAIT_OUT = 5
 WAIT_IDLE = 6
 IRQ = 7
 VERSION = 8
+MEET = 9
+
+# Cycles from a MARKER_ERRORS write to two malformed REs, one trial each
+MEET_OFFSETS = range(-8, 6)
 
 # ID versions whose register rules the bench can expect
 VERSIONS = (1, 2)
@@ -88,6 +92,20 @@ class Case:
         self.record(READ, address, response << 8, value, known)
         self.axi_operations += 1
         return value
+
+    def meet(self, words, offset):
+        """Two REs offered back to back, offset cycles after a MARKER_ERRORS write.
+
+        Where the write lands among the REs' counts depends on the design's
+        latencies, so the model does not know the count until the next write.
+        """
+        response = self.block.write(m.MARKER_ERRORS, 0)
+        self.record(MEET, m.MARKER_ERRORS, (response << 8) | 0xF, 0, offset)
+        for word in words:
+            self.offer(word)
+        self.block.marker_errors_known = False
+        self.axi_operations += 2
+        self.gap_cycles += abs(offset)
 
     def gap(self, cycles):
         self.block.gap(cycles)
@@ -725,10 +743,16 @@ def case_markers(taps, version):
     broken_fourth[5] = corrupt(broken_fourth[5], m.HOP_BIT)
     broken_fourth[-1] = corrupt(broken_fourth[-1], 33)
 
+    # One-subframe transmissions whose first two malformed REs come back to back
+    single = nbiot(0, 2, 2, 1)
+    meet_position = 7 * 12 + 4
+    clean_singles = [transmission(single, rng, 17000, 14, QPSK) for _ in MEET_OFFSETS]
+
     # The clean stream must give the same output
     clean = m.Block(taps)
     clean.weights = [fit_row(weights, taps) for weights in quadratic_table()]
     plan = ((first, clean_first), (second, clean_second), (third, clean_third), (fourth, clean_fourth))
+    plan += tuple((single, words) for words in clean_singles)
     for settings, words in plan:
         clean.write(m.NEXT_MODE, settings.mode_word())
         clean.write(m.NEXT_GROUPS, settings.groups_minus_1)
@@ -794,6 +818,21 @@ def case_markers(taps, version):
     expected_bit = m.MARKER_ERROR if version == 1 else 0
     assert case.block.irq_status == expected_bit | m.DONE
     assert case.block.marker_errors == 4
+
+    # A MARKER_ERRORS write that meets the first two malformed REs of a
+    # transmission. The trials move the REs a cycle at a time against the
+    # write, so that it lands after, with and before each RE's count, and the
+    # count reads 0, 1 or 2 after each trial, all three over the case.
+    case.write_settings(single)
+    for offset, words in zip(MEET_OFFSETS, clean_singles):
+        broken = [corrupt(word, 33) for word in words[meet_position:meet_position + 2]]
+        case.send(words[:meet_position])
+        case.meet(broken, offset)
+        case.send(words[meet_position + 2:])
+        case.wait_out()
+        case.wait_idle()
+    case.write(m.MARKER_ERRORS, 0, expect=m.OKAY)
+    case.read(m.MARKER_ERRORS)
     assert case.block.outputs == clean.outputs
     return case
 

@@ -13,6 +13,7 @@ module ceq_tb;
   localparam logic [3:0] OP_WAIT_IDLE = 4'd6;
   localparam logic [3:0] OP_IRQ = 4'd7;
   localparam logic [3:0] OP_VERSION = 4'd8;
+  localparam logic [3:0] OP_MEET = 4'd9;
 
   // Registers
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -32,6 +33,7 @@ module ceq_tb;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int READY_CYCLES = 10;
   localparam int BURST_START_CYCLES = 4000;
+  localparam int MARKER_CYCLES = 8;
 
   // Bench time-outs in clk_core cycles
   localparam int RE_TIMEOUT = 10000;
@@ -40,6 +42,9 @@ module ceq_tb;
   localparam int IDLE_TIMEOUT = 20000;
   localparam int QUIET_CYCLES = 4200;
   localparam int MAX_ERRORS = 20;
+
+  // A MARKER_ERRORS write meeting two malformed REs leaves one of these counts
+  localparam int MEET_COUNTS = 3;
 
   // Reset runs
   localparam int MID_TRAFFIC_RESETS = 10;
@@ -233,6 +238,11 @@ module ceq_tb;
   int close_writes = 0;
   int close_writes_on_axi_edge = 0;
 
+  // Writes that meet malformed REs
+  bit steady_stream = 1'b0;
+  int meet_trials = 0;
+  int meet_counts[MEET_COUNTS] = '{default: 0};
+
   // Output monitor
   bit monitor_on = 1'b0;
   int expect_first = 0;
@@ -398,7 +408,7 @@ module ceq_tb;
         fatal($sformatf("%s line %0d is not a 24-digit record", path, line_number));
       end
       void'($sscanf(line, "%h", record));
-      if (record[95:92] > OP_VERSION) fatal($sformatf("%s line %0d has unknown operation %0d", path, line_number, record[95:92]));
+      if (record[95:92] > OP_MEET) fatal($sformatf("%s line %0d has unknown operation %0d", path, line_number, record[95:92]));
       if (guarded && record[95:92] != OP_READ && record[95:92] != OP_IRQ) fatal($sformatf("%s line %0d follows a version record but is no READ or IRQ", path, line_number));
       guarded = (record[95:92] == OP_VERSION);
       stimulus.push_back(record);
@@ -867,7 +877,7 @@ module ceq_tb;
 
   task automatic send_re(input logic [47:0] data, input int owner_epoch, input int owner_traffic);
     int waited;
-    if (jitter != 0 && random_below(8) == 0) idle(1 + random_below(2), owner_epoch, owner_traffic);
+    if (jitter != 0 && !steady_stream && random_below(8) == 0) idle(1 + random_below(2), owner_epoch, owner_traffic);
     if (stopped(owner_epoch, owner_traffic)) return;
     in_valid_next = 1'b1;
     in_data_next = data;
@@ -1016,6 +1026,63 @@ module ceq_tb;
     end
   endtask
 
+  // MARKER_ERRORS write offered on a clk_axi edge, and two REs offered back to
+  // back without random idle cycles, from the given number of clk_core cycles
+  // after the write (before it, when negative). As the trials of a case move
+  // the REs a cycle at a time, the write lands before, with or after each
+  // RE's count, and the count reads 2, 1 or 0 once the REs have shown.
+  task automatic meet_markers(input logic [95:0] record, input logic [47:0] first_re, input logic [47:0] second_re,
+                              input int owner_epoch);
+    int offset;
+    int write_delay;
+    int re_delay;
+    logic [31:0] count;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit completed;
+    bit read_completed;
+
+    // The write waits an even number of cycles, so that it is still offered on a clk_axi edge
+    offset = int'($signed(record[31:0]));
+    write_delay = (offset < 0) ? -offset + (-offset % 2) : 0;
+    re_delay = (offset < 0) ? -offset % 2 : offset;
+
+    axi_acquire(PLAYER);
+    if (owner_epoch != epoch) begin
+      axi_release();
+      return;
+    end
+    axi_sync();
+    steady_stream = 1'b1;
+    fork
+      begin
+        repeat (write_delay) @(posedge clk_core);
+        axi_write_now(record[91:80], record[63:32], record[67:64], 1'b0, response, completed);
+      end
+      begin
+        idle(re_delay, owner_epoch, -1);
+        send_re(first_re, owner_epoch, -1);
+        send_re(second_re, owner_epoch, -1);
+      end
+    join
+    steady_stream = 1'b0;
+    if (owner_epoch != epoch || !completed) begin
+      axi_release();
+      return;
+    end
+    idle(MARKER_CYCLES, owner_epoch, -1);
+    axi_read(record[91:80], count, read_response, read_completed);
+    axi_release();
+    if (owner_epoch != epoch || !read_completed) return;
+    if (response != record[73:72]) fail($sformatf("write of %03h (%s) meeting two REs answered %0d, expected %0d", record[91:80], register_name(record[91:80]), response, record[73:72]));
+    if (read_response != OKAY || count >= MEET_COUNTS) begin
+      fail($sformatf("%s reads %h response %0d after a write meeting two REs at offset %0d", register_name(record[91:80]), count, read_response, offset));
+    end else begin
+      meet_counts[count]++;
+    end
+    meet_trials++;
+  endtask
+
   task automatic wait_idle(input int owner_epoch);
     logic [31:0] data;
     logic [1:0] response;
@@ -1079,6 +1146,13 @@ module ceq_tb;
         OP_WAIT_OUT: wait_outputs(int'(record[63:32]), owner_epoch);
         OP_WAIT_IDLE: wait_idle(owner_epoch);
         OP_IRQ: check_irq(record[32], owner_epoch);
+        OP_MEET: begin
+          if (index + 2 > loaded.stimulus_count || stimulus[loaded.stimulus_first + index][95:92] != OP_RE || stimulus[loaded.stimulus_first + index + 1][95:92] != OP_RE) begin
+            fatal("a meeting record is not followed by two RE records");
+          end
+          meet_markers(record, stimulus[loaded.stimulus_first + index][79:32], stimulus[loaded.stimulus_first + index + 1][79:32], owner_epoch);
+          index += 2;
+        end
         // The record after a version record serves only the version it names
         OP_VERSION: if (record[63:32] != 32'(version)) index++;
         OP_END: begin
@@ -1300,6 +1374,12 @@ module ceq_tb;
     play_case(main_case, 1'b0, 0, 1'b1);
     if (close_writes == 0) fail("no weight write offered at a transmission's close");
     else $display("weight writes offered at a transmission's close: %0d, closing edge on clk_axi %0d, between clk_axi edges %0d", close_writes, close_writes_on_axi_edge, close_writes - close_writes_on_axi_edge);
+    if (meet_trials > 0) begin
+      $display("MARKER_ERRORS after a write meeting two malformed REs: 0 in %0d trials, 1 in %0d, 2 in %0d", meet_counts[0], meet_counts[1], meet_counts[2]);
+      for (int count = 0; count < MEET_COUNTS; count++) begin
+        if (meet_counts[count] == 0) fail($sformatf("no write meeting two malformed REs left MARKER_ERRORS at %0d", count));
+      end
+    end
     if (test_name == "workload") begin
       if (bursts == 0) fail("no output burst to measure");
       else $display("FIGURE out_re_per_kcycle %0d", lowest_rate);
