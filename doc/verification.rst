@@ -60,8 +60,12 @@ Case files
    * - 8
      - VERSION
      - the next record, a READ or an IRQ, runs only when the bench expects the ``ID`` version in argument 1, and is skipped otherwise
+   * - 9
+     - MEET
+     - AXI write as WRITE, offered on a ``clk_axi`` edge and without random delays, while the next two records, both RE, are offered back to back from argument 2 ``clk_core`` cycles after the write (before it, when argument 2 is negative); 8 cycles after both have ended the bench reads the address, which must hold 0, 1 or 2, and over the run each of the three must be read at least once
 
 Operations run in order, one at a time, so a WRITE after an RE starts only once that RE is taken.
+MEET is the exception, since its write and its two REs overlap.
 ``expected.hex`` holds one line per output RE, 17 hex digits: ``out_last`` in bit 64 and ``out_data`` in [63:0].
 
 Register versions
@@ -73,7 +77,7 @@ Version 2 differs in two ways.
 ``IRQ_STATUS.MARKER_ERROR`` is set at most once per transmission, by the first malformed RE after reset or after the end of a transmission (the event that sets ``IRQ_STATUS.DONE``), even if software has cleared it since.
 A malformed RE in the same cycle as that end still sets it if none has set it in that transmission.
 No test shows that last rule, because the first RE of the next transmission is taken only after the end, and the malformed REs of the ending transmission show long before it.
-``MARKER_ERRORS`` still counts every malformed RE.
+``MARKER_ERRORS`` still counts every malformed RE, and the markers case expects the same counts from both versions, its meeting trials included.
 The model follows either version, and the generator builds every case for both.
 Where the two differ, only in what a READ or an IRQ record expects, the case holds the record once for each version, each behind a VERSION record.
 A bench run against a version 2 design needs ``+version=2`` on every entry of the run list, since the reset runs read ``ID`` too.
@@ -97,11 +101,22 @@ Cases and runs
    * - ``registers``
      - reset values, read and write of each register, W1C, unmapped addresses, partial strobes, refused settings
    * - ``markers``
-     - malformed markers of every kind; the output equals that of the clean stream and ``MARKER_ERRORS`` counts them; ``MARKER_ERROR`` cleared after the first malformed RE of a transmission, so that a second one in the same transmission sets it again in version 1 and not in version 2, and the next transmission's first one, on its first subframe, sets it in both
+     - malformed markers of every kind; the output equals that of the clean stream and ``MARKER_ERRORS`` counts them; ``MARKER_ERROR`` cleared after the first malformed RE of a transmission, so that a second one in the same transmission sets it again in version 1 and not in version 2, and the next transmission's first one, on its first subframe, sets it in both, while ``MARKER_ERRORS``, read after each of these, counts every one in both versions; a ``MARKER_ERRORS`` write meeting a transmission's first two malformed REs (see below)
    * - ``weights``
      - merged weights that saturate, negative weights, a time interpolation that saturates
    * - ``short``
      - a small transmission, used again after every reset in the reset runs
+
+The markers case ends with 14 transmissions of one subframe whose first two malformed REs come back to back, offered by a MEET record.
+From trial to trial the REs move one cycle later against the write, from 8 cycles before it to 5 cycles after it.
+The count then reads 2 where the write lands before both REs' counts or with the first, 1 where it lands with the second, and 0 where it lands after both (a write and a malformed RE in the same cycle leave a count of 1, *sweetpea-ceq interface*, section Requests that meet).
+Only the trial in which the write meets the second malformed RE reads 1, and no other write of ``MARKER_ERRORS`` in the bench meets a malformed RE.
+A count that took such a write as 0 passed every other read of the bench (*ECO rehearsal on the 1.2 base*, section A first run rewired the wrong gate).
+On the RTL of commit 7e87fe3, and on it with the trial change's patch and ``+version=2``, the trials read 0 in nine, 1 in one and 2 in four.
+A design whose write lands up to 3 cycles later against the REs, or whose count shows up to 8 cycles later, still reads all three.
+The bad input is a copy of the register file whose count, in the cycle of a write, takes ``marker_error && !marker_reported`` in place of ``marker_error``, with ``marker_reported`` as in the trial change.
+Its markers run fails in both versions with ``no write meeting two malformed REs left MARKER_ERRORS at 1``, and nothing else in the run fails.
+A copy that does not count a malformed RE while ``marker_reported`` is set fails the reads after the second malformed RE of a transmission instead.
 
 The workload ends with three transmissions of five to eight groups without a hop, whose weight rows interpolate through all four taps, so that passes read four valid taps.
 On the RTL of commit b8ee500 the workload run takes 80,054 cycles and measures 1,000 REs per 1,000 cycles inside its output bursts (sign-off run of the bench, coverage and mutants at that commit).
