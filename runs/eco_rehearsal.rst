@@ -127,7 +127,10 @@ A first run rewired the wrong gate
 The first run took the input of the inverter of ``marker_error`` that feeds ``irq_status[1]``'s NAND as the gate to change.
 That inverter also feeds the ``MARKER_ERRORS`` count, so bit 0 of the count took the set term in place of ``marker_error``.
 ``equiv`` failed on it: "1 of 3199 registers' next states differ from the synthesised netlist: u_regfile.marker_errors[0]".
-``rtl`` passed, with 390 compare points left to random cycles, and gate simulation passed with ``+version=2``, so neither the random runs nor the bench saw a count that goes wrong at a transmission's second malformed RE.
+``rtl`` passed, with 390 compare points left to random cycles, and gate simulation passed with ``+version=2``, so neither the random runs nor the bench saw the count go wrong.
+In the base netlist that inverter feeds bit 0's next state only in the cycle of a ``MARKER_ERRORS`` write, so the count went wrong only where such a write meets a malformed RE after the first of a transmission, and it then left 0 in place of 1.
+No write of the bench met a malformed RE, and the reads after a transmission's second malformed RE passed.
+The markers case now has writes that meet the first two malformed REs of a transmission, and a register file with this fault fails it (*sweetpea-ceq verification*, section Cases and runs).
 A fan-in query now searches only the cells that drive its pin alone, and the stage's report lists the registers that each rewired base input reaches.
 In the second run that list is ``irq_status[1]`` alone.
 
