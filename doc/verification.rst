@@ -112,7 +112,7 @@ From trial to trial the REs move one cycle later against the write, from 8 cycle
 The count then reads 2 where the write lands before both REs' counts or with the first, 1 where it lands with the second, and 0 where it lands after both (a write and a malformed RE in the same cycle leave a count of 1, *sweetpea-ceq interface*, section Requests that meet).
 Only the trial in which the write meets the second malformed RE reads 1, and no other write of ``MARKER_ERRORS`` in the bench meets a malformed RE.
 A count that took such a write as 0 passed every other read of the bench (*ECO rehearsal on the 1.2 base*, section A first run rewired the wrong gate).
-On the RTL of commit 7e87fe3, and on it with the trial change's patch and ``+version=2``, the trials read 0 in nine, 1 in one and 2 in four.
+On the RTL of commit 7e87fe3, and on it with the trial change's patch and ``+version=2``, the trials read 0 in nine, 1 in one and 2 in four (sign-off runs of the design and bench of the block and of the rehearsal ECO, with the bench of commit 7184f1c).
 A design whose write lands up to 3 cycles later against the REs, or whose count shows up to 8 cycles later, still reads all three.
 The bad input is a copy of the register file whose count, in the cycle of a write, takes ``marker_error && !marker_reported`` in place of ``marker_error``, with ``marker_reported`` as in the trial change.
 Its markers run fails in both versions with ``no write meeting two malformed REs left MARKER_ERRORS at 1``, and nothing else in the run fails.
@@ -126,7 +126,7 @@ Mutant survivors
 
 On the RTL of commit 7e87fe3 the bench catches 30 of the 30 mutants drawn over all modules and 15 of the 20 drawn in control logic (sign-off run of the design, bench and mutants on that RTL with the bench of release 1.2).
 The command proved one more mutant of the first draw and three of the second equivalent to the design, and set one of the first draw aside by its own rule, so these are not counted.
-The bench of release 1.1 gives the same draw and the same verdicts on that RTL.
+The bench of release 1.1 gives the same draw and the same verdicts on that RTL, and so does the bench of commit 7184f1c with the meeting trials of the markers case (sign-off run of the design, bench and mutants at that commit).
 Each of the five survivors changes nothing that the ports can show, by the reasoning below, so no test of the bench can catch it.
 The last one still breaks a rule of the specification, and the delay-buffer read check catches it (see *Delay-buffer reads*).
 
@@ -214,6 +214,7 @@ Coverage
 The bench runs count line and branch coverage of the RTL, and nothing in the RTL switches coverage off, so no exclusion is needed.
 On the RTL of commit b8ee500 the bench covers all 782 lines and 299 of the 302 branches (99.0%), against 90% for each.
 On the RTL of commit 7e87fe3 the bench of release 1.2 covers all 793 lines and 307 of the 310 branches (99.0%), with the same three branches left out (sign-off run of the design, bench and coverage on that RTL).
+The bench of commit 7184f1c, with the meeting trials, covers the same lines and branches (sign-off run of the design, bench and coverage at that commit).
 The last ``else`` of the merged-weight loop in pass control, which the three-tap bench of run r05 could not reach, is covered now, since with four taps a tap can lie between the oldest valid tap and the newest, and so is ``close_older`` at its largest value, which the workload's long segments reach.
 
 .. list-table::
