@@ -25,7 +25,7 @@ TIMING_SETTINGS := HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MA
 GRT_SETTINGS := MIN_CLOCK_LAYER METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   HOLD_CELLS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION MAX_FANOUT FANOUT_BUFFER
 ROUTE_SETTINGS := ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
-ECO_SETTINGS := PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_LEAD_GUARD ECO_DRIVE_REACH CLOCK_TRIM_SPREAD CLOCK_TRIM_ROUNDS CLOCK_TRIM_STEP CLOCK_TRIM_STUB SRAM_CLOCK_BUFFER SRAM_CLOCK_FAST_BUFFER HOLD_CELLS HOLD_MARGIN SETUP_MARGIN MAX_FANOUT FANOUT_BUFFER \
+ECO_SETTINGS := ECO_ROUNDS PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_LEAD_GUARD ECO_DRIVE_REACH CLOCK_TRIM_SPREAD CLOCK_TRIM_ROUNDS CLOCK_TRIM_STEP CLOCK_TRIM_STUB SRAM_CLOCK_BUFFER SRAM_CLOCK_FAST_BUFFER SRAM_CLOCK_SLOW_BUFFER SRAM_CLOCK_SLEW HOLD_CELLS HOLD_MARGIN SETUP_MARGIN MAX_FANOUT FANOUT_BUFFER \
   METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_SETTINGS := FILL_CELLS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR MAX_REGISTER_LOADS
@@ -184,14 +184,19 @@ $(STAMPS)/grt.$(HASH_GRT): | $(STAMPS)/timing.$(HASH_TIMING)
 $(STAMPS)/route.$(HASH_ROUTE): | $(STAMPS)/grt.$(HASH_GRT)
 	$(call openroad_stage,flow/detail_route.tcl,$(BUILD)/5_grt.odb,$(BUILD)/5_route.odb,route,$(HASH_ROUTE))
 
-# The ECO runs twice, the second round on the first one's extracted layout
+# The ECO runs ECO_ROUNDS times, each round on the last one's extracted layout
 $(STAMPS)/eco.$(HASH_ECO): | $(STAMPS)/route.$(HASH_ROUTE)
 	@mkdir -p $(LOGS) $(REPORT_DIR) $(STAMPS)
 	rm -f $(STAMPS)/eco.*
-	start=$$SECONDS; \
-	$(call openroad_step,flow/eco.tcl,$(BUILD)/5_route.odb,$(BUILD)/5_eco1.odb,eco1,ECO_ROUND=1 ECO_SPEF=$(BUILD)/5_route); \
-	$(call openroad_step,flow/extract_stage.tcl,$(BUILD)/5_eco1.odb,,eco1_extract,SPEF_PREFIX=$(BUILD)/5_eco1); \
-	$(call openroad_step,flow/eco.tcl,$(BUILD)/5_eco1.odb,$(BUILD)/5_eco.odb,eco,ECO_ROUND=2 ECO_SPEF=$(BUILD)/5_eco1); \
+	start=$$SECONDS; input=$(BUILD)/5_route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  if [ $$round -eq $(ECO_ROUNDS) ]; then output=$(BUILD)/5_eco; log=eco; else output=$(BUILD)/5_eco$$round; log=eco$$round; fi; \
+	  $(call openroad_step,flow/eco.tcl,$$input.odb,$$output.odb,$$log,ECO_ROUND=$$round ECO_SPEF=$$input); \
+	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
+	    $(call openroad_step,flow/extract_stage.tcl,$$output.odb,,$${log}_extract,SPEF_PREFIX=$$output); \
+	  fi; \
+	  input=$$output; \
+	done; \
 	echo "eco $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/eco.$(HASH_ECO)
 

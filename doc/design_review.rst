@@ -6,6 +6,7 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row below is a case that failed on the plan as first written, the fix that the specification now carries, and the test or run that covers it.
 Rows R10 to R14 come from a second reading of the plan, and rows R15 and R16 were found while writing the specification.
 Rows R17 and R18 come from the change from three taps to four, for which every earlier row was worked again with four taps and still holds.
+Rows R19 to R23 come from a reading of release 1.1's records, views and flow scripts, before the block was made ready for metal-only changes.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +107,28 @@ Rows R17 and R18 come from the change from three taps to four, for which every e
      - minor
      - The registers that the layout may copy take the core reset, so a clone starts from its source's state after reset. These are the time interpolator's weight and ``H`` copies, the equalizer's ``Y`` copies, the stream input's store and reference fields, the accumulator's and builder's bank selects, the builder's differences, and pass control's descriptor, weight, select and advance registers.
      - the random runs of the ``rtl`` check pass from run r09 on; its proofs fail from the clone stage on, which the command's ``equiv`` proves equal to the synthesized netlist that passes them (run r10, *sweetpea-ceq verification*, section Layout against the RTL)
+   * - R19
+     - The layout had no spare cells, and the fields of ``ID`` came from synthesis constants, so a late fix or a new version number had nothing to connect to in the metal layers.
+     - serious
+     - Eleven clusters of spare gates and scan flops (117 cells, 0.47% of the cell area) beside the units, and a tie-high and tie-low pair for each bit of the version and ``TAPS`` fields, all fixed after global placement (*sweetpea-ceq design plan*, section ECO readiness).
+     - run r14 (cells present and unmoved in the final database) and the metal-only trial on it, run r14e
+   * - R20
+     - The LEF abstract carried no antenna figure on any pin, named both clock pins ``USE SIGNAL``, and left a 10.71 um strip along the south edge unblocked on Metal1 to TopMetal1.
+     - serious
+     - Gate area on every input and diffusion area on every output from the cells on the pin's net, with the block's own metal and cut area by layer, ``USE CLOCK`` on the clocked ports, and every layer blocked over the whole die.
+     - items ``lef_antenna``, ``lef_clock`` and ``lef_obstruction`` of ``make check-views``, each with a bad input in ``make own-checks-bad``
+   * - R21
+     - Mutant survivor 107, delay buffer 0's macro enabled in every cycle, was listed as beyond any test, although the plan's rule of one macro read for each word of a pass is broken by it.
+     - minor
+     - An own check plays every bench run again under a top that watches both delay buffers' macro pins and fails on a second read of a word before the next write.
+     - ``make check-reads``, whose bad input is that mutant (*sweetpea-ceq verification*, section Delay-buffer reads)
+   * - R22
+     - Each ECO round left a congestion report in a file named ``-start_incremental`` in the checkout. The global router keeps a pointer to the report's file name instead of a copy, and the name passed in the ECO's first global route was freed before the router read it again.
+     - minor
+     - Each report name stays in a session variable for the whole stage, in the global-route stage and the ECO alike.
+     - the router's source; no run since has ended its incremental route congested, so the fix has not been seen to act (run r14 wrote no congestion report and no stray file)
+   * - R23
+     - The records of release 1.1 said that the kit's extra DRC rules had not been run, but the record run's DRC had run them (862 rules against the release run's 590), with no marker.
+     - minor
+     - Run r13's record is corrected, and every release record states what its record and release runs each ran.
+     - runs r13 and r14 (DRC logs of the record runs)

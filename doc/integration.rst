@@ -137,3 +137,35 @@ These come from the views' own SPEF and the kit's Liberty, so they differ from t
 The LEF abstract and both Liberty views are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: trial r13b wrote the committed views, and the release run r13 rebuilt them equal.
 The Liberty views hold no on-chip variation, since the timing-model writer ignores the derates, and they are written in mode ``func`` only, so ``scan_en`` and the AXI inputs that the design ignores have no arcs.
 The netlist, GDS and SPEF are not committed, and ``make views`` rebuilds them.
+
+The LEF abstract marks ``clk_core`` and ``clk_axi`` as clock pins, the two ports on which the constraints define clocks, and gives every signal pin its antenna figures, so that the chip's router can check the nets that it draws to the block.
+An input's gate area is the sum of the kit's gate areas of the cell inputs on its net inside the block, and an output's diffusion area is that of the cell that drives it, each with ``ANTENNAMODEL OXIDE1``.
+Each pin also lists the block's own metal and cut area on its net by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``), which the chip's checker adds to its own wiring.
+``make views`` writes all of it from the final database (``flow/abstract_lef.py`` after the abstract writer), and ``make check-views`` fails on a signal pin without its figures.
+
+Every input reaches one small cell.
+In run r14, 84 inputs see 0.1092 um2 (a hold buffer), most others 0.18 to 0.31 um2, and ``clk_core`` 1.4508 um2, since it feeds two tree roots.
+Every output is driven by an ``sg13g2_buf_1`` with 0.7086 um2 of diffusion.
+The 15 AXI inputs that the register file ignores (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, both ``prot`` fields, ``s_axi_wdata[15]`` and ``s_axi_wdata[31:28]``) reach no gate and state 0.
+With the kit's ratio of 200 for a gate without diffusion, the block's own wiring leaves the chip about 13.5 um2 of metal on the tightest input (``in_data[8]``), some 70 um of minimum-width Metal3 or Metal4.
+The west and east pins abut the demappers and stay well inside that.
+The AXI and test nets that cross the die need a diode beside the pin or a jump to a higher layer near it, which the chip's router adds from these figures.
+The block has no diodes of its own at its inputs, since a diode for each input would reopen the signed-off layout for a risk that the chip's own antenna check now covers.
+
+Metal1 to TopMetal1 are blocked over the whole die, so the chip reaches the block only at its pins and crosses it only on TopMetal2.
+The abstract writer blocks only the bounding box of the block's shapes, which reaches the die edge on the west, east and north, where the pins sit, but starts at y = 10.71 um on the south edge, where the lowest grid vias end, so the flow blocks that strip as well.
+In run r13 the strip held nothing in the GDS but the die outline.
+
+Metal-only changes
+==================
+
+The layout carries 117 spare cells in eleven clusters beside the units, and the version and ``TAPS`` fields of ``ID`` come from a tie-high and tie-low pair for each bit (*sweetpea-ceq design plan*, section ECO readiness).
+A late fix to the function can then be made in the metal and via layers alone, with the base layers of the signed-off release unchanged.
+
+A change is a folder under ``eco/`` with three files.
+``rtl.patch`` is the fix as a patch to the RTL, which is applied to a copy in the ECO build and never to ``rtl/``.
+``change.tcl`` maps it by hand onto the spares: each new spare gate or flop by its kit cell, and each connection by query (a register's pin, a pin in the fan-in of a register input that reads a given net, a tie output of an ``ID`` bit).
+``settings.mk`` gives the bench plusargs of the changed design, so that the bench checks the new behaviour.
+``make eco-signoff ECO=NAME`` then builds ``build/ceq_eco`` from the release's final database: it synthesizes the patched RTL, takes for each spare the nearest free one of its cell, makes the connections, routes only the changed nets again, streams the GDS, extracts and writes the views.
+``signoff/ceq_eco.toml`` judges the result against the patched RTL, with ``frozen`` holding the base layers, ports, pins, pin order, outline and clock tree to the release's final database.
+A change that raises the version field moves the two tie outputs of each changed bit, so software can tell the fixed silicon apart.

@@ -292,12 +292,15 @@ utl::info FLW 63 [format "clk_axi: %d delay buffers more, registers at %.3f ns a
 # chain's own extracted stage delays say, aiming at the middle of the window.
 # In run r12 that took delay buffer 0 from 0.032 ns to 0.280 ns, where 0.388
 # was expected, since the stages that stay drive the removed stages' wire
-# too. A second round on the extracted result therefore corrects any pin
-# still outside the window, without the guard band.
+# too. Later rounds on the extracted result therefore correct the pins
+# again. Every round keeps the guard band, since the rerouting of a round's
+# own changes moves the clk_core mean after its leads are set: in the first
+# build with spare cells, history bank 0 at 0.496 ns in the last round,
+# left alone without the band, ended at 0.501 ns.
 source flow/sram_clock.tcl
 set core_mean [mean_clock_arrival clk_core slow]
 set lead_target [expr {($::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_MAX)) / 2.0}]
-set lead_guard [expr {$::env(ECO_ROUND) == 1 ? $::env(SRAM_LEAD_GUARD) : 0.0}]
+set lead_guard $::env(SRAM_LEAD_GUARD)
 set rejoined {}
 set chain_eco_buffers 0
 foreach inst [$block getInsts] {
@@ -308,7 +311,25 @@ foreach inst [$block getInsts] {
   utl::info FLW 53 [format "round %d: %s leads the clk_core mean by %.3f ns, %d chain stages" \
     $::env(ECO_ROUND) [$iterm getName] $lead [llength $chain]]
   if {$lead < $::env(SRAM_LEAD_MIN) + $lead_guard} {
-    # Chain buffers first take the larger size, from the pin backwards, while
+    # Chain buffers that an earlier round made smaller go back first
+    set restored 0
+    foreach buffer [lreverse $chain] {
+      if {[[$buffer getMaster] getName] ne $::env(SRAM_CLOCK_SLOW_BUFFER)} continue
+      replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_BUFFER)
+      set faster [sram_clock_lead $iterm $core_mean]
+      if {abs($faster - $lead_target) >= abs($lead - $lead_target)} {
+        replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_SLOW_BUFFER)
+        break
+      }
+      set lead $faster
+      incr restored
+    }
+    if {$restored} {
+      utl::info FLW 89 [format "%s: %d chain buffers take their own size again, lead %.3f ns" [$iterm getName] $restored $lead]
+    }
+  }
+  if {$lead < $::env(SRAM_LEAD_MIN) + $lead_guard} {
+    # Chain buffers then take the larger size, from the pin backwards, while
     # each step brings the lead nearer the target. Their wires stay as they
     # are, so the extracted parasitics still hold and the timer's lead is
     # exact.
@@ -364,6 +385,29 @@ foreach inst [$block getInsts] {
     }
     if {$downsized} {
       utl::info FLW 62 [format "%s: %d chain buffers downsized, lead %.3f ns" [$iterm getName] $downsized $lead]
+    }
+  }
+  if {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
+    # Then chain buffers take a smaller size than the chain's own, the same
+    # way, while the slew that they leave at their loads stays within
+    # SRAM_CLOCK_SLEW. A whole stage can move a lead by more than the window:
+    # history bank 0 in the first build with spare cells stayed at 0.497 ns
+    # through three rounds, since one stage more would have ended near
+    # 0.25 ns.
+    set slowed 0
+    foreach buffer [lreverse $chain] {
+      if {[[$buffer getMaster] getName] ne $::env(SRAM_CLOCK_BUFFER)} continue
+      replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_SLOW_BUFFER)
+      set slower [sram_clock_lead $iterm $core_mean]
+      if {abs($slower - $lead_target) >= abs($lead - $lead_target) || [load_slew $buffer] > $::env(SRAM_CLOCK_SLEW)} {
+        replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_BUFFER)
+        break
+      }
+      set lead $slower
+      incr slowed
+    }
+    if {$slowed} {
+      utl::info FLW 88 [format "%s: %d chain buffers take the smaller size, lead %.3f ns" [$iterm getName] $slowed $lead]
     }
   }
   if {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
@@ -446,6 +490,39 @@ unset_dont_use $::env(HOLD_CELLS)
 split_macro_fanout $::env(MAX_FANOUT) $::env(FANOUT_BUFFER)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning
+
+# Gates that diodes did not relieve
+# The route's diodes join a net wherever the router reaches it, which need
+# not be the layer island of the gate that breaks the rule. In the first
+# build with spare cells a 330 um Metal2 run into a NAND2 input kept a ratio
+# of 285 after nine diodes. Such a gate takes the next size of its cell,
+# about twice the gate area, and its nets are routed again with the others.
+set antenna_report $::env(REPORT_DIR)/5_eco$::env(ECO_ROUND)_antennas_before.txt
+check_antennas -report_file $antenna_report
+set report [open $antenna_report]
+set pin ""
+set upsized {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s+Pin:\s+(\S+)/\S+\s+\((\S+)\)} $line -> pin master]} continue
+  if {![string match *VIOLATED* $line] || $pin eq "" || [dict exists $upsized $pin]} continue
+  set larger ""
+  if {[regexp {^(sg13g2_.*_)(\d+)$} $master -> stem drive]} {
+    foreach size {2 4 8} {
+      if {$size > $drive && [[ord::get_db] findMaster $stem$size] ne "NULL"} {
+        set larger $stem$size
+        break
+      }
+    }
+  }
+  if {$larger eq ""} {
+    utl::warn FLW 86 "antenna at $pin: $master has no larger size"
+  } else {
+    replace_cell $pin $larger
+    dict set upsized $pin $larger
+  }
+}
+close $report
+utl::info FLW 87 "[dict size $upsized] gates over the antenna ratio take a larger cell: $upsized"
 
 # Hold cells on long nets
 # Hold repair places its delay cells by the driver and sees no wire on the

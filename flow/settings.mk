@@ -129,11 +129,20 @@ SRAM_CLOCK_STAGE_DELAY := 0.2
 # After routing, a lead outside the window gets larger chain buffers or a
 # chain stage more or less
 SRAM_CLOCK_FAST_BUFFER := sg13g2_buf_8
+# A lead just over the window takes smaller chain buffers instead, while
+# their loads see at most this slew at the slow corner
+SRAM_CLOCK_SLOW_BUFFER := sg13g2_buf_2
+SRAM_CLOCK_SLEW := 0.15
 SRAM_LEAD_MIN := 0.3
 SRAM_LEAD_MAX := 0.5
 # The ECO aims inside the window by this much, for the difference between
-# its extraction and sign-off's
+# its extraction and sign-off's and for what its own rerouting moves
 SRAM_LEAD_GUARD := 0.04
+# Rounds of the ECO, each on the last one's extracted layout. A chain stage
+# added in the second round of the first build with spare cells delayed its
+# SRAM clock 0.056 ns less than estimated and left a lead of 0.506 ns, so a
+# third round corrects what the second one adds.
+ECO_ROUNDS := 3
 # A hold cell that the ECO adds on a net longer than this gets a buffer
 ECO_DRIVE_REACH := 200
 # The ECO's clk_core trim on the extracted clocks stops at this spread, which

@@ -46,6 +46,17 @@ proc late_arrival {name} {
   return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
+# Worst slow-corner slew at the pins that a buffer drives
+proc load_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+    }
+  }
+  return $slew
+}
+
 # One chain stage more, beside the buffer or tree node that drives the pin
 proc lengthen_sram_chain {iterm buffer_cell name} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
