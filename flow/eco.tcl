@@ -388,22 +388,30 @@ foreach inst [$block getInsts] {
     }
   }
   if {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
-    # Then chain buffers take a smaller size than the chain's own, the same
-    # way, while the slew that they leave at their loads stays within
-    # SRAM_CLOCK_SLEW. A whole stage can move a lead by more than the window:
-    # history bank 0 in the first build with spare cells stayed at 0.497 ns
-    # through three rounds, since one stage more would have ended near
-    # 0.25 ns.
+    # Then chain buffers take a smaller size than the chain's own, one at a
+    # time, each time the one that brings the lead nearest the target while
+    # the slew at its loads stays within SRAM_CLOCK_SLEW. A whole stage can
+    # move a lead by more than the window: history bank 0 in the first build
+    # with spare cells stayed at 0.497 ns through three rounds, since one
+    # stage more would have ended near 0.25 ns. The buffer by the pin is no
+    # help there, since its smaller input speeds up the stage before it.
     set slowed 0
-    foreach buffer [lreverse $chain] {
-      if {[[$buffer getMaster] getName] ne $::env(SRAM_CLOCK_BUFFER)} continue
-      replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_SLOW_BUFFER)
-      set slower [sram_clock_lead $iterm $core_mean]
-      if {abs($slower - $lead_target) >= abs($lead - $lead_target) || [load_slew $buffer] > $::env(SRAM_CLOCK_SLEW)} {
+    while {$lead > $::env(SRAM_LEAD_MAX) - $lead_guard} {
+      set best ""
+      set best_lead $lead
+      foreach buffer $chain {
+        if {[[$buffer getMaster] getName] ne $::env(SRAM_CLOCK_BUFFER)} continue
+        replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_SLOW_BUFFER)
+        set slower [sram_clock_lead $iterm $core_mean]
+        if {abs($slower - $lead_target) < abs($best_lead - $lead_target) && [load_slew $buffer] <= $::env(SRAM_CLOCK_SLEW)} {
+          set best $buffer
+          set best_lead $slower
+        }
         replace_cell [get_cells [$buffer getName]] $::env(SRAM_CLOCK_BUFFER)
-        break
       }
-      set lead $slower
+      if {$best eq ""} break
+      replace_cell [get_cells [$best getName]] $::env(SRAM_CLOCK_SLOW_BUFFER)
+      set lead $best_lead
       incr slowed
     }
     if {$slowed} {

@@ -130,9 +130,10 @@ SRAM_CLOCK_STAGE_DELAY := 0.2
 # chain stage more or less
 SRAM_CLOCK_FAST_BUFFER := sg13g2_buf_8
 # A lead just over the window takes smaller chain buffers instead, while
-# their loads see at most this slew at the slow corner
+# their loads see at most this slew at the slow corner, about 0.12 ns at the
+# typical corner against the clock-pin limit of 0.15 ns there
 SRAM_CLOCK_SLOW_BUFFER := sg13g2_buf_2
-SRAM_CLOCK_SLEW := 0.15
+SRAM_CLOCK_SLEW := 0.18
 SRAM_LEAD_MIN := 0.3
 SRAM_LEAD_MAX := 0.5
 # The ECO aims inside the window by this much, for the difference between
