@@ -274,8 +274,41 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,149
      - 59.1%
      - :doc:`r13_release`, :doc:`r13_clock_power`
-   * - ECO rehearsal, trial
-     - 2a41b12, on the final database of a 1.2 build with spare cells made ahead of its commit
+   * - r14a, trial
+     - d64a68c, spare cells and ``ID`` straps
+     - routed, ECO, GDS, views, sign-off timing, clocks, electrical and power, own checks
+     - +0.882, +0.129 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.045 at the fast corner (sign-off)
+     - 0
+     - 0 router markers; one antenna violation (found by the sign-off of trial r14r1)
+     - 35,864
+     - 59.0%
+     - :doc:`r14_flow`
+   * - r14b to r14e, trials
+     - the ECO's antenna upsizing, a third round, the lead guard band in every round, smaller chain buffers from the pin
+     - ECO, GDS, views
+     - +0.011 to +0.057 (flow)
+     - 0 (flow)
+     - +0.035 to +0.038 at the fast corner (flow)
+     - 0
+     - 0 router markers, no antenna violation; one SRAM lead of 0.501 to 0.506 ns in each
+     - 35,834 to 35,885
+     - 59.0%
+     - :doc:`r14_flow`
+   * - r14f, trial
+     - 545ecbf, the smaller chain buffer that brings a lead nearest the target
+     - ECO, GDS, views
+     - +0.069 (flow)
+     - 0 (flow)
+     - +0.034 at the fast corner (flow)
+     - 0
+     - 0 router markers, no antenna violation
+     - 35,858
+     - 59.0%
+     - :doc:`r14_flow`
+   * - r14r1, ECO rehearsal, trial
+     - 2a41b12, on the final database of trial r14a
      - metal-only ECO, GDS, views, full sign-off of the ECO build
      - +0.882, +0.129 in ``shift`` (sign-off)
      - 0 (sign-off)
