@@ -111,7 +111,7 @@ Rows R19 to R23 come from a reading of release 1.1's records, views and flow scr
      - The layout had no spare cells, and the fields of ``ID`` came from synthesis constants, so a late fix or a new version number had nothing to connect to in the metal layers.
      - serious
      - Eleven clusters of spare gates and scan flops (117 cells, 0.47% of the cell area) beside the units, and a tie-high and tie-low pair for each bit of the version and ``TAPS`` fields, all fixed after global placement (*sweetpea-ceq design plan*, section ECO readiness).
-     - run r14 (cells present and unmoved in the final database) and the metal-only trial on it, run r14e
+     - run r14 (cells present and unmoved in the final database) and the metal-only trial on it, run r14r
    * - R20
      - The LEF abstract carried no antenna figure on any pin, named both clock pins ``USE SIGNAL``, and left a 10.71 um strip along the south edge unblocked on Metal1 to TopMetal1.
      - serious

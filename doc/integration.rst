@@ -4,7 +4,7 @@ sweetpea-ceq integration notes
 
 ``ceq`` is delivered as one flat hard macro with eight SRAMs inside, built with four taps.
 This page gives what chip integration needs beyond the ports and registers of *sweetpea-ceq interface*.
-Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r13, the release run of 1.1, unless a line says otherwise.
+Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r14, the release run of 1.2, unless a line says otherwise.
 
 Outline and pins
 ================
@@ -49,7 +49,7 @@ They are asked to accept exactly these points:
 * the latency from the closing RE of a transmission's last group at the west port to the first RE of its burst at the east port, at most 4,000 ``clk_core`` cycles, about 2,850 cycles for an NB-IoT group of 8 and 3,900 for LTE-M (*sweetpea-ceq design plan*, section Throughput);
 * ``in_ready`` low in the cycle after a group's closing RE and until no build or pass is pending, which on air is never reached, since the next group's first RE comes about 7,100 cycles after the close.
 
-.. include:: ../runs/r13_pins.rst
+.. include:: ../runs/r14_pins.rst
 
 Clocks and resets
 =================
@@ -90,7 +90,7 @@ The Liberty views give the block's side of each budget.
 The table below reads them at each corner against the budgets of the functional SDC.
 Its margins leave out clock uncertainty and on-chip variation, which the views do not hold, so they are a guide and not a timing result.
 
-.. include:: ../runs/r13_view_table.rst
+.. include:: ../runs/r14_view_table.rst
 
 Power
 =====
@@ -100,8 +100,8 @@ Its supply pins are the TopMetal1 straps, 3 um wide every 100 um, running north-
 TopMetal2 belongs to the chip, and the block draws nothing on it.
 The chip is expected to run TopMetal2 stripes east-west across the block at a pitch of 200 um for each net, VDD at y = 100 um and every 200 um above and VSS 100 um higher, and to drop vias wherever a stripe crosses a strap of its own net.
 The block's static drop is judged with its supply fed only at those crossings, 147 for VDD and 126 for VSS in all.
-In run r13 it was 0.068% (0.81 mV) on VDD and 0.108% (1.30 mV) on VSS, against the budget of 3% on each rail.
-The power on the workload run was 28.9 mW at the typical corner (32.7 mW in release 1.0).
+In run r14 it was 0.075% (0.90 mV) on VDD and 0.092% (1.10 mV) on VSS, against the budget of 3% on each rail.
+The power on the workload run was 29.0 mW at the typical corner (28.9 mW in release 1.1 and 32.7 mW in release 1.0).
 
 Hand-off views
 ==============
@@ -109,7 +109,7 @@ Hand-off views
 ``make views`` writes, from the final database, the GDS, the LEF abstract, Liberty at the slow and the fast corner, each in an OpenROAD session of its own corner, the netlist without fill cells, the SPEF of each corner and the SDC of each mode, under ``build/ceq/views/``.
 ``make check-views`` reads each written SDC alone in a fresh session with the hand-off netlist, the kit's Liberty and the SPEF, and fails on a file that it sources, a warning while it is read or an unconstrained endpoint.
 
-.. list-table:: Slack from the hand-off views alone, run r13
+.. list-table:: Slack from the hand-off views alone, run r14
    :header-rows: 1
 
    * - mode
@@ -118,23 +118,23 @@ Hand-off views
      - hold
    * - func
      - slow
-     - +0.605
-     - +0.179
+     - +0.549
+     - +0.099
    * - func
      - fast
-     - +3.810
-     - +0.035
+     - +3.860
+     - +0.028
    * - shift
      - slow
-     - +0.073
-     - +0.179
+     - +0.117
+     - +0.099
    * - shift
      - fast
-     - +2.959
-     - +0.035
+     - +3.007
+     - +0.028
 
-These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +0.950 and +0.138 ns at the slow corner, hold +0.056 ns at the fast corner), which use the sign-off command's own extraction and library.
-The LEF abstract and both Liberty views are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: trial r13b wrote the committed views, and the release run r13 rebuilt them equal.
+These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +0.851 and +0.193 ns at the slow corner, hold +0.055 ns at the fast corner), which use the sign-off command's own extraction and library.
+The LEF abstract and both Liberty views are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: trial r14f wrote the committed views, and the release run r14 rebuilt them equal.
 The Liberty views hold no on-chip variation, since the timing-model writer ignores the derates, and they are written in mode ``func`` only, so ``scan_en`` and the AXI inputs that the design ignores have no arcs.
 The netlist, GDS and SPEF are not committed, and ``make views`` rebuilds them.
 
@@ -154,7 +154,7 @@ The block has no diodes of its own at its inputs, since a diode for each input w
 
 Metal1 to TopMetal1 are blocked over the whole die, so the chip reaches the block only at its pins and crosses it only on TopMetal2.
 The abstract writer blocks only the bounding box of the block's shapes, which reaches the die edge on the west, east and north, where the pins sit, but starts at y = 10.71 um on the south edge, where the lowest grid vias end, so the flow blocks that strip as well.
-In run r13 the strip held nothing in the GDS but the die outline.
+In runs r13 and r14 the strip held nothing in the GDS but the die outline (read with KLayout, every layer below y = 10.71 um).
 
 Metal-only changes
 ==================

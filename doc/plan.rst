@@ -541,6 +541,7 @@ The registers that the layout may copy take the core reset, so that a copy start
 The four-tap RTL of commit b8ee500 synthesizes to 27,963 cells, the eight macros included.
 Its placement in run r06 counts 34,602 cells after repair, of which 650 are tie cells, 5,841 buffers and 3,117 flops (99 of them clones), at 57.86% utilization.
 Routed in the release run r13 it has 36,149 cells, of which 628 are tie cells, 7,531 buffers, 36 clock gates and 3,129 flops (89 of them clones), at 59.11% utilization.
+Routed in the release run r14 it has 35,858 cells, of which 117 are spare cells, 676 tie cells, 7,044 buffers, 35 clock gates and 3,154 flops (91 of them clones and 23 spares), at 58.95% utilization.
 Without its tie cells that is 3,493 cells more than the r01 count.
 Most of the rise comes from the clones and repair margins that the flow has gained since run r01, which took the three-tap placement from 29,940 cells (run r01b) to 31,840 (run r05).
 

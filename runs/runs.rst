@@ -307,6 +307,17 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 35,858
      - 59.0%
      - :doc:`r14_flow`
+   * - r14, release 1.2 from a clean checkout
+     - c0b1e82 (stages to routing from 7caf513, the ECO from 545ecbf, with the same inputs)
+     - routed, ECO, GDS, views, full sign-off, own checks, ``--release``
+     - +0.851, +0.193 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.055 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck with extra rules), 0 router markers
+     - 35,858
+     - 59.0%
+     - :doc:`r14_release`, :doc:`r14_flow`
    * - r14r1, ECO rehearsal, trial
      - 2a41b12, on the final database of trial r14a
      - metal-only ECO, GDS, views, full sign-off of the ECO build

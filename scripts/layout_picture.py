@@ -1,7 +1,8 @@
 # Draws a placed or routed database as a PNG: macros, cells by kind, and pins.
 # Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH] [read-paths]
 # With read-paths, each history bank and the registers of its read path
-# (capture, weight copies and products) get a colour of their own.
+# (capture, weight copies and products) get a colour of their own, and the
+# spare cells and ID straps are drawn in black with a margin.
 import re
 import struct
 import sys
@@ -104,6 +105,11 @@ for instance in block.getInsts():
 # Read paths drawn last, with a margin so that single registers show
 if read_paths:
     grow = int(2 / scale)
+    for instance in block.getInsts():
+        name = instance.getName()
+        if name.startswith("spare_") or "u_id_straps" in name:
+            box = instance_box(instance)
+            fill(odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow), colours["pin"])
     for instance in block.getInsts():
         bank = bank_of(instance)
         if bank is None:
