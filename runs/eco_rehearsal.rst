@@ -1,12 +1,12 @@
-==================================
-ECO rehearsal on the 1.2 base
-==================================
+=====================================================
+Runs r14r1 and r14r: ECO rehearsal on the 1.2 base
+=====================================================
 
 The rehearsal makes the trial change of ``eco/rehearsal`` as a metal-only ECO and signs off the result against its start.
 The change sets the ``ID`` version to 2 and raises ``IRQ_STATUS.MARKER_ERROR`` for the first malformed RE of a transmission only.
 Its RTL form is ``eco/rehearsal/rtl.patch``, which make applies to a copy of ``rtl/ceq_regfile.sv`` for the ECO's synthesis and sign-off, and the bench checks the changed design with ``+version=2``.
-The base was the final database and parasitics of a build of the release 1.2 flow with spare cells, made from a working copy before that flow was committed, and copied into ``build/ceq``.
-The ECO stage of commit 2a41b12 ran with three threads, and ``signoff run signoff/ceq_eco.toml -j 3`` judged the result.
+Run r14r is ``make eco-signoff`` in the checkout of the release run r14, on its final database, at commit c0b1e82 with 8 threads; ``make rehearsal`` repeats it from a clean checkout.
+Trial r14r1 made the same change on the database of trial r14a, before the release flow was committed, and its findings are below.
 This was a trial, and nothing of it is released.
 
 The change on the layout
@@ -47,20 +47,56 @@ The set term NOR(!``marker_error``, ``marker_reported``) goes through a spare in
      - 5.9, 5.5 and 7.9 to the three NOR gates
 
 The description changed 14 nets: the five new ones, the four ID strap nets, ``marker_error``, !``marker_error``, ``transmission_done`` and two tie nets of the cluster.
-The router rewrote the wires of 96 nets in all, and sign-off's ``frozen`` counts 112 rerouted.
-The others are clock nets and their neighbours far from the change.
-Read back from the final database, the clock nets' wires break their non-default rules' wider spacing in about 300 places beside Metal1 pins and rails (``Number of violations = 315`` after the router's first pass), which the kit's deck passes, and the router clears them by rerouting.
-It ended with no violation after five passes.
-Taking the rules off for the run stops this, but the router then writes every such net back at the default width, so the ECO keeps them.
+In run r14r the router rewrote the wires of 51 nets, the others clock nets near the register file, and ended with no violation.
 
 Sign-off
 ========
 
-``frozen`` kept base layers, ports, pins, pin order, outline and clock tree, with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 112.
-``rtl`` passed against the patched RTL, ``equiv`` against its synthesis, and the bench and gate simulation passed with ``+version=2``.
-DRC, LVS, routing, electrical, clocks, power and IR drop passed as well, 28 checks in all.
+``make eco-signoff`` ran the ECO stage in 164 s, the GDS and the views, and ``signoff run signoff/ceq_eco.toml``.
+That first sign-off passed every check but ``record``, since ``runs/signoff.csv`` held no row of the ECO build yet.
+``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` then wrote those rows, which are committed, and ended **SIGNOFF PASS** with 30 checks passing and ``record`` not compared.
+``frozen`` kept base layers, ports, pins, pin order, outline and clock tree, with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 64.
+``rtl`` passed against the patched RTL (2,904 of 3,241 registers' next states proved, 337 of 11,796 compare points on 64 random runs with no difference), ``equiv`` against its synthesis (3,199 of 3,199), and the bench and gate simulation passed with ``+version=2``.
+DRC with the kit's extra rules (862 rules), LVS, antenna, routing, electrical, clocks, power and IR drop passed as well.
 
-.. list-table:: Sign-off slack (ns) of the base and of the ECO build
+.. list-table:: Sign-off figures of the base (run r14) and of the ECO build (run r14r)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - setup, ``func``, slow corner
+     - +0.851
+     - +0.851
+   * - setup, ``shift``, slow corner
+     - +0.193
+     - +0.194
+   * - hold, slow, typical and fast corners
+     - +0.127, +0.104, +0.055
+     - +0.124, +0.102, +0.058
+   * - ``clk_core`` register skew
+     - 0.187
+     - 0.187
+   * - power on the workload, mW
+     - 28.96
+     - 28.96
+
+``nets_rerouted`` counts 64, since it also counts nets whose wires moved by a via or a patch.
+
+Trial r14r1
+===========
+
+Trial r14r1 used the ECO stage of commit 2a41b12 on the database of trial r14a, copied into ``build/ceq``, with three threads, and ``signoff run signoff/ceq_eco.toml -j 3`` judged it.
+The spares and their distances were the ones above, since r14a and r14 place the spares alike.
+The router rewrote 96 nets and ``frozen`` counted 112 rerouted.
+Read back from the final database, the clock nets' wires break their non-default rules' wider spacing in about 300 places beside Metal1 pins and rails (``Number of violations = 315`` after the router's first pass), which the kit's deck passes, and the router clears them by rerouting.
+It ended with no violation after five passes.
+Taking the rules off for the run stops this, but the router then writes every such net back at the default width, so the ECO keeps them.
+Its verdict was **SIGNOFF FAIL** on ``antenna`` alone, on ``net20753`` of the base (Metal2 at ``_41765_/A``, ratio 285.23 against 200), which the base's own final antenna report also listed.
+The ECO stage counted one violating net before and after, and none new, and a metal-only change cannot add the diode that it needs.
+The release flow now gives such a gate the next size of its cell (*Runs r14a to r14f*), and r14 has no antenna violation.
+
+.. list-table:: Trial r14r1, sign-off slack (ns) of its base r14a and of the ECO build
    :header-rows: 1
 
    * - figure
@@ -79,50 +115,8 @@ DRC, LVS, routing, electrical, clocks, power and IR drop passed as well, 28 chec
      - 0.232
      - 0.232
 
-.. list-table:: Worst paths through the changed nets, flow SDC, extracted (ns)
-   :header-rows: 1
-
-   * - net
-     - setup before
-     - setup after
-     - hold before
-     - hold after
-   * - ``marker_error``
-     - 7.010
-     - 7.022
-     - 0.150
-     - 0.148
-   * - !``marker_error``
-     - 8.147
-     - 7.995
-     - 0.331
-     - 0.373
-   * - ``transmission_done``
-     - 7.855
-     - 7.755
-     - 0.346
-     - 0.360
-   * - ``u_regfile.marker_reported``
-     -
-     - 8.659
-     -
-     - 0.186
-   * - ``u_regfile.marker_reported_next``
-     -
-     - 7.805
-     -
-     - 0.254
-
-The verdict was **SIGNOFF FAIL** on ``antenna`` alone.
-The failing net, ``net20753`` (Metal2 at ``_41765_/A``, ratio 285.23 against 200), breaks the rule in the base as well, and the base's own final antenna report lists it.
-The ECO stage counted one violating net before and after, and none new.
-A metal-only change cannot add the diode that it needs.
-Rerouting it with jumpers in the ECO stopped the router with DRT-1231 on ``_41714_/A2``, one of its pins, so the repair is left to the base flow.
-``lock`` read N/A because the trial ran outside the project's folder, and passes from the project root.
-``record`` read N/A because this first run wrote the ECO's figures with ``--record``, and they were not committed.
-
-A first run rewired the wrong gate
-==================================
+A first run of r14r1 rewired the wrong gate
+===========================================
 
 The first run took the input of the inverter of ``marker_error`` that feeds ``irq_status[1]``'s NAND as the gate to change.
 That inverter also feeds the ``MARKER_ERRORS`` count, so bit 0 of the count took the set term in place of ``marker_error``.
@@ -132,7 +126,7 @@ In the base netlist that inverter feeds bit 0's next state only in the cycle of 
 No write of the bench met a malformed RE, and the reads after a transmission's second malformed RE passed.
 The markers case now has writes that meet the first two malformed REs of a transmission, and a register file with this fault fails it (*sweetpea-ceq verification*, section Cases and runs).
 A fan-in query now searches only the cells that drive its pin alone, and the stage's report lists the registers that each rewired base input reaches.
-In the second run that list is ``irq_status[1]`` alone.
+In the later runs that list is ``irq_status[1]`` alone.
 
 Run times
 =========
@@ -141,16 +135,19 @@ Run times
    :header-rows: 1
 
    * - step
-     - time
+     - r14r, 8 threads
+     - r14r1, 3 threads
    * - synthesis of the patched RTL
+     - 29 s
      - 49 s
-   * - metal-only ECO, routing and extraction (three threads)
+   * - metal-only ECO, routing and extraction
+     - 164 s
      - 285 s
-   * - GDS
-     - 2 s
-   * - views
-     - 33 s
-   * - sign-off, ``-j 3`` on three cores
-     - 17.5 min (23.5 min in the first run)
+   * - GDS and views
+     - 36 s
+     - 35 s
+   * - sign-off
+     - 15.8 min, 11.9 min with ``--record`` (7 cores)
+     - 17.5 min (23.5 min in the first run, ``-j 3``)
 
 The project's own checks were not run on the ECO build.

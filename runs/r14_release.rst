@@ -141,6 +141,17 @@ Other figures
 * The shift mode's worst path is the recovery of the reset tree under the 5 ns bound of the reset bypass, at +0.193 ns.
 * No congestion report and no stray file was written, since no incremental global route ended congested.
 
+Seen and left alone
+===================
+
+* The fix of the congestion reports' file names (*sweetpea-ceq design review*, R22) rests on the router's source: no incremental global route of this run ended congested, so it has not been seen to act.
+* The ECO's SRAM lead correction by whole chain stages lands up to 0.06 ns away from its estimate, since a new stage shares the last stage's wire; the third round and the guard band of 0.04 ns take that up, and smaller chain buffers take the last few tens of picoseconds.
+* The spare flops are kept in place by their FIRM status alone, since a dont_touch flop stops the tree builder; no repair resized or moved one in this run.
+* The LEF's antenna figures are checked for presence and sign, not value; the partial metal areas count every layer of a pin's net inside the block, which errs on the safe side.
+* Five control registers over 24 loads drive buffer trees, as in release 1.1 (``u_estimate_builder.busy`` 45, ``mode`` 42, ``difference_i[16]`` 29, ``group_close`` 28, ``difference_q[16]`` 27); the load limit binds the datapath registers.
+* Mutant survivor 107 still survives the sign-off's draw and is caught by the delay-buffer read check, which the draw cannot run.
+* The locked ``cells = 60000`` is twice the specification's estimate of about 30,000; nothing fails under it.
+
 .. figure:: r14_routed.png
 
    Routed layout of run r14, each history bank and its read path in a colour of its own, the spare clusters and ``ID`` straps in black

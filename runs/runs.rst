@@ -329,3 +329,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 35,864
      - 59.0%
      - :doc:`eco_rehearsal`
+   * - r14r, ECO rehearsal
+     - c0b1e82, on the final database of run r14
+     - metal-only ECO, GDS, views, full sign-off of the ECO build
+     - +0.851, +0.194 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.058 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck with extra rules), 0 router markers
+     - 35,858
+     - 59.0%
+     - :doc:`eco_rehearsal`
