@@ -431,7 +431,7 @@ HANDOFF_DB ?= $(BUILD)/6_final.odb
 COMMITTED_VIEWS ?= views
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-.PHONY: views-commit clone-report pin-table view-table
+.PHONY: views-commit clone-report control-trees pin-table view-table
 
 # The sign-off command holds the committed copies to the ones in $(VIEW_DIR).
 # A LEF is compared line for line, header included, so the run named in
@@ -446,6 +446,12 @@ views-commit:
 
 clone-report:
 	HANDOFF_DB=$(HANDOFF_DB) CLONE_REPORT=$(REPORT_DIR)/clone_report.txt openroad -no_splash -exit scripts/clone_report.tcl
+
+# Buffer trees of the control registers over the load limit, with the
+# sign-off parasitics of the slow corner
+control-trees:
+	$(call OWN_SESSION,$(HANDOFF_DB),control_trees) CONTROL_TREES=$(REPORT_DIR)/control_trees.txt \
+	  openroad -no_splash -exit scripts/control_trees.tcl
 
 pin-table:
 	HANDOFF_DB=$(HANDOFF_DB) PIN_TABLE=$(REPORT_DIR)/pin_table.rst openroad -no_splash -exit scripts/pin_table.tcl

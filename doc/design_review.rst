@@ -7,6 +7,7 @@ Each row below is a case that failed on the plan as first written, the fix that 
 Rows R10 to R14 come from a second reading of the plan, and rows R15 and R16 were found while writing the specification.
 Rows R17 and R18 come from the change from three taps to four, for which every earlier row was worked again with four taps and still holds.
 Rows R19 to R23 come from a reading of release 1.1's records, views and flow scripts, before the block was made ready for metal-only changes.
+Row R24 comes from a reading of release 1.2's records and load check.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +133,8 @@ Rows R19 to R23 come from a reading of release 1.1's records, views and flow scr
      - minor
      - Run r13's record is corrected, and every release record states what its record and release runs each ran.
      - runs r13 and r14 (DRC logs of the record runs)
+   * - R24
+     - The load check and the clone stage counted as datapath only the pass pipeline's units and pass control's weights. The stream input, the RS accumulator, the estimate builder and the register file's weights went uncounted, and the estimate builder's difference sign bits ``difference_i[16]`` and ``difference_q[16]`` drove 29 and 27 loads in release 1.2 (run r14) while the records listed them as control registers.
+     - serious
+     - A register-class table in the specification gives every register of every unit a class (datapath, select or control), ``flow/register_groups.tcl`` follows it and the load check compares the two; the clone stage copies the difference sign bits from placed timing like the other datapath registers (*sweetpea-ceq design plan*, section Register classes).
+     - the load check of ``make own-checks`` (items ``plan_table``, ``register_classes``, ``datapath_loads``), which fails on run r14's database and on three bad inputs of ``make own-checks-bad``: an estimate-builder clone folded back, a plan table that differs, and a flow table with a register left out; release run r15

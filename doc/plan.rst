@@ -296,11 +296,9 @@ The history read feeds the same output register over the same stages, and it is 
 A pass issues one data RE every cycle inside a subframe.
 Between two subframes, and between two passes, it leaves exactly two cycles with no RE.
 
-No datapath register drives more than 24 sinks, counted through buffers and inverters.
-The datapath registers are those of the pass pipeline (history capture, delay buffer, time interpolator, equalizer, combiner and stream output) and pass control's weight registers.
-The RTL keeps one copy of ``H``, ``Y`` and each weight for each product that reads it, and the flow clones any datapath or select register still over the limit after global placement, choosing the clone's loads by location, and lists every clone against its source.
-The select registers are pass control's bank selects and pass descriptor copies, the RS accumulator's fetch selects and the stream input's store fields.
-Control registers over the limit are not copied and get buffer trees in repair (six in run r12, ``settings[17]`` with 51 loads the largest), because a copy of the control flag ``group_close`` made the sign-off comparison with the RTL fail for every copy (*Run r12: the RTL comparison and the clones*).
+No datapath register drives more than 24 sinks, counted through buffers and inverters; the registers of each class are listed unit by unit in *Register classes*.
+The RTL keeps one copy of ``H``, ``Y`` and each weight for each product that reads it, and the flow clones any datapath or select register still over the limit after global placement.
+Control registers over the limit are not copied and get buffer trees in repair, because a copy of the control flag ``group_close`` made the sign-off comparison with the RTL fail for every copy (*Run r12: the RTL comparison and the clones*).
 Both rules come from the combiner.
 RE ``i`` is read at E0 + 4 and written at E0 + 7 in macro ``i mod 2``.
 Inside a subframe the RE read in the same cycle as that write is ``i + 3``, which is in the other macro.
@@ -467,6 +465,112 @@ Widths use ``TAPS``, and a bus of per-bank values is packed with bank 0 in the l
      - register file
      - ``transmission_done``
      - pulse with the RE that carries ``out_last``
+
+Register classes
+----------------
+
+Every register of the block falls in one of three classes, unit by unit, named as in the netlist (a register that drives a unit output carries the name of the top-level net it drives).
+
+- *Datapath* registers hold a sample, a sum, a scaled or interpolated estimate, a difference, a product, a weight or a data word, from the stream input to the stream output, the RS accumulator, the estimate builder, the weight table and the register interface's data words included.
+  No datapath register drives more than 24 loads, counted through buffers and inverters.
+- *Select* registers are control registers that the layout may also copy: the bank and buffer selects, pass descriptor copies, and the stream input's store and reference fields.
+  They take the core reset, so that a copy starts from its source's state.
+- *Control* registers hold state, counters, flags, settings and addresses.
+
+The flow clones every datapath and select register still over 24 loads after global placement, choosing each clone's loads by location and weighting the loads with little slack, and lists every clone against its source.
+Control registers over the limit are not copied; the repair stage gives them buffer trees (see *Control registers over the limit*).
+The flow's table of classes is ``flow/register_groups.tcl``, which the clone stage and the load check both read, and the load check fails when it differs from the table below, when a register of the layout has no class, or when a name of the table matches no register.
+The spare flops of the ECO clusters belong to no unit and no class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - datapath
+     - select
+     - control
+   * - ``u_stream_in``
+     - ``word``, ``ref_data``
+     - ``store_address``, ``store_buffer``, ``store_odd``, ``ref_bank``, ``ref_position``, ``ref_first``
+     - ``close_delay``, ``close_hop``, ``close_last``, ``closing``, ``group``, ``group_close``, ``in_ready``, ``marker_error``, ``phase``, ``place``, ``position``, ``receiving``, ``ref_valid``, ``row_base``, ``store_valid``, ``subcarrier``, ``symbol``, ``taken``
+   * - ``u_rs_accumulator``
+     - ``fetch_data``, ``add_data``, ``add_sum_i``, ``add_sum_q``
+     - ``fetch_select_copy0``, ``fetch_select_copy1``
+     - ``fetch_valid``, ``fetch_bank``, ``fetch_position``, ``add_bank``, ``add_position``, ``accumulator_write``
+   * - ``u_estimate_builder``
+     - ``total``, ``difference_i``, ``difference_q``, ``third_i``, ``third_q``, ``estimate_i``, ``estimate_q``, ``builder_write_data``
+     - ``select_copy0``, ``select_copy1``
+     - ``busy``, ``build_done``, ``mode``, ``step``, ``slot``, ``subcarrier``, ``builder_bank``, ``builder_address``, ``builder_read``, ``builder_write``
+   * - ``u_history``
+     - ``bank_estimate``
+     - ``read_e0_copy0``, ``read_e0_copy1``
+     - none
+   * - ``u_delay_buffer``
+     - ``capture``, ``y_data``
+     - ``pick_copy0``, ``pick_copy1``
+     - ``valid_e0``, ``valid_e1``, ``buffer_e0``, ``odd_e0``, ``word_held``, ``held_address``
+   * - ``u_pass_control``
+     - ``row``, ``bank_weight``
+     - ``pass_bank``, ``pass_newer_copy0``, ``pass_newer_copy1``
+     - ``build_bank``, ``build_running``, ``build_start``, ``drain``, ``group_bank``, ``group_buffer``, ``group_first``, ``issue_address``, ``issue_buffer``, ``issue_clear``, ``issue_index``, ``issue_last``, ``issue_odd``, ``issue_read``, ``issue_stream``, ``issue_subcarrier``, ``issue_valid``, ``last_first``, ``last_older``, ``oldest``, ``own_last``, ``own_pending``, ``pass_first``, ``pass_last``, ``pass_older``, ``phase``, ``place``, ``previous_first``, ``previous_older``, ``previous_pending``, ``queue_buffer``, ``row_base``, ``segment_start``, ``symbol``, ``walk``, ``weight_row_index``
+   * - ``u_time_interpolator``
+     - ``bank_weight_copy0``, ``bank_weight_copy1``, ``h_i_copy0``, ``h_i_copy1``, ``h_i_copy2``, ``h_i_copy3``, ``h_q_copy0``, ``h_q_copy1``, ``h_q_copy2``, ``h_q_copy3``, ``product_i``, ``product_q``
+     - none
+     - none
+   * - ``u_equalizer``
+     - ``y_i_copy0``, ``y_i_copy1``, ``y_q_copy0``, ``y_q_copy1``, ``product_ii``, ``product_iq``, ``product_qi``, ``product_qq``, ``square_i``, ``square_q``, ``numerator_i``, ``numerator_q``, ``denominator``
+     - none
+     - ``valid_e2``, ``valid_e3``, ``valid_e4``
+   * - ``u_combiner``
+     - ``capture``, ``result_data``
+     - ``old_select_copy0``, ``old_select_copy1``, ``old_select_copy2``, ``old_select_copy3``
+     - ``valid``, ``clear``, ``stream``, ``last``, ``index``, ``result_last``
+   * - ``u_stream_out``
+     - ``out_data``
+     - none
+     - ``out_valid``, ``out_last``
+   * - ``u_regfile``
+     - ``row_value``, ``staging``, ``response_data``
+     - none
+     - ``settings``, ``next_mode``, ``next_groups``, ``irq_status``, ``irq_enable``, ``marker_errors``, ``acknowledge``, ``response_error``, ``axi_active``
+   * - ``u_axi_slave``
+     - ``request_data``, ``s_axi_rdata``
+     - none
+     - ``request``, ``request_write``, ``request_address``, ``core_active``, ``irq``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp``
+   * - ``u_reset_sync_core``
+     - none
+     - none
+     - ``stage``
+   * - ``u_reset_sync_axi``
+     - none
+     - none
+     - ``stage``
+   * - ``u_reset_delay_core``
+     - none
+     - none
+     - ``stage``
+
+Until release 1.2 the load limit was applied only to the pass pipeline's units (history capture, delay buffer, time interpolator, equalizer, combiner, stream output) and pass control's weight registers, so the stream input, the RS accumulator, the estimate builder and the register file's weights were not counted.
+The wider count finds two of their datapath registers over the limit, the sign bits ``difference_i[16]`` and ``difference_q[16]`` of the estimate builder's frequency-interpolation differences (29 and 27 loads in run r14).
+Their fan-out comes from the arithmetic: the sign is extended over eleven bits of the 28-bit sum ``2 * third + difference`` and drives the multiplier by 341.
+They are cloned from placed timing like the other datapath registers, not rewritten in the RTL, since the RTL is frozen and signed off and a clone leaves its function and its verification untouched.
+An offset-binary form of the difference in that sum, like the multiplier's, would remove the sign extension in a later RTL revision.
+
+Control registers over the limit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three control registers drive more than 24 loads in release 1.2 (run r14), and the flow leaves each to a buffer tree of the repair stage.
+
+- ``u_estimate_builder.busy`` (45 loads) is the builder's running flag, set by ``build_start`` and cleared after the last position.
+  It opens the builder's clock gate, holds the bank selects, and chooses between loading and stepping for the history address, bank and subcarrier registers; it holds state, not data.
+- ``u_estimate_builder.mode`` (42 loads) is the active setting ``mode`` (NB-IoT or LTE-M) as the netlist names it after the builder's input; it is copied from the next settings at a transmission's first RE and stays for the whole transmission.
+  It sets the position and subcarrier bounds of the stream input, pass control and the builder.
+- ``group_close`` (28 loads) is the stream input's one-cycle pulse after a group's closing RE has been written; it enables about twenty pass-control registers.
+  A copy of it made the sign-off comparison with the RTL fail (*Run r12: the RTL comparison and the clones*), which is why control registers are not copied.
+
+Their trees are judged by the sign-off command's ``timing`` check (setup and hold in modes func and shift at the slow, typical and fast corners) and its ``electrical`` check (slew, capacitance and fan-out against Liberty's limits), and by the flow's slew limit of 0.55 ns.
+``make control-trees`` lists each register's tree, depth, and the worst setup and hold slack through its output at the slow corner with the sign-off parasitics; the release record gives the figures of its run.
+In run r14 the worst were +2.262 ns setup (``mode``, 11 buffers in 5 levels) and +0.558 ns hold (``group_close``), and the worst transition at a tree input 0.361 ns.
 
 Floorplan
 =========

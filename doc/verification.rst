@@ -209,6 +209,11 @@ In place of the random runs, the register-load check (``scripts/check_loads.tcl`
 A clone and its source then hold the same value from their first shared edge on, which is what the random runs would have shown.
 The check fails on its bad input, a database in which a clone loses its source's data.
 
+The same check counts the loads of every datapath register of the specification's register-class table (*sweetpea-ceq design plan*, section Register classes) and fails on any over 24.
+It also fails when ``flow/register_groups.tcl``, the table that the clone stage reads, differs from the specification's, when a register of the layout has no class there, or when a name of the table matches no register.
+Until release 1.2 the datapath was only the pass pipeline's units and pass control's weights; on run r14's final database the wider count fails on the estimate builder's ``difference_i[16]`` (29 loads) and ``difference_q[16]`` (27).
+``make own-checks-bad`` has a bad input for each new item: a database in which the clone of ``difference_i[16]`` is folded back into its source, a copy of the plan that lists ``difference_i`` as control, and a copy of the flow's table in which the stream input's ``taken`` is misspelt.
+
 Coverage
 ========
 

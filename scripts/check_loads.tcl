@@ -1,4 +1,5 @@
-# Loads of every datapath register, and the clone report against each clone's source
+# Loads of every datapath register, the register classes against the
+# specification's table, and the clone report against each clone's source
 
 source scripts/check_results.tcl
 
@@ -13,9 +14,87 @@ read_db $::env(CHECK_DB)
 note database $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# Datapath registers and units of the plan
-source flow/register_groups.tcl
+# Register classes and units of the plan
+set groups_file [expr {[info exists ::env(CHECK_GROUPS)] ? $::env(CHECK_GROUPS) : "flow/register_groups.tcl"}]
+source $groups_file
 note units "[dict size $unit_of_net] top-level nets driven by unit outputs"
+
+# The table of flow/register_groups.tcl against the specification's
+# register-class table (section Register classes of the design plan). Each
+# row of that list-table is a unit and its datapath, select and control
+# registers, every name in double back quotes, or "none".
+set plan_file [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "doc/plan.rst"}]
+proc plan_classes {path} {
+  if {![file exists $path]} {
+    return -code error "$path is missing"
+  }
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set start [lsearch -exact $lines "Register classes"]
+  if {$start < 0} {
+    return -code error "$path has no section Register classes"
+  }
+  set table [lsearch -start $start -exact $lines ".. list-table::"]
+  if {$table < 0} {
+    return -code error "section Register classes of $path has no list-table"
+  }
+  set rows {}
+  set row {}
+  foreach line [lrange $lines [expr {$table + 1}] end] {
+    if {$line ne "" && ![string match " *" $line]} break
+    if {$line eq "" || [regexp {^\s+:[\w-]+:} $line]} continue
+    if {[regexp {^   \* - (.*)$} $line -> cell]} {
+      if {[llength $row]} {
+        lappend rows $row
+      }
+      set row [list $cell]
+    } elseif {[regexp {^     - (.*)$} $line -> cell] && [llength $row]} {
+      lappend row $cell
+    } else {
+      return -code error "unread line '$line' in the register-class table"
+    }
+  }
+  if {[llength $row]} {
+    lappend rows $row
+  }
+  set classes {}
+  foreach row [lrange $rows 1 end] {
+    if {[llength $row] != 4 || ![regexp {^``(\w+)``$} [lindex $row 0] -> unit]} {
+      return -code error "row '[join $row { | }]' is not a unit and three classes"
+    }
+    foreach class {datapath select control} cell [lrange $row 1 end] {
+      set names [lmap {match name} [regexp -all -inline {``(\w+)``} $cell] { set name }]
+      if {![llength $names] && $cell ne "none"} {
+        return -code error "unit $unit: $class cell '$cell' names no register"
+      }
+      dict set classes $unit $class $names
+    }
+  }
+  return $classes
+}
+if {[catch {plan_classes $plan_file} plan]} {
+  result plan_table 0 $plan
+} else {
+  set differences {}
+  foreach unit [lsort -unique [concat [dict keys $plan] [dict keys $register_classes]]] {
+    if {![dict exists $plan $unit] || ![dict exists $register_classes $unit]} {
+      lappend differences "$unit is in only one table"
+      continue
+    }
+    foreach class {datapath select control} {
+      set ours [lsort [dict get $register_classes $unit $class]]
+      set theirs [lsort [dict get $plan $unit $class]]
+      if {$ours ne $theirs} {
+        set only_flow [lmap name $ours { if {$name ni $theirs} { set name } else continue }]
+        set only_plan [lmap name $theirs { if {$name ni $ours} { set name } else continue }]
+        lappend differences "$unit $class: flow only {$only_flow}, plan only {$only_plan}"
+      }
+    }
+  }
+  result plan_table [expr {![llength $differences]}] \
+    "[dict size $plan] units in $plan_file[expr {[llength $differences] ? ", differing: [join $differences {; }]" : ", equal to $groups_file"}]"
+}
 
 # Real sinks of a net, through buffers and inverters
 # Antenna diodes that routing adds are not counted as loads.
@@ -67,12 +146,22 @@ set loads {}
 set datapath 0
 set datapath_worst {0 ""}
 set other_over {}
+set unclassified {}
+set named {}
+set class_counts {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*dfrbp* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
   dict set registers $name $inst
   set count [register_loads $inst]
   dict set loads $name $count
+  set class [register_class $name]
+  if {$class eq ""} {
+    lappend unclassified $name
+  } else {
+    dict incr class_counts $class
+    dict set named {*}[register_origin $name] 1
+  }
   if {[is_datapath $name]} {
     incr datapath
     if {$count > [lindex $datapath_worst 0]} {
@@ -85,6 +174,18 @@ foreach inst [$block getInsts] {
     lappend other_over [list $name $count]
   }
 }
+set stale {}
+dict for {unit classes} $register_classes {
+  dict for {class names} $classes {
+    foreach base $names {
+      if {![dict exists $named $unit $base]} {
+        lappend stale "$unit.$base"
+      }
+    }
+  }
+}
+result register_classes [expr {![llength $unclassified] && ![llength $stale]}] \
+  "[join [lmap {class count} $class_counts { format "%s %d" $class $count }] ", "]; registers of no class: [llength $unclassified] [lrange $unclassified 0 4]; names of the table that match no register: [llength $stale] [lrange $stale 0 4]"
 set units {}
 dict for {name inst} $registers {
   if {[is_datapath $name]} {
@@ -96,7 +197,7 @@ result datapath_registers [expr {$datapath > 0}] \
   "$datapath datapath registers of [dict size $registers], the most loaded $datapath_worst"
 foreach entry [lsort -integer -decreasing -index 1 $other_over] {
   lassign $entry name count
-  note other_loads "$name ([lindex [register_origin $name] 0]) drives $count loads"
+  note other_loads "$name ([lindex [register_origin $name] 0], [register_class $name]) drives $count loads"
 }
 
 # Clone report

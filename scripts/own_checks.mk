@@ -20,7 +20,7 @@ own_scan_shift = python3 scripts/check_scan_shift.py --db $(1) --work $(OWN_WORK
 own_fourstate = python3 scripts/check_fourstate.py --work $(OWN_WORK)/fourstate$(2) $(1)
 own_reads = python3 scripts/check_reads.py --work $(OWN_WORK)/reads$(2) $(1)
 own_latency = $(call OWN_SESSION,$(1),latency$(2)) openroad -no_splash -exit scripts/check_latency.tcl
-own_loads = $(call OWN_SESSION,$(1),loads$(2)) openroad -no_splash -exit scripts/check_loads.tcl
+own_loads = $(call OWN_SESSION,$(1),loads$(2)) $(3) openroad -no_splash -exit scripts/check_loads.tcl
 own_clocks = $(call OWN_SESSION,$(1),clocks$(2)) openroad -no_splash -exit scripts/check_clocks.tcl
 own_topmetal2 = $(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(1)
 own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_DIR=$(1) $(3) \
@@ -67,9 +67,11 @@ check-reads:
 	$(call own_reads,)
 
 # Each check must fail on its bad input, on the item that the input spoils.
-# The load check has a second bad input for its clone comparison, and the
+# The load check has bad inputs for a pass-pipeline and an estimate-builder
+# datapath register, for its clone comparison, for the plan's register-class
+# table and for the flow's table of classes, and the
 # views check one for each way an SDC can fail to stand alone and one for
-# each figure of the LEF abstract. This target passes only when all fourteen
+# each figure of the LEF abstract. This target passes only when all seventeen
 # are caught.
 OWN_BAD := $(OWN_WORK)/bad
 # A spoiled func SDC needs only one corner, a spoiled LEF none, and their
@@ -83,6 +85,9 @@ own-checks-bad:
 	python3 tests/cases/bad_reads/edit.py $(OWN_BAD)/ceq_delay_buffer.sv
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/latency.odb openroad -no_splash -exit tests/cases/bad_latency/edit.tcl > $(OWN_BAD)/latency_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads.odb openroad -no_splash -exit tests/cases/bad_loads/edit.tcl > $(OWN_BAD)/loads_edit.log
+	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads_builder.odb openroad -no_splash -exit tests/cases/bad_loads_builder/edit.tcl > $(OWN_BAD)/loads_builder_edit.log
+	python3 tests/cases/bad_plan/edit.py $(OWN_BAD)/plan.rst
+	python3 tests/cases/bad_classes/edit.py $(OWN_BAD)/register_groups.tcl
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clone.odb openroad -no_splash -exit tests/cases/bad_clone/edit.tcl > $(OWN_BAD)/clone_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clocks.odb openroad -no_splash -exit tests/cases/bad_clocks/edit.tcl > $(OWN_BAD)/clocks_edit.log
 	$(KLAYOUT_PYTHON) tests/cases/bad_topmetal2/make_gds.py $(OWN_BAD)/topmetal2.gds
@@ -100,6 +105,9 @@ own-checks-bad:
 	expect reads '$(call own_reads,--replace rtl/ceq_delay_buffer.sv=$(OWN_BAD)/ceq_delay_buffer.sv,_bad)' 'delay buffer 0 reads word'; \
 	expect latency '$(call own_latency,$(OWN_BAD)/latency.odb,_bad)' 'FAIL delay_buffer_latency:'; \
 	expect loads '$(call own_loads,$(OWN_BAD)/loads.odb,_bad)' 'FAIL datapath_loads:'; \
+	expect loads_builder '$(call own_loads,$(OWN_BAD)/loads_builder.odb,_builder_bad)' 'FAIL datapath_loads: u_estimate_builder.difference_i'; \
+	expect plan '$(call own_loads,$(OWN_DB),_plan_bad,CHECK_PLAN=$(OWN_BAD)/plan.rst)' 'FAIL plan_table: 15 units in $(OWN_BAD)/plan.rst, differing: u_estimate_builder datapath: flow only {difference_i}'; \
+	expect classes '$(call own_loads,$(OWN_DB),_classes_bad,CHECK_GROUPS=$(OWN_BAD)/register_groups.tcl)' 'FAIL register_classes:'; \
 	expect clone '$(call own_loads,$(OWN_BAD)/clone.odb,_clone_bad)' 'FAIL clone_row:'; \
 	expect clocks '$(call own_clocks,$(OWN_BAD)/clocks.odb,_bad)' 'FAIL sram_clock: u_history.bank\[0\]'; \
 	expect topmetal2 '$(call own_topmetal2,$(OWN_BAD)/topmetal2.gds)' 'FAIL TopMetal2:'; \
