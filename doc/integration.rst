@@ -4,7 +4,7 @@ sweetpea-ceq integration notes
 
 ``ceq`` is delivered as one flat hard macro with eight SRAMs inside, built with four taps.
 This page gives what chip integration needs beyond the ports and registers of *sweetpea-ceq interface*.
-Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r14, the release run of 1.2, unless a line says otherwise.
+Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r15, the release run of 1.2.1, unless a line says otherwise.
 
 Outline and pins
 ================
@@ -49,7 +49,7 @@ They are asked to accept exactly these points:
 * the latency from the closing RE of a transmission's last group at the west port to the first RE of its burst at the east port, at most 4,000 ``clk_core`` cycles, about 2,850 cycles for an NB-IoT group of 8 and 3,900 for LTE-M (*sweetpea-ceq design plan*, section Throughput);
 * ``in_ready`` low in the cycle after a group's closing RE and until no build or pass is pending, which on air is never reached, since the next group's first RE comes about 7,100 cycles after the close.
 
-.. include:: ../runs/r14_pins.rst
+.. include:: ../runs/r15_pins.rst
 
 Clocks and resets
 =================
@@ -90,7 +90,7 @@ The Liberty views give the block's side of each budget.
 The table below reads them at each corner against the budgets of the functional SDC.
 Its margins leave out clock uncertainty and on-chip variation, which the views do not hold, so they are a guide and not a timing result.
 
-.. include:: ../runs/r14_view_table.rst
+.. include:: ../runs/r15_view_table.rst
 
 Power
 =====
@@ -100,8 +100,8 @@ Its supply pins are the TopMetal1 straps, 3 um wide every 100 um, running north-
 TopMetal2 belongs to the chip, and the block draws nothing on it.
 The chip is expected to run TopMetal2 stripes east-west across the block at a pitch of 200 um for each net, VDD at y = 100 um and every 200 um above and VSS 100 um higher, and to drop vias wherever a stripe crosses a strap of its own net.
 The block's static drop is judged with its supply fed only at those crossings, 147 for VDD and 126 for VSS in all.
-In run r14 it was 0.075% (0.90 mV) on VDD and 0.092% (1.10 mV) on VSS, against the budget of 3% on each rail.
-The power on the workload run was 29.0 mW at the typical corner (28.9 mW in release 1.1 and 32.7 mW in release 1.0).
+In run r15 it was 0.062% (0.75 mV) on VDD and 0.086% (1.03 mV) on VSS, against the budget of 3% on each rail.
+The power on the workload run was 29.03 mW at the typical corner (28.96 mW in release 1.2, 28.93 mW in release 1.1 and 32.7 mW in release 1.0).
 
 Hand-off views
 ==============
@@ -109,7 +109,7 @@ Hand-off views
 ``make views`` writes, from the final database, the GDS, the LEF abstract, Liberty at the slow and the fast corner, each in an OpenROAD session of its own corner, the netlist without fill cells, the SPEF of each corner and the SDC of each mode, under ``build/ceq/views/``.
 ``make check-views`` reads each written SDC alone in a fresh session with the hand-off netlist, the kit's Liberty and the SPEF, and fails on a file that it sources, a warning while it is read or an unconstrained endpoint.
 
-.. list-table:: Slack from the hand-off views alone, run r14
+.. list-table:: Slack from the hand-off views alone, run r15
    :header-rows: 1
 
    * - mode
@@ -118,23 +118,23 @@ Hand-off views
      - hold
    * - func
      - slow
-     - +0.549
-     - +0.099
+     - +0.566
+     - +0.144
    * - func
      - fast
      - +3.860
-     - +0.028
+     - +0.019
    * - shift
      - slow
-     - +0.117
-     - +0.099
+     - +0.130
+     - +0.144
    * - shift
      - fast
-     - +3.007
-     - +0.028
+     - +3.027
+     - +0.019
 
-These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +0.851 and +0.193 ns at the slow corner, hold +0.055 ns at the fast corner), which use the sign-off command's own extraction and library.
-The LEF abstract and both Liberty views are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: trial r14f wrote the committed views, and the release run r14 rebuilt them equal.
+These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +0.855 and +0.188 ns at the slow corner, hold +0.062 ns at the fast corner), which use the sign-off command's own extraction and library.
+The LEF abstract and both Liberty views are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: the release run r15 wrote the committed views, and its sign-off rebuilt them equal.
 The Liberty views hold no on-chip variation, since the timing-model writer ignores the derates, and they are written in mode ``func`` only, so ``scan_en`` and the AXI inputs that the design ignores have no arcs.
 The netlist, GDS and SPEF are not committed, and ``make views`` rebuilds them.
 
@@ -144,7 +144,7 @@ Each pin also lists the block's own metal and cut area on its net by layer (``AN
 ``make views`` writes all of it from the final database (``flow/abstract_lef.py`` after the abstract writer), and ``make check-views`` fails on a signal pin without its figures.
 
 Every input reaches one small cell.
-In run r14, 84 inputs see 0.1092 um2 (a hold buffer), most others 0.18 to 0.31 um2, and ``clk_core`` 1.4508 um2, since it feeds two tree roots.
+In run r15, 83 inputs see 0.1092 um2 (a hold buffer), most others 0.18 to 0.31 um2, and ``clk_core`` 1.4508 um2, since it feeds two tree roots.
 Every output is driven by an ``sg13g2_buf_1`` with 0.7086 um2 of diffusion.
 The 15 AXI inputs that the register file ignores (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, both ``prot`` fields, ``s_axi_wdata[15]`` and ``s_axi_wdata[31:28]``) reach no gate and state 0.
 With the kit's ratio of 200 for a gate without diffusion, the block's own wiring leaves the chip about 13.5 um2 of metal on the tightest input (``in_data[8]``), some 70 um of minimum-width Metal3 or Metal4.
@@ -154,7 +154,7 @@ The block has no diodes of its own at its inputs, since a diode for each input w
 
 Metal1 to TopMetal1 are blocked over the whole die, so the chip reaches the block only at its pins and crosses it only on TopMetal2.
 The abstract writer blocks only the bounding box of the block's shapes, which reaches the die edge on the west, east and north, where the pins sit, but starts at y = 10.71 um on the south edge, where the lowest grid vias end, so the flow blocks that strip as well.
-In runs r13 and r14 the strip held nothing in the GDS but the die outline (read with KLayout, every layer below y = 10.71 um).
+In runs r13, r14 and r15 the strip held nothing in the GDS but the die outline (read with KLayout, every layer below y = 10.71 um).
 
 Metal-only changes
 ==================

@@ -552,6 +552,7 @@ The spare flops of the ECO clusters belong to no unit and no class.
 
 Until release 1.2 the load limit was applied only to the pass pipeline's units (history capture, delay buffer, time interpolator, equalizer, combiner, stream output) and pass control's weight registers, so the stream input, the RS accumulator, the estimate builder and the register file's weights were not counted.
 The wider count finds two of their datapath registers over the limit, the sign bits ``difference_i[16]`` and ``difference_q[16]`` of the estimate builder's frequency-interpolation differences (29 and 27 loads in run r14).
+In run r15 each has one clone, and source and clone drive 15 and 15, and 14 and 14 loads (``runs/r15_clones.txt``).
 Their fan-out comes from the arithmetic: the sign is extended over eleven bits of the 28-bit sum ``2 * third + difference`` and drives the multiplier by 341.
 They are cloned from placed timing like the other datapath registers, not rewritten in the RTL, since the RTL is frozen and signed off and a clone leaves its function and its verification untouched.
 An offset-binary form of the difference in that sum, like the multiplier's, would remove the sign extension in a later RTL revision.
@@ -559,7 +560,7 @@ An offset-binary form of the difference in that sum, like the multiplier's, woul
 Control registers over the limit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Three control registers drive more than 24 loads in release 1.2 (run r14), and the flow leaves each to a buffer tree of the repair stage.
+Three control registers drive more than 24 loads in releases 1.2 and 1.2.1 (runs r14 and r15), and the flow leaves each to a buffer tree of the repair stage.
 
 - ``u_estimate_builder.busy`` (45 loads) is the builder's running flag, set by ``build_start`` and cleared after the last position.
   It opens the builder's clock gate, holds the bank selects, and chooses between loading and stepping for the history address, bank and subcarrier registers; it holds state, not data.
@@ -568,9 +569,39 @@ Three control registers drive more than 24 loads in release 1.2 (run r14), and t
 - ``group_close`` (28 loads) is the stream input's one-cycle pulse after a group's closing RE has been written; it enables about twenty pass-control registers.
   A copy of it made the sign-off comparison with the RTL fail (*Run r12: the RTL comparison and the clones*), which is why control registers are not copied.
 
-Their trees are judged by the sign-off command's ``timing`` check (setup and hold in modes func and shift at the slow, typical and fast corners) and its ``electrical`` check (slew, capacitance and fan-out against Liberty's limits), and by the flow's slew limit of 0.55 ns.
+Their trees are judged by the sign-off command's ``slack`` check (setup and hold in modes func and shift at the slow, typical and fast corners) and its ``electrical`` check (slew, capacitance and fan-out against Liberty's limits), and by the flow's slew limit of 0.55 ns.
 ``make control-trees`` lists each register's tree, depth, and the worst setup and hold slack through its output at the slow corner with the sign-off parasitics; the release record gives the figures of its run.
-In run r14 the worst were +2.262 ns setup (``mode``, 11 buffers in 5 levels) and +0.558 ns hold (``group_close``), and the worst transition at a tree input 0.361 ns.
+In run r15 (``runs/r15_control_trees.txt``) they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads
+     - buffers and inverters, levels
+     - setup slack, ns
+     - hold slack, ns
+     - worst transition at a tree input, ns
+   * - ``u_estimate_builder.busy``
+     - 45
+     - 7, 3
+     - +4.391
+     - +0.809
+     - 0.317
+   * - ``u_estimate_builder.mode``
+     - 42
+     - 10, 5
+     - +2.126
+     - +0.319
+     - 0.391
+   * - ``group_close``
+     - 28
+     - 5, 3
+     - +6.993
+     - +0.492
+     - 0.394
+
+Each has setup slack of over 2 ns, so a tree of up to five levels costs nothing that binds, and the sign-off run of r15 passed ``slack`` and ``electrical`` at every corner.
 
 Floorplan
 =========
@@ -646,7 +677,8 @@ The four-tap RTL of commit b8ee500 synthesizes to 27,963 cells, the eight macros
 Its placement in run r06 counts 34,602 cells after repair, of which 650 are tie cells, 5,841 buffers and 3,117 flops (99 of them clones), at 57.86% utilization.
 Routed in the release run r13 it has 36,149 cells, of which 628 are tie cells, 7,531 buffers, 36 clock gates and 3,129 flops (89 of them clones), at 59.11% utilization.
 Routed in the release run r14 it has 35,858 cells, of which 117 are spare cells, 676 tie cells, 7,044 buffers, 35 clock gates and 3,154 flops (91 of them clones and 23 spares), at 58.95% utilization.
-Without its tie cells that is 3,493 cells more than the r01 count.
+Routed in the release run r15 it has 35,910 cells, of which 117 are spare cells, 676 tie cells, 7,074 buffers, 35 clock gates and 3,156 flops (93 of them clones and 23 spares), at 58.98% utilization.
+Without its tie cells, run r14's count is 3,493 cells more than the r01 count.
 Most of the rise comes from the clones and repair margins that the flow has gained since run r01, which took the three-tap placement from 29,940 cells (run r01b) to 31,840 (run r05).
 
 Clocks

@@ -1,6 +1,6 @@
-=====================================================
-Runs r14r1 and r14r: ECO rehearsal on the 1.2 base
-=====================================================
+===========================================================================
+Runs r14r1, r14r and r15r: ECO rehearsal on the 1.2 and 1.2.1 bases
+===========================================================================
 
 The rehearsal makes the trial change of ``eco/rehearsal`` as a metal-only ECO and signs off the result against its start.
 The change sets the ``ID`` version to 2 and raises ``IRQ_STATUS.MARKER_ERROR`` for the first malformed RE of a transmission only.
@@ -151,3 +151,39 @@ Run times
      - 17.5 min (23.5 min in the first run, ``-j 3``)
 
 The project's own checks were not run on the ECO build.
+
+Run r15r: the rehearsal on the 1.2.1 base
+=========================================
+
+Run r15r is ``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` in the checkout of the release run r15, on its final database, at commit 97c0b46 with 8 threads, run once.
+It was started with ``--record`` so that the ECO build's rows of ``runs/signoff.csv`` are renewed in the same run, so ``record`` compared nothing; every other check judged the build.
+The spare clusters stand where they stood in r14, since they are placed before the clone stage, so the change took the same five spares of the register file's cluster at the same distances as in r14r (``build/ceq_eco/reports/eco_metal.txt``).
+The ECO stage took 144 s, changed the same 14 nets, and the router rewrote the wires of 57 nets with no violation.
+
+The sign-off ended **SIGNOFF PASS** with 30 checks passing.
+``frozen`` kept base layers, ports, pins, pin order, outline and clock tree, with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 71.
+``rtl`` passed against the patched RTL with the new clones of the estimate builder (2,907 of 3,243 registers' next states proved, 336 of 11,802 compare points on 64 random runs with no difference), ``equiv`` against its synthesis (3,201 of 3,201), and the bench and gate simulation passed with ``+version=2``.
+DRC with the kit's extra rules (862 rules), LVS, antenna, routing, electrical, clocks, power and IR drop passed as well.
+
+.. list-table:: Sign-off figures of the base (run r15) and of the ECO build (run r15r)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - setup, ``func``, slow corner
+     - +0.855
+     - +0.855
+   * - setup, ``shift``, slow corner
+     - +0.188
+     - +0.189
+   * - hold, slow, typical and fast corners
+     - +0.167, +0.102, +0.062
+     - +0.166, +0.102, +0.063
+   * - ``clk_core`` skew (sign-off's figure)
+     - 0.198
+     - 0.199
+   * - power on the workload, mW
+     - 29.03
+     - 29.03
+

@@ -149,6 +149,7 @@ Seen and left alone
 * The spare flops are kept in place by their FIRM status alone, since a dont_touch flop stops the tree builder; no repair resized or moved one in this run.
 * The LEF's antenna figures are checked for presence and sign, not value; the partial metal areas count every layer of a pin's net inside the block, which errs on the safe side.
 * Five control registers over 24 loads drive buffer trees, as in release 1.1 (``u_estimate_builder.busy`` 45, ``mode`` 42, ``difference_i[16]`` 29, ``group_close`` 28, ``difference_q[16]`` 27); the load limit binds the datapath registers.
+  This record was wrong on two of them: ``difference_i[16]`` and ``difference_q[16]`` hold the sign of a difference and are datapath registers, which the load check of this release did not count, so release 1.2 did not meet the load limit on them (*sweetpea-ceq design review*, R24; corrected in release 1.2.1, run r15).
 * Mutant survivor 107 still survives the sign-off's draw and is caught by the delay-buffer read check, which the draw cannot run.
 * The locked ``cells = 60000`` is twice the specification's estimate of about 30,000; nothing fails under it.
 

@@ -340,3 +340,36 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 35,858
      - 59.0%
      - :doc:`eco_rehearsal`
+   * - r15a, trial
+     - b322e83 with a first form of the register-class table (the estimate builder's datapath registers added), in the working build from the clone stage on
+     - routed, ECO, final; ``rtl`` and ``equiv`` of the sign-off
+     - +0.069 (flow)
+     - 0 (flow)
+     - +0.044 at the fast corner (flow)
+     - 0
+     - 0 router markers
+     - 35,910
+     - 59.0%
+     - :doc:`r15_release`
+   * - r15, release 1.2.1 from a clean checkout
+     - aa0ff64 (flow), 97c0b46 (views), with the same stage inputs
+     - routed, ECO, GDS, views, full sign-off, own checks, ``--release``
+     - +0.855, +0.188 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.062 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck with extra rules), 0 router markers
+     - 35,910
+     - 59.0%
+     - :doc:`r15_release`
+   * - r15r, ECO rehearsal
+     - 97c0b46, on the final database of run r15
+     - metal-only ECO, GDS, views, full sign-off of the ECO build
+     - +0.855, +0.189 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.063 at the fast corner (sign-off)
+     - 0
+     - 0 (kit deck with extra rules), 0 router markers
+     - 35,910
+     - 59.0%
+     - :doc:`eco_rehearsal`

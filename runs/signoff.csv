@@ -16,16 +16,16 @@ ceq,timed_endpoints,20783
 ceq,wire_length_um,2.34496e+06
 ceq_eco,bench_cycles,80054
 ceq_eco,bench_out_re_per_kcycle,1000
-ceq_eco,cell_area_um2,529099
+ceq_eco,cell_area_um2,529919
 ceq_eco,core_area_um2,2.78303e+06
 ceq_eco,die_area_um2,2.85792e+06
-ceq_eco,excepted_endpoints,3436
+ceq_eco,excepted_endpoints,3438
 ceq_eco,exceptions,5
-ceq_eco,hold_slack_ns,0.05757
+ceq_eco,hold_slack_ns,0.062528
 ceq_eco,max_delays_ns,5
 ceq_eco,period_ns,10
-ceq_eco,power_mw,28.9581
-ceq_eco,setup_slack_ns,0.193986
+ceq_eco,power_mw,29.0342
+ceq_eco,setup_slack_ns,0.189137
 ceq_eco,synth_cells,27920
-ceq_eco,timed_endpoints,20772
-ceq_eco,wire_length_um,2.3448e+06
+ceq_eco,timed_endpoints,20785
+ceq_eco,wire_length_um,2.3452e+06
