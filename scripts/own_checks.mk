@@ -85,7 +85,7 @@ own-checks-bad:
 	python3 tests/cases/bad_reads/edit.py $(OWN_BAD)/ceq_delay_buffer.sv
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/latency.odb openroad -no_splash -exit tests/cases/bad_latency/edit.tcl > $(OWN_BAD)/latency_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads.odb openroad -no_splash -exit tests/cases/bad_loads/edit.tcl > $(OWN_BAD)/loads_edit.log
-	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads_builder.odb openroad -no_splash -exit tests/cases/bad_loads_builder/edit.tcl > $(OWN_BAD)/loads_builder_edit.log
+	FOLD_CLONE="u_estimate_builder.difference_i*16*_clone1" STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads_builder.odb openroad -no_splash -exit tests/cases/bad_loads/edit.tcl > $(OWN_BAD)/loads_builder_edit.log
 	python3 tests/cases/bad_plan/edit.py $(OWN_BAD)/plan.rst
 	python3 tests/cases/bad_classes/edit.py $(OWN_BAD)/register_groups.tcl
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clone.odb openroad -no_splash -exit tests/cases/bad_clone/edit.tcl > $(OWN_BAD)/clone_edit.log
