@@ -21,6 +21,7 @@ The flow's stages took 1,769 s by its runtime report.
 The sign-off command ended **SIGNOFF PASS**: 30 checks pass, and ``frozen``, ``levels``, ``faults`` and ``record`` had nothing to judge (``--record`` wrote ``runs/signoff.csv``).
 Every own check passed in the same run: scan shift through all eight chains, four-state RTL, delay-buffer reads, latency and stage slack, register loads and classes, clocks and utilization, no TopMetal2, and the views.
 ``make own-checks-bad`` on the same build saw all seventeen bad inputs fail, the three new ones among them: the estimate builder's ``difference_i[16]`` with its clone folded back (29 loads), a plan that lists ``difference_i`` as control, and a flow table that misspells the stream input's ``taken``.
+After the two bad inputs that fold a clone back were made one script with a pattern (commit b13f60f), ``make own-checks-bad`` ran again on the same build and again caught all seventeen.
 
 ``signoff run signoff/ceq.toml --release`` on the same build, from a checkout of commit 3cb8a2d (``runs/signoff.csv`` of this run, ``signoff/pending`` empty) beside the locked limits, took 500 s and ended **SIGNOFF PASS**: 31 checks pass, ``lock`` and ``record`` (17 of 17 figures) among them.
 With the sign-off command's pass and every own check passing, release 1.2.1 is **signed off**.
