@@ -30,8 +30,10 @@ ECO_SETTINGS := ECO_ROUNDS PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_LEAD_GUAR
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_SETTINGS := FILL_CELLS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR MAX_REGISTER_LOADS
 GDS_SETTINGS := KLAYOUT_TECH LAYER_MAP STDCELL_GDS SRAM_GDS
+FILL_SETTINGS := FILL_RULES FILL_METAL_SPACE FILL_SPACE FILL_SQUARE_SPACE FILL_EDGE FILL_CLOCK_HALO FILL_READ_HALO FILL_CROSS_HALO \
+  FILL_SLACK_WINDOW
 VIEW_SETTINGS := RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR RUN_NAME
-export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(GPL_SETTINGS) $(CLONE_SETTINGS) $(REPAIR_SETTINGS) \
+export $(KIT_SETTINGS) FILL_SLACK_WINDOW $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(GPL_SETTINGS) $(CLONE_SETTINGS) $(REPAIR_SETTINGS) \
   $(CTS_SETTINGS) $(TIMING_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) \
   $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 values = $(foreach name,$(1),$(name)=$($(name)))
@@ -78,7 +80,8 @@ HASH_ROUTE := $(call stage_hash,$(SESSION_FILES) flow/detail_route.tcl flow/extr
 HASH_ECO := $(call stage_hash,$(SESSION_FILES) flow/eco.tcl flow/fanout.tcl flow/sram_clock.tcl flow/extract_stage.tcl flow/extract.tcl,$(HASH_ROUTE) $(call values,$(ECO_SETTINGS)))
 HASH_FINAL := $(call stage_hash,$(SESSION_FILES) flow/final.tcl flow/extract.tcl,$(HASH_ECO) $(call values,$(FINAL_SETTINGS)))
 HASH_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_FINAL) $(call values,$(GDS_SETTINGS)))
-HASH_VIEWS := $(call stage_hash,flow/views.tcl flow/abstract_lef.py flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_GDS) $(call values,$(VIEW_SETTINGS)))
+HASH_FILL := $(call stage_hash,flow/fill_keepout.tcl flow/fill.py,$(HASH_GDS) $(call values,$(FILL_SETTINGS)))
+HASH_VIEWS := $(call stage_hash,flow/views.tcl flow/abstract_lef.py flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_FILL) $(call values,$(VIEW_SETTINGS)))
 
 # A stamp whose output is gone no longer counts
 forget = $(if $(wildcard $(BUILD)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))
@@ -97,6 +100,7 @@ $(call forget,route,5_route.odb)
 $(call forget,eco,5_eco.odb)
 $(call forget,final,6_final.odb)
 $(call forget,gds,6_final.gds)
+$(call forget,fill,6_fill.gds)
 $(call forget,views,views/$(TOP).lef)
 
 # One OpenROAD stage: script, input, output, stage name, hash
@@ -117,7 +121,7 @@ STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(5) openroad -no_splash -exit $(1) > $(LOGS)
 	  || { tail -20 $(LOGS)/$(4).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn gpl clone repair dpl place cts timing grt route eco final gds views early check-floorplan check-floorplan-bad check-constraints ci-flow clean-flow
+.PHONY: synth floorplan scan pdn gpl clone repair dpl place cts timing grt route eco final gds fill views early check-floorplan check-floorplan-bad check-constraints ci-flow clean-flow
 
 # Stages
 synth: $(STAMPS)/synth.$(HASH_SYNTH)
@@ -136,6 +140,7 @@ route: $(STAMPS)/route.$(HASH_ROUTE)
 eco: $(STAMPS)/eco.$(HASH_ECO)
 final: $(STAMPS)/final.$(HASH_FINAL)
 gds: $(STAMPS)/gds.$(HASH_GDS)
+fill: $(STAMPS)/fill.$(HASH_FILL)
 views: $(STAMPS)/views.$(HASH_VIEWS)
 
 $(STAMPS)/synth.$(HASH_SYNTH):
@@ -219,6 +224,34 @@ $(STAMPS)/gds.$(HASH_GDS): | $(STAMPS)/final.$(HASH_FINAL)
 	echo "gds $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/gds.$(HASH_GDS)
 
+# Fill: the keep-out wires from the final database, then the filler shapes
+# in a copy of the streamed GDS. The database holds no fill. Build folder,
+# log folder, report folder.
+define fill_gds
+for mode in func shift; do \
+	  FILL_STEP=critical FILL_MODE=$$mode STAGE_INPUT=$(1)/6_final.odb STAGE_SPEF=$(1)/6_final_slow.spef \
+	    STAGE_OUTPUT=$(1)/6_fill_critical_$$mode.txt openroad -no_splash -exit flow/fill_keepout.tcl \
+	    > $(2)/fill_critical_$$mode.log 2>&1 || { tail -20 $(2)/fill_critical_$$mode.log; exit 1; }; \
+	done; \
+	FILL_STEP=wires FILL_CRITICAL="$(1)/6_fill_critical_func.txt $(1)/6_fill_critical_shift.txt" \
+	  STAGE_INPUT=$(1)/6_final.odb STAGE_OUTPUT=$(1)/6_fill_keepout.txt openroad -no_splash -exit flow/fill_keepout.tcl \
+	  > $(2)/fill_keepout.log 2>&1 || { tail -20 $(2)/fill_keepout.log; exit 1; }; \
+	klayout -b -r flow/fill.py -rd input=$(1)/6_final.gds -rd output=$(1)/6_fill.gds -rd top=$(TOP) \
+	  -rd keepout=$(1)/6_fill_keepout.txt -rd rules=$(FILL_RULES) -rd shapes=$(1)/6_fill_shapes.txt \
+	  -rd report=$(3)/6_fill.txt -rd metal_space="$(FILL_METAL_SPACE)" -rd fill_space=$(FILL_SPACE) \
+	  -rd square_space="$(FILL_SQUARE_SPACE)" -rd edge=$(FILL_EDGE) -rd clock_halo=$(FILL_CLOCK_HALO) \
+	  -rd read_halo=$(FILL_READ_HALO) -rd cross_halo=$(FILL_CROSS_HALO) > $(2)/fill.log 2>&1 \
+	  || { tail -20 $(2)/fill.log; exit 1; }; \
+	grep -h FILL_KEEPOUT $(2)/fill_critical_func.log $(2)/fill_critical_shift.log $(2)/fill_keepout.log >> $(3)/6_fill.txt
+endef
+
+$(STAMPS)/fill.$(HASH_FILL): | $(STAMPS)/gds.$(HASH_GDS)
+	rm -f $(STAMPS)/fill.*
+	start=$$SECONDS; \
+	$(call fill_gds,$(BUILD),$(LOGS),$(REPORT_DIR)); \
+	echo "fill $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
+	touch $(STAMPS)/fill.$(HASH_FILL)
+
 # Hand-off views, each Liberty view in a session of its own corner and each
 # SDC in one of its own mode
 VIEW_DIR := $(BUILD)/views
@@ -240,11 +273,11 @@ $(3) STAGE_INPUT=$(1)/6_final.odb openroad -no_splash -exit flow/views.tcl > $(2
 	done
 endef
 
-$(STAMPS)/views.$(HASH_VIEWS): | $(STAMPS)/gds.$(HASH_GDS)
+$(STAMPS)/views.$(HASH_VIEWS): | $(STAMPS)/fill.$(HASH_FILL)
 	rm -f $(STAMPS)/views.*
 	start=$$SECONDS; \
 	$(call write_views,$(BUILD),$(LOGS)); \
-	cp $(BUILD)/6_final.gds $(VIEW_DIR)/$(TOP).gds; \
+	cp $(BUILD)/6_fill.gds $(VIEW_DIR)/$(TOP).gds; \
 	echo "views $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/views.$(HASH_VIEWS)
 
@@ -272,20 +305,23 @@ HASH_ECO_RTL := $(call stage_hash,$(ECO_PATCHED) $(ECO_DIR)/rtl.patch $(ECO_DIR)
 HASH_ECO_SYNTH := $(call stage_hash,flow/synth.tcl,$(HASH_ECO_RTL) $(call values,$(SYNTH_SETTINGS)))
 HASH_ECO_METAL := $(call stage_hash,$(SESSION_FILES) flow/eco_metal.tcl flow/eco_change.tcl flow/report.tcl flow/extract.tcl $(ECO_DIR)/change.tcl,$(HASH_FINAL) $(call values,$(ECO_METAL_SETTINGS)))
 HASH_ECO_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_ECO_METAL) $(call values,$(GDS_SETTINGS)))
-HASH_ECO_VIEWS := $(call stage_hash,flow/views.tcl flow/abstract_lef.py flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_ECO_GDS) $(call values,$(VIEW_SETTINGS)))
+HASH_ECO_FILL := $(call stage_hash,flow/fill_keepout.tcl flow/fill.py,$(HASH_ECO_GDS) $(call values,$(FILL_SETTINGS)))
+HASH_ECO_VIEWS := $(call stage_hash,flow/views.tcl flow/abstract_lef.py flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl $(wildcard constraints/*.sdc),$(HASH_ECO_FILL) $(call values,$(VIEW_SETTINGS)))
 
 forget_eco = $(if $(wildcard $(ECO_BUILD)/$(2)),,$(shell rm -f $(ECO_STAMPS)/$(1).*))
 $(call forget_eco,rtl,design.json)
 $(call forget_eco,synth,1_synth.v)
 $(call forget_eco,metal,6_final.odb)
 $(call forget_eco,gds,6_final.gds)
+$(call forget_eco,fill,6_fill.gds)
 $(call forget_eco,views,views/$(TOP).lef)
 
-.PHONY: eco-rtl eco-synth eco-metal eco-gds eco-views eco-signoff rehearsal
+.PHONY: eco-rtl eco-synth eco-metal eco-gds eco-fill eco-views eco-signoff rehearsal
 eco-rtl: $(ECO_STAMPS)/rtl.$(HASH_ECO_RTL)
 eco-synth: $(ECO_STAMPS)/synth.$(HASH_ECO_SYNTH)
 eco-metal: $(ECO_STAMPS)/metal.$(HASH_ECO_METAL)
 eco-gds: $(ECO_STAMPS)/gds.$(HASH_ECO_GDS)
+eco-fill: $(ECO_STAMPS)/fill.$(HASH_ECO_FILL)
 eco-views: $(ECO_STAMPS)/views.$(HASH_ECO_VIEWS)
 
 # A patch that no longer applies exactly fails, rather than landing with fuzz
@@ -323,11 +359,20 @@ $(ECO_STAMPS)/gds.$(HASH_ECO_GDS): | $(ECO_STAMPS)/metal.$(HASH_ECO_METAL)
 	echo "gds $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
 	touch $@
 
-$(ECO_STAMPS)/views.$(HASH_ECO_VIEWS): | $(ECO_STAMPS)/gds.$(HASH_ECO_GDS)
+# The ECO's GDS is filled again, from its own database: the fill keeps its
+# spaces to the rerouted wires, and away from them it stands where it stood.
+$(ECO_STAMPS)/fill.$(HASH_ECO_FILL): | $(ECO_STAMPS)/gds.$(HASH_ECO_GDS)
+	rm -f $(ECO_STAMPS)/fill.*
+	start=$$SECONDS; \
+	$(call fill_gds,$(ECO_BUILD),$(ECO_LOGS),$(ECO_REPORTS)); \
+	echo "fill $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
+	touch $@
+
+$(ECO_STAMPS)/views.$(HASH_ECO_VIEWS): | $(ECO_STAMPS)/fill.$(HASH_ECO_FILL)
 	rm -f $(ECO_STAMPS)/views.*
 	start=$$SECONDS; \
 	$(call write_views,$(ECO_BUILD),$(ECO_LOGS),THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_BUILD) VIEW_DIR=$(ECO_BUILD)/views RUN_NAME="$(RUN_NAME) with ECO $(ECO)"); \
-	cp $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/views/$(TOP).gds; \
+	cp $(ECO_BUILD)/6_fill.gds $(ECO_BUILD)/views/$(TOP).gds; \
 	echo "views $$((SECONDS - start)) s" >> $(ECO_REPORTS)/runtime.txt
 	touch $@
 
@@ -410,7 +455,7 @@ ci: model-test bench-signoff check-reads ci-flow
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds fill views
 	status=0; \
 	signoff run signoff/ceq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -419,6 +464,68 @@ signoff:
 # The project's own checks on the final layout, for the targets that the
 # sign-off command does not measure
 include scripts/own_checks.mk
+
+# Bound of the fill's effect: the final database extracted without the fill
+# and with its metal as grounded wires (flow/fill_parasitics.tcl), then
+# setup, hold and power at each corner and mode (scripts/fill_bound.tcl) and
+# the clock and latency checks on both, each in a session of its own. Power
+# takes the sign-off run's workload activity, so this runs after make
+# signoff. The table holds the figures with the fill to the targets.
+FILL_BOUND_DIR := $(BUILD)/fill_bound
+FILL_ACTIVITY ?= build/signoff/ceq/activity/activity.tcl
+FILL_SIGNOFF ?= build/signoff/ceq/report.json
+FILL_BOUND_THREADS ?= 2
+.PHONY: fill-bound
+fill-bound: fill
+	@mkdir -p $(FILL_BOUND_DIR)
+	rm -f $(FILL_BOUND_DIR)/*.txt
+	test -s $(FILL_ACTIVITY) || { echo "$(FILL_ACTIVITY) is missing: run make signoff first"; exit 1; }
+	test -s $(FILL_SIGNOFF) || { echo "$(FILL_SIGNOFF) is missing: run make signoff first"; exit 1; }
+	for variant in base fill; do \
+	  shapes=""; [ $$variant = base ] || shapes=$(BUILD)/6_fill_shapes.txt; \
+	  THREADS=$(THREADS) STAGE_INPUT=$(BUILD)/6_final.odb FILL_SHAPES=$$shapes SPEF_PREFIX=$(FILL_BOUND_DIR)/$$variant \
+	    openroad -no_splash -exit flow/fill_parasitics.tcl > $(FILL_BOUND_DIR)/$${variant}_extract.log 2>&1 \
+	    || { tail -20 $(FILL_BOUND_DIR)/$${variant}_extract.log; exit 1; }; \
+	done
+	pids=""; \
+	for variant in base fill; do for corner in slow typ fast; do for mode in func shift; do \
+	  FILL_DB=$(BUILD)/6_final.odb FILL_SPEF=$(FILL_BOUND_DIR)/$${variant}_$$corner.spef FILL_CORNER=$$corner FILL_MODE=$$mode \
+	    FILL_ACTIVITY=$(FILL_ACTIVITY) FILL_OUT=$(FILL_BOUND_DIR)/$${variant}_$${corner}_$$mode.txt CHECK_THREADS=$(FILL_BOUND_THREADS) \
+	    openroad -no_splash -exit scripts/fill_bound.tcl > $(FILL_BOUND_DIR)/$${variant}_$${corner}_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { grep -l ERROR $(FILL_BOUND_DIR)/*.log; exit 1; }
+	for variant in base fill; do cat $(FILL_BOUND_DIR)/$${variant}_*_*.txt > $(FILL_BOUND_DIR)/$$variant.figures; done
+	status=0; \
+	python3 scripts/fill_table.py --base $(FILL_BOUND_DIR)/base.figures --fill $(FILL_BOUND_DIR)/fill.figures \
+	  --signoff $(FILL_SIGNOFF) --run $(RUN_NAME) > $(REPORT_DIR)/fill_bound.txt || status=1; \
+	for variant in base fill; do \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="clocks latency" OWN_SPEF=$(FILL_BOUND_DIR)/$${variant}_slow.spef \
+	    OWN_WORK=$(FILL_BOUND_DIR)/checks_$$variant > $(FILL_BOUND_DIR)/checks_$$variant.log 2>&1 || status=1; \
+	  tail -3 $(FILL_BOUND_DIR)/checks_$$variant.log; \
+	done; \
+	cat $(REPORT_DIR)/fill_bound.txt; \
+	exit $$status
+
+# The kit's density rules on the filled GDS, by the sign-off command in a
+# configuration of its own, for the base build and for the ECO's
+DENSITY_OUT ?= build/signoff-density
+ECO_DENSITY_OUT ?= build/signoff-density-eco
+.PHONY: density eco-density density-windows
+density: fill
+	signoff run signoff/ceq_density.toml --only drc --out $(DENSITY_OUT)
+
+eco-density: eco-fill
+	signoff run signoff/ceq_density.toml -D build=ceq_eco -D design=$(ECO_BUILD)/design.json --only drc --out $(ECO_DENSITY_OUT)
+
+# Density by layer over the die and at the least and greatest 800 um
+# window, for the integration notes (a report: the rules are judged above)
+DENSITY_GDS ?= $(BUILD)/6_fill.gds
+density-windows:
+	$(KLAYOUT_PYTHON) scripts/density_windows.py --gds $(DENSITY_GDS) --run $(RUN_NAME) --threads $(THREADS) \
+	  > $(REPORT_DIR)/density_windows.txt
+	cat $(REPORT_DIR)/density_windows.txt
 
 # Supply feed points of the sign-off configurations from the power grid
 .PHONY: power-sources

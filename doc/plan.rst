@@ -713,6 +713,82 @@ A Metal1 rail midway between two straps of its net 100 um apart then drops about
 The strap pitch is therefore set by the Metal2 and Metal4 tracks that the via stacks block (about 6%), not by the drop.
 The static drop is judged with the supply fed only where the chip's TopMetal2 stripes cross the straps (*sweetpea-ceq integration notes*).
 
+Fill
+====
+
+The block's LEF blocks Metal1 to TopMetal1 over the whole die, so the chip's fill cannot enter it on those layers, and the block fills them itself.
+The kit's density rules hold over any 800 by 800 um window, which lies wholly inside this die, and over the whole die.
+Fill is a stage of the flow, ``make fill``, after the GDS is streamed: ``flow/fill_keepout.tcl`` writes the wires that the fill keeps clear of, from the final database, and ``flow/fill.py`` writes ``6_fill.gds``, the streamed GDS with filler shapes in its top cell on each layer's filler datatype (22).
+That GDS is the hand-off GDS, and the one that the sign-off command's DRC and LVS read; the database holds no fill.
+The kit's density rules are judged by the sign-off command in a configuration of their own (``signoff/ceq_density.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - layer
+     - filler shapes
+     - spaces
+   * - Metal1 to Metal5
+     - squares of 4.5 um, then strips of 4.5 by 2.0 and 4.5 by 1.0 um along the layer's preferred direction, then 2 by 1 and 1 by 1 um (the kit's sides of 1 to 5 um, MFil.a1 and MFil.a2)
+     - from the layer's drawn shapes 0.5 um on Metal1 and Metal2, 1.2 um on Metal3 and 1.5 um on Metal4 and Metal5 (the kit's least is 0.42 um, MFil.c); between filler shapes 0.6 um, and between the largest squares 1.2 um on Metal4 and 3.0 um on Metal5
+   * - TopMetal1
+     - 5 by 10 um (TM1Fil.a)
+     - 3 um from the straps (TM1Fil.c), 5 um apart (the kit's least is 3 um, TM1Fil.b)
+   * - Activ
+     - squares of 4.8 um, then 2.0 and 1.2 um, 0.6 um apart
+     - only outside every cell's outline (its layout's bounding box), by 1.5 um, the largest of the kit's Activ filler spaces (AFil.c, c1, d, e and i)
+   * - GatPoly
+     - none
+     - the cells and SRAMs give 21.2% of the die against the kit's least of 15% (run r15)
+   * - TopMetal2
+     - none
+     - the layer belongs to the chip
+
+Each layer is filled in rounds from the largest shape down, and a round fills only what the rounds before it could not reach.
+Each polygon of the free area is filled on its own, so shapes of two polygons that meet at a corner or lie either side of a narrow keep-out can come closer than the kit's least space; both shapes of such a pair are dropped (346 shapes of 271,000 in trial r16a).
+No filler shape comes within 2 um of the die edge, so the chip's shapes beside the block need not know of them.
+Over the SRAMs, Metal1 to Metal4 are not filled, since the kit's SRAMs draw 38 to 48% there themselves; Metal5 and TopMetal1 are filled over them like everywhere else.
+Activ is filled only outside the cells because the sign-off command takes fill in the top cell and no device layer over a cell; the channels round the SRAMs and the island, and the core's margin, are 12.5% of the die outside every cell, and the filler cells of the rows carry Activ and GatPoly of their own.
+
+The fill is kept off TopMetal2 by its script, which is the project's own and writes no TopMetal2 shape.
+The kit's filler script fills TopMetal1 and TopMetal2 together and is not used.
+The TopMetal2 check of ``make own-checks`` reads the filled GDS.
+
+Keep-outs
+---------
+
+The fill keeps clear of three kinds of wire, whose nets the fill stage finds in the final database:
+
+* Clock trees: every net of type ``CLOCK``, from the clock ports to the register and SRAM clock pins (1,074 nets in run r15).
+  No filler shape lies within 2 um of such a wire on its own layer, or within 0.5 um of it on the layers above and below, where a filler shape would lie over the wire.
+  The clock targets are balanced to tens of picoseconds (skew 0.198 ns against 0.25 ns, SRAM leads 0.358 to 0.478 ns against 0.3 to 0.5 ns in run r15), and the clock nets switch twice a cycle, so capacitance on them would cost the most power and move the leads.
+* Critical paths: every net whose driver's setup slack, at the slow corner with the final database's own extraction, lies within 0.5 ns of the worst slack of its mode, in ``func`` and in ``shift`` (604 nets in run r15's database), with the clock trees' halos.
+  Fill costs a path up to about 0.15 ns at the bound (below): the first trial, which kept clear only of the clock trees and, by 1 um, of the read paths, lost 0.145 ns on the delay-buffer read's third stage and 0.102 ns on the shift mode's reset-recovery path, past the func, shift and stage-slack targets (trial r16a, *Fill trials on run r15's layout*).
+* Read paths: every net downstream of the delay buffer's read data and upstream of an ``out_data`` port, traced through logic and through registers by their D pins (7,158 nets), 1 um on their own layer.
+  These stages carry the latency limit of 0.5 ns a stage, the smallest margin of the block (0.553 ns on stage 3 in run r15).
+  The history banks' read data reach 19,819 nets, most of the datapath, and are left to the critical-path rule.
+
+The extra spaces on Metal3 to Metal5 and the sparse squares on Metal4, Metal5 and TopMetal1 take the fill's capacitance off the long nets of the upper layers: each of the trials after the first brought the fill's power at the bound down (from 0.182 mW to 0.110 mW), while every layer kept the kit's least density.
+
+Parasitics
+----------
+
+Both extractions, the flow's and the sign-off command's, read the database, which holds no fill, so the sign-off parasitics leave the fill out.
+Its effect is bounded by ``make fill-bound``: ``flow/fill_parasitics.tcl`` adds every metal filler shape to the database in memory as a wire of ``VSS`` and extracts it with the flow's rules and corner factors, and the same script without the fill gives the comparison.
+The fill floats in silicon; as ground it gives each wire the largest capacitance that it can.
+Activ filler lies at the substrate, which the extraction rules already take as ground, and is left out.
+``scripts/fill_bound.tcl`` then times each corner and mode and takes the power on the sign-off run's workload activity, each in a session of its own, and the clock and latency checks of ``make own-checks`` run on both extractions.
+The flow's timing session counts the clock uncertainty differently from the sign-off command's, so each timing and power target is judged on the sign-off figure plus the fill's effect (``scripts/fill_table.py``).
+
+ECO
+---
+
+The metal-only ECO stage works on the final database, which holds no fill, so nothing has to be taken out before it routes.
+Its GDS is streamed again from its own database and filled again by the same stage, with keep-outs from its own database and parasitics, so the fill keeps its spaces to every rerouted wire.
+Activ filler depends only on the cells' outlines, which a metal-only change keeps, so it comes out the same.
+Metal filler is placed for each polygon of the free area on its own, so it changes where the ECO's wires changed a polygon; the rehearsal counts how many shapes changed.
+
 Scan
 ====
 

@@ -4,7 +4,8 @@
 # The checks read the final layout. OWN_DB=$(BUILD)/4_dpl.odb runs them on
 # the placed database, with placement parasitics and ideal clocks.
 OWN_DB ?= $(BUILD)/6_final.odb
-OWN_GDS ?= $(BUILD)/6_final.gds
+OWN_GDS ?= $(BUILD)/6_fill.gds
+OWN_KEEPOUT ?= $(BUILD)/6_fill_keepout.txt
 OWN_CLONES ?= $(REPORT_DIR)/clones.txt
 OWN_SPEF ?= build/signoff/ceq/parasitics/slow_1p08V_125C.spef
 OWN_SDC ?= constraints/ceq_func.sdc
@@ -23,6 +24,8 @@ own_latency = $(call OWN_SESSION,$(1),latency$(2)) openroad -no_splash -exit scr
 own_loads = $(call OWN_SESSION,$(1),loads$(2)) $(3) openroad -no_splash -exit scripts/check_loads.tcl
 own_clocks = $(call OWN_SESSION,$(1),clocks$(2)) openroad -no_splash -exit scripts/check_clocks.tcl
 own_topmetal2 = $(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(1)
+own_fill = $(KLAYOUT_PYTHON) scripts/check_fill.py --gds $(1) --keepout $(OWN_KEEPOUT) --clock-halo $(FILL_CLOCK_HALO) \
+  --read-halo $(FILL_READ_HALO) --cross-halo $(FILL_CROSS_HALO) --edge $(FILL_EDGE)
 own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_DIR=$(1) $(3) \
   openroad -no_splash -exit scripts/check_views.tcl
 
@@ -30,7 +33,7 @@ own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_D
 # to $(REPORT_DIR)/view_timing.txt.
 OWN_VIEWS ?= $(VIEW_DIR)
 
-OWN_CHECKS := scan_shift fourstate reads latency loads clocks topmetal2 views
+OWN_CHECKS := scan_shift fourstate reads latency loads clocks topmetal2 fill views
 
 .PHONY: own-checks own-checks-bad check-views check-reads
 
@@ -47,6 +50,7 @@ own-checks:
 	    loads) command='$(call own_loads,$(OWN_DB))' ;; \
 	    clocks) command='$(call own_clocks,$(OWN_DB))' ;; \
 	    topmetal2) command='$(call own_topmetal2,$(OWN_GDS))' ;; \
+	    fill) command='$(call own_fill,$(OWN_GDS))' ;; \
 	    views) command='$(call own_views,$(OWN_VIEWS))' ;; \
 	  esac; \
 	  echo "== $$check"; \
@@ -71,8 +75,9 @@ check-reads:
 # datapath register, for its clone comparison, for the plan's register-class
 # table and for the flow's table of classes, and the
 # views check one for each way an SDC can fail to stand alone and one for
-# each figure of the LEF abstract. This target passes only when all seventeen
-# are caught.
+# each figure of the LEF abstract, and the fill check one GDS with a filler
+# shape on a clock wire and one inside a cell. This target passes only when
+# all nineteen are caught.
 OWN_BAD := $(OWN_WORK)/bad
 # A spoiled func SDC needs only one corner, a spoiled LEF none, and their
 # tables stay out of the reports
@@ -91,6 +96,7 @@ own-checks-bad:
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clone.odb openroad -no_splash -exit tests/cases/bad_clone/edit.tcl > $(OWN_BAD)/clone_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clocks.odb openroad -no_splash -exit tests/cases/bad_clocks/edit.tcl > $(OWN_BAD)/clocks_edit.log
 	$(KLAYOUT_PYTHON) tests/cases/bad_topmetal2/make_gds.py $(OWN_BAD)/topmetal2.gds
+	$(KLAYOUT_PYTHON) tests/cases/bad_fill/make_gds.py $(OWN_GDS) $(OWN_KEEPOUT) $(OWN_BAD)/fill.gds
 	for fault in source port unconstrained antenna clock obstruction; do \
 	  python3 tests/cases/bad_views/edit.py $$fault $(OWN_VIEWS) $(OWN_BAD)/views_$$fault; \
 	done
@@ -111,6 +117,8 @@ own-checks-bad:
 	expect clone '$(call own_loads,$(OWN_BAD)/clone.odb,_clone_bad)' 'FAIL clone_row:'; \
 	expect clocks '$(call own_clocks,$(OWN_BAD)/clocks.odb,_bad)' 'FAIL sram_clock: u_history.bank\[0\]'; \
 	expect topmetal2 '$(call own_topmetal2,$(OWN_BAD)/topmetal2.gds)' 'FAIL TopMetal2:'; \
+	expect fill_keepout '$(call own_fill,$(OWN_BAD)/fill.gds)' 'FAIL keepout: Metal3'; \
+	expect fill_activ '$(call own_fill,$(OWN_BAD)/fill.gds)' 'FAIL activ: 1 of'; \
 	expect views_source '$(call own_views,$(OWN_BAD)/views_source,_bad_source,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_alone:'; \
 	expect views_port '$(call own_views,$(OWN_BAD)/views_port,_bad_port,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_read:'; \
 	expect views_unconstrained '$(call own_views,$(OWN_BAD)/views_unconstrained,_bad_unconstrained,$(OWN_VIEWS_BAD))' 'FAIL func/slow/constrained:'; \

@@ -4,7 +4,9 @@ design = "design.json"
 [files]
 synth = "build/ceq/1_synth.v"
 odb = "build/ceq/6_final.odb"
-gds = "build/ceq/6_final.gds"
+# The filled GDS (flow/fill.py): the database streamed, then filler shapes
+# in the top cell. The kit's density rules run in ceq_density.toml.
+gds = "build/ceq/6_fill.gds"
 
 # Hand-off views, committed by make views-commit
 [[rebuilt]]

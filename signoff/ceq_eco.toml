@@ -6,7 +6,9 @@ design = "build/ceq_eco/design.json"
 [files]
 synth = "build/ceq_eco/1_synth.v"
 odb = "build/ceq_eco/6_final.odb"
-gds = "build/ceq_eco/6_final.gds"
+# The filled GDS (flow/fill.py): the database streamed, then filler shapes
+# in the top cell. The kit's density rules run in ceq_density.toml.
+gds = "build/ceq_eco/6_fill.gds"
 
 # A metal-only change on the base release's final database
 [frozen]

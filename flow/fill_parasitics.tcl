@@ -1,0 +1,68 @@
+# Parasitics of the final layout with the fill's metal as grounded wires
+#
+# The fill lies in the GDS alone, and every extraction of the database
+# (the flow's and the sign-off command's) leaves it out. To bound its
+# effect, this session adds each metal filler shape that flow/fill.py
+# wrote to a copy of the database in memory, as a special wire of the
+# ground net, and extracts with the flow's rules and corner factors. The
+# fill is floating in silicon: ground is the worst it can be for every
+# wire's capacitance. Activ filler lies at the substrate, which the rules
+# already take as ground, and is left out.
+#
+# With FILL_SHAPES empty the same extraction runs without the fill, so that
+# the two differ in the fill alone.
+#
+# Environment: STAGE_INPUT (final database), FILL_SHAPES (shape file or
+# empty), SPEF_PREFIX (writes PREFIX_typ, _slow and _fast .spef), RCX_RULES,
+# RC_SLOW_FACTOR, RC_FAST_FACTOR, THREADS.
+
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set added 0
+if {$::env(FILL_SHAPES) ne ""} {
+  set ground [$block findNet VSS]
+  if {$ground eq "NULL" || [$ground getSigType] ne "GROUND"} {
+    puts "ERROR: no ground net VSS"
+    exit 1
+  }
+  set wire [odb::dbSWire_create $ground ROUTED]
+  set layers [dict create]
+  set input [open $::env(FILL_SHAPES)]
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+    if {[llength $line] != 5} {
+      puts "ERROR: unparsed fill shape line: $line"
+      exit 1
+    }
+    lassign $line name xl yl xh yh
+    if {![dict exists $layers $name]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        puts "ERROR: no layer $name in the technology"
+        exit 1
+      }
+      dict set layers $name $layer
+    }
+    odb::dbSBox_create $wire [dict get $layers $name] $xl $yl $xh $yh FILLWIRE
+    incr added
+  }
+  close $input
+  if {$added == 0} {
+    puts "ERROR: $::env(FILL_SHAPES) holds no fill shape"
+    exit 1
+  }
+}
+puts "FILL_PARASITICS grounded fill shapes added: $added"
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(SPEF_PREFIX)_typ.spef
+adjust_rc -res_factor $::env(RC_SLOW_FACTOR) -cc_factor $::env(RC_SLOW_FACTOR) -gndc_factor $::env(RC_SLOW_FACTOR)
+write_spef $::env(SPEF_PREFIX)_slow.spef
+set step [expr {double($::env(RC_FAST_FACTOR)) / $::env(RC_SLOW_FACTOR)}]
+adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+write_spef $::env(SPEF_PREFIX)_fast.spef
+puts "FILL_PARASITICS wrote $::env(SPEF_PREFIX)_typ, _slow and _fast.spef"
