@@ -512,12 +512,18 @@ fill-bound: fill
 # configuration of its own, for the base build and for the ECO's
 DENSITY_OUT ?= build/signoff-density
 ECO_DENSITY_OUT ?= build/signoff-density-eco
-.PHONY: density eco-density density-windows
+.PHONY: density eco-density eco-fill-compare density-windows
 density: fill
 	signoff run signoff/ceq_density.toml --only drc --out $(DENSITY_OUT)
 
 eco-density: eco-fill
 	signoff run signoff/ceq_density.toml -D build=ceq_eco -D design=$(ECO_BUILD)/design.json --only drc --out $(ECO_DENSITY_OUT)
+
+# Filler shapes of the ECO's GDS against the base's, for the ECO record
+eco-fill-compare: eco-fill
+	$(KLAYOUT_PYTHON) scripts/fill_compare.py --base $(BUILD)/6_fill.gds --eco $(ECO_BUILD)/6_fill.gds \
+	  > $(ECO_REPORTS)/fill_compare.txt
+	cat $(ECO_REPORTS)/fill_compare.txt
 
 # Density by layer over the die and at the least and greatest 800 um
 # window, for the integration notes (a report: the rules are judged above)

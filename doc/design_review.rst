@@ -8,6 +8,7 @@ Rows R10 to R14 come from a second reading of the plan, and rows R15 and R16 wer
 Rows R17 and R18 come from the change from three taps to four, for which every earlier row was worked again with four taps and still holds.
 Rows R19 to R23 come from a reading of release 1.1's records, views and flow scripts, before the block was made ready for metal-only changes.
 Row R24 comes from a reading of release 1.2's records and load check.
+Row R25 comes from a reading of release 1.2.1's records, integration notes and final stage, before the block was handed to a chip.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,8 @@ Row R24 comes from a reading of release 1.2's records and load check.
      - serious
      - A register-class table in the specification gives every register of every unit a class (datapath, select or control), ``flow/register_groups.tcl`` follows it and the load check compares the two; the clone stage copies the difference sign bits from placed timing like the other datapath registers (*sweetpea-ceq design plan*, section Register classes).
      - the load check of ``make own-checks`` (items ``plan_table``, ``register_classes``, ``datapath_loads``), which fails on run r14's database and on three bad inputs of ``make own-checks-bad``: an estimate-builder clone folded back, a plan table that differs, and a flow table with a register left out; release run r15
+   * - R25
+     - The block's LEF blocks Metal1 to TopMetal1 over the whole die, so the chip's fill cannot enter it, yet the final stage placed filler cells only: the GDS held no Activ or metal fill, no run had measured density, and the integration notes said nothing of fill. The kit's windowed density rules (800 by 800 um) lie wholly inside the die, and release 1.2.1 (run r15) stood at Activ 30.1%, Metal1 to Metal5 13.6 to 26.6% and TopMetal1 5.8% of the die, under the kit's global least of 35% (25% on TopMetal1).
+     - serious
+     - A fill stage fills Metal1 to Metal5, TopMetal1 and, outside the cells, Activ, clear of the clock trees, the critical paths and the delay-buffer read paths and never on TopMetal2; the metal-only ECO fills its own GDS again; the kit's density rules run in a configuration of their own, and the fill's effect on timing and power is bounded with the fill as grounded metal (*sweetpea-ceq design plan*, section Fill; *sweetpea-ceq integration notes*, section Fill and density).
+     - ``signoff run signoff/ceq_density.toml --only drc`` on the filled GDS (every density rule but the chip's TopMetal2 rule passes), the sign-off command's DRC and LVS on the filled GDS, ``make fill-bound``, the fill check of ``make own-checks`` with two bad inputs of ``make own-checks-bad``; release run r16 and rehearsal r16r

@@ -4,7 +4,7 @@ sweetpea-ceq integration notes
 
 ``ceq`` is delivered as one flat hard macro with eight SRAMs inside, built with four taps.
 This page gives what chip integration needs beyond the ports and registers of *sweetpea-ceq interface*.
-Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r15, the release run of 1.2.1, unless a line says otherwise.
+Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r16, the release run of 1.3, unless a line says otherwise.
 
 Outline and pins
 ================
@@ -155,6 +155,27 @@ The block has no diodes of its own at its inputs, since a diode for each input w
 Metal1 to TopMetal1 are blocked over the whole die, so the chip reaches the block only at its pins and crosses it only on TopMetal2.
 The abstract writer blocks only the bounding box of the block's shapes, which reaches the die edge on the west, east and north, where the pins sit, but starts at y = 10.71 um on the south edge, where the lowest grid vias end, so the flow blocks that strip as well.
 In runs r13, r14 and r15 the strip held nothing in the GDS but the die outline (read with KLayout, every layer below y = 10.71 um).
+
+Fill and density
+================
+
+The block fills itself.
+Its LEF blocks Metal1 to TopMetal1 over the whole die, so the chip's fill does not enter the block on those layers, and the block's GDS carries filler shapes on Metal1 to Metal5, TopMetal1 and Activ, on each layer's filler datatype (22) in the top cell ``ceq``.
+TopMetal2 stays the chip's: the block draws nothing on it, filler or otherwise, and the chip's wiring and fill over the block are its own.
+GatPoly is not filled: the cells and SRAMs give 21.2% of the die against the kit's least of 15%.
+No filler shape comes within 2 um of the die edge.
+The fill keeps clear of the clock trees, the critical paths and the delay-buffer read paths, and Activ filler lies only outside the cells (*sweetpea-ceq design plan*, section Fill).
+
+The block's density by layer, over the die and at its least and greatest 800 by 800 um window, with the windows every 400 um from the die's lower left corner and one more row and column on its top and right edges, as the kit's density deck places them (``make density-windows``, run r16):
+
+.. literalinclude:: ../runs/r16_density_windows.txt
+
+The kit's density rules were judged on the filled GDS by the sign-off command (``signoff/ceq_density.toml``, run r16): every rule passes except TM2.c, the global TopMetal2 minimum of 25%, at 0.00%, which is the chip's to meet with its own TopMetal2.
+For the chip's own sums, the block's area counts at the densities above on Metal1 to TopMetal1 and at 0% on TopMetal2.
+
+The sign-off parasitics and the SPEF of the hand-off views leave the fill out: both extractions read the database, which holds no fill.
+With every metal filler shape taken as grounded metal, the worst the floating fill can be, the block's figures moved by the amounts in ``runs/r16_fill_bound.txt``: setup by -0.016 ns (func) and -0.021 ns (shift) at the slow corner, hold up at every corner, the ``clk_core`` insertion delay by up to 0.015 ns, and the power by +0.110 mW, every target still met.
+A chip that times the block from the hand-off views can take those amounts as the fill's bound.
 
 Metal-only changes
 ==================

@@ -214,6 +214,17 @@ It also fails when ``flow/register_groups.tcl``, the table that the clone stage 
 Until release 1.2 the datapath was only the pass pipeline's units and pass control's weights; on run r14's final database the wider count fails on the estimate builder's ``difference_i[16]`` (29 loads) and ``difference_q[16]`` (27).
 ``make own-checks-bad`` has a bad input for each new item: a database in which the clone of ``difference_i[16]`` is folded back into its source, a copy of the plan that lists ``difference_i`` as control, and a copy of the flow's table in which the stream input's ``taken`` is misspelt.
 
+Fill
+====
+
+The kit's density rules are the sign-off command's, in a configuration of their own (``signoff/ceq_density.toml``, ``make density``), and the project writes no density check.
+The fill check of ``make own-checks`` (``scripts/check_fill.py``) checks where the filler shapes are: every filled layer holds some and GatPoly none, no metal filler shape lies within its halo of a clock-tree, critical-path or read-path wire that the fill stage wrote, nor within the cross halo of a clock or critical wire on the layer above or below, no Activ filler shape overlaps a cell's outline, and none comes within the edge distance of the die's edge.
+``make own-checks-bad`` spoils the filled GDS with one Metal3 filler shape over a clock wire and one Activ filler shape in a row cell, and the check must fail on each.
+The check reads the keep-out wires that the fill stage wrote, so it holds the fill to them but does not find the nets again itself; the fill stage's own log counts the nets of each kind.
+The TopMetal2 check reads the filled GDS.
+
+The fill's effect on timing and power is bounded by ``make fill-bound``, with every metal filler shape as grounded metal in the flow's extraction (*sweetpea-ceq design plan*, section Fill, subsection Parasitics); the table holds each target's sign-off figure plus the effect to the target and fails on a miss or a missing figure.
+
 Coverage
 ========
 

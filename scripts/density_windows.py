@@ -77,13 +77,14 @@ def main():
     grids_x = sorted({round((x - die.left) % WINDOW, 6) for x in xs})
     grids_y = sorted({round((y - die.bottom) % WINDOW, 6) for y in ys})
 
-    print(f"# Density of the filled block, run {args.run}: {args.gds}")
+    print(f"# Density of the filled block, run {args.run}: {args.gds}, written by scripts/density_windows.py")
+    print("# A report for the chip's density sums; the kit's rules are judged by signoff/ceq_density.toml")
     print(f"# die {die.width():.2f} x {die.height():.2f} um; windows of {WINDOW:.0f} um at x = "
           + ", ".join(f"{x:.2f}" for x in xs) + " and y = " + ", ".join(f"{y:.2f}" for y in ys))
     print(f"{'layer':10s} {'die %':>7s} {'least window %':>15s} {'at':>18s} {'greatest window %':>18s} {'at':>18s}")
     jobs = [(args.gds, args.top, name, xs, ys, grids_x, grids_y) for name in LAYERS]
     with multiprocessing.Pool(args.threads) as pool:
-        lines = pool.map(layer_line, jobs)
+        lines = pool.map(layer_line, jobs, chunksize=1)
     failed = [line for line in lines if line.startswith("ERROR")]
     for line in lines:
         print(line)

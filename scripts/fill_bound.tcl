@@ -63,6 +63,19 @@ if {$corner eq "slow"} {
 }
 figure hold_ns [format %.3f [worst_slack -min]]
 
+# The clock-pin slew, judged at the typical corner: every register and
+# SRAM clock pin
+if {$corner eq "typ" && $mode eq "func"} {
+  set worst 0
+  foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  figure clock_pin_slew_ps [format %.1f [expr {$worst * 1e3}]]
+}
+
 if {$corner eq "typ" && $mode eq "func" && $::env(FILL_ACTIVITY) ne ""} {
   if {![file exists $::env(FILL_ACTIVITY)]} { fail "$::env(FILL_ACTIVITY) is missing" }
   # The sign-off run's workload activity, in its own namespace

@@ -20,6 +20,8 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 def signoff_name(corner, mode, name):
     if name == "power_mw":
         return "power_mw"
+    if name == "clock_pin_slew_ps":
+        return "clock_slew_ps"
     kind = name.split("_")[0]
     return f"{kind}_slack_{mode}_{CORNERS[corner]}_ns"
 
@@ -34,6 +36,7 @@ TARGETS = {
     ("fast", "func", "hold_ns"): ("min", 0.0),
     ("fast", "shift", "hold_ns"): ("min", 0.0),
     ("typ", "func", "power_mw"): ("max", 29.2),
+    ("typ", "func", "clock_pin_slew_ps"): ("max", 150.0),
 }
 
 

@@ -75,9 +75,10 @@ check-reads:
 # datapath register, for its clone comparison, for the plan's register-class
 # table and for the flow's table of classes, and the
 # views check one for each way an SDC can fail to stand alone and one for
-# each figure of the LEF abstract, and the fill check one GDS with a filler
-# shape on a clock wire and one inside a cell. This target passes only when
-# all nineteen are caught.
+# each figure of the LEF abstract, the fill check one GDS with a filler
+# shape on a clock wire and one inside a cell, and the fill bound's table
+# figures with a func setup slack 0.1 ns worse (it runs after make
+# fill-bound). This target passes only when all twenty are caught.
 OWN_BAD := $(OWN_WORK)/bad
 # A spoiled func SDC needs only one corner, a spoiled LEF none, and their
 # tables stay out of the reports
@@ -97,6 +98,7 @@ own-checks-bad:
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/clocks.odb openroad -no_splash -exit tests/cases/bad_clocks/edit.tcl > $(OWN_BAD)/clocks_edit.log
 	$(KLAYOUT_PYTHON) tests/cases/bad_topmetal2/make_gds.py $(OWN_BAD)/topmetal2.gds
 	$(KLAYOUT_PYTHON) tests/cases/bad_fill/make_gds.py $(OWN_GDS) $(OWN_KEEPOUT) $(OWN_BAD)/fill.gds
+	python3 tests/cases/bad_fill_bound/edit.py $(FILL_BOUND_DIR)/fill.figures $(OWN_BAD)/fill_bound.figures
 	for fault in source port unconstrained antenna clock obstruction; do \
 	  python3 tests/cases/bad_views/edit.py $$fault $(OWN_VIEWS) $(OWN_BAD)/views_$$fault; \
 	done
@@ -119,6 +121,8 @@ own-checks-bad:
 	expect topmetal2 '$(call own_topmetal2,$(OWN_BAD)/topmetal2.gds)' 'FAIL TopMetal2:'; \
 	expect fill_keepout '$(call own_fill,$(OWN_BAD)/fill.gds)' 'FAIL keepout: Metal3'; \
 	expect fill_activ '$(call own_fill,$(OWN_BAD)/fill.gds)' 'FAIL activ: 1 of'; \
+	expect fill_bound 'python3 scripts/fill_table.py --base $(FILL_BOUND_DIR)/base.figures --fill $(OWN_BAD)/fill_bound.figures \
+	  --signoff $(FILL_SIGNOFF) --run bad' '>= 0.8: FAIL'; \
 	expect views_source '$(call own_views,$(OWN_BAD)/views_source,_bad_source,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_alone:'; \
 	expect views_port '$(call own_views,$(OWN_BAD)/views_port,_bad_port,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_read:'; \
 	expect views_unconstrained '$(call own_views,$(OWN_BAD)/views_unconstrained,_bad_unconstrained,$(OWN_VIEWS_BAD))' 'FAIL func/slow/constrained:'; \
