@@ -746,7 +746,7 @@ The kit's density rules are judged by the sign-off command in a configuration of
      - the layer belongs to the chip
 
 Each layer is filled in rounds from the largest shape down, and a round fills only what the rounds before it could not reach.
-Each polygon of the free area is filled on its own, so shapes of two polygons that meet at a corner or lie either side of a narrow keep-out can come closer than the kit's least space; both shapes of such a pair are dropped (346 shapes of 271,000 in trial r16a).
+Each polygon of the free area is filled on its own, so shapes of two polygons that meet at a corner or lie either side of a narrow keep-out can come closer than the kit's least space; both shapes of such a pair are dropped (263 of 253,541 placed in run r16).
 No filler shape comes within 2 um of the die edge, so the chip's shapes beside the block need not know of them.
 Over the SRAMs, Metal1 to Metal4 are not filled, since the kit's SRAMs draw 38 to 48% there themselves; Metal5 and TopMetal1 are filled over them like everywhere else.
 Activ is filled only outside the cells because the sign-off command takes fill in the top cell and no device layer over a cell; the channels round the SRAMs and the island, and the core's margin, are 12.5% of the die outside every cell, and the filler cells of the rows carry Activ and GatPoly of their own.

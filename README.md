@@ -4,31 +4,33 @@ sweetpea-ceq is the repetition channel-estimation and combining block of an NB-I
 It sits between the resource-element demapper (west) and the LLR demapper (east), estimates the channel from the reference REs of each group of repeated subframes, equalizes every data RE and adds the results over all repetitions of a transmission.
 It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V, 125 C), built with four taps and eight SRAMs, configured over AXI4-Lite.
 
-![Routed layout, run r15, each history bank and its read path in a colour of its own, the spare cells and ID straps in black](runs/r15_routed.png)
+![Routed and filled layout, run r16, each history bank and its read path in a colour of its own, the spare cells and ID straps in black](runs/r16_routed.png)
 
-Release 1.2.1 is commit 3cb8a2d, the commit on which its release sign-off ran.
-It keeps the function, targets, outline, pins and ECO readiness of release 1.2 and applies the load limit of 24 to every datapath register: the specification now classes every register of every unit (*sweetpea-ceq design plan*, section Register classes), the clone stage and the load check read that table, and the estimate builder's difference sign bits, which the old count left out at 29 and 27 loads, are cloned from placed timing.
-Run r15 built it in a clean checkout with an empty build folder and ran the whole sign-off, which ended SIGNOFF PASS with 30 checks passing, and every one of the project's own checks passed in the same run (`runs/r15_release.rst`).
-`signoff run signoff/ceq.toml --release` on the same build took 500 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.2.1.
-The record run's DRC ran the kit's main deck and its extra rules, 862 rules with no marker; the release run leaves the extra rules out, as the sign-off command does for a release of over 10,000 cells, and neither checked density.
-The metal-only rehearsal, repeated on the release's database (run r15r), ended SIGNOFF PASS with `frozen` at no cell added, removed, resized or moved and `rtl` passing against the patched RTL (`runs/eco_rehearsal.rst`); it is a trial, and nothing of it is released.
-RTL freeze is declared at commit b8ee500, the four-tap RTL; release 1.1 changed the delay buffer after it, and release 1.2 moved the `ID` fields into their strap module, each for a reason that its commit names; release 1.2.1 leaves the RTL unchanged.
-Release 1.2 (commit c0b1e82, run r14) is superseded: its load check did not count the stream input, the RS accumulator, the estimate builder or the register file (*sweetpea-ceq design review*, R24).
-Figures come from run r15 unless a row names another.
+Release 1.3 adds fill to release 1.2.1 and keeps its function, RTL, targets, outline, pins and ECO readiness.
+The block's LEF blocks Metal1 to TopMetal1 over the whole die, so the chip's fill cannot enter it; a fill stage now puts filler shapes on Metal1 to Metal5, TopMetal1 and, outside the cells, Activ, clear of the clock trees, the critical paths and the delay-buffer read paths and never on TopMetal2 (*sweetpea-ceq design plan*, section Fill).
+The filled GDS is the hand-off GDS, and the sign-off command's DRC and LVS read it.
+Run r16 built the release in a clean checkout with an empty build folder and ran the whole sign-off, the project's own checks and the release sign-off (`runs/r16_release.rst`).
+The kit's density rules run in a configuration of their own, `signoff/ceq_density.toml`, since its TopMetal2 rules are the chip's: on the filled GDS every density rule passes except TM2.c, the global TopMetal2 minimum, at 0.00%, which stands in `signoff/pending` as the chip's rule.
+The release configuration `signoff/ceq.toml` stays the plain block's: it runs DRC and LVS on the filled GDS without the density rules.
+The sign-off parasitics leave the fill out, since every extraction reads the database; `make fill-bound` bounds its effect with the fill as grounded metal, and every timing and power target holds at that bound (`runs/r16_fill_bound.txt`).
+The metal-only rehearsal, repeated on the filled release (run r16r), fills the ECO's GDS again (`runs/eco_rehearsal.rst`); it is a trial, and nothing of it is released.
+RTL freeze is declared at commit b8ee500, the four-tap RTL; release 1.1 changed the delay buffer after it, and release 1.2 moved the `ID` fields into their strap module, each for a reason that its commit names; releases 1.2.1 and 1.3 leave the RTL unchanged.
+Release 1.2.1 (commit 3cb8a2d, run r15) is superseded by release 1.3: it carried no fill (*sweetpea-ceq design review*, R25).
+Figures come from run r16 unless a row names another; the flow's stages are those of run r15, so its database and sign-off figures are r15's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates | setup slack +0.855 ns (func), +0.188 ns (shift), extracted | r15 |
-| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r15 |
-| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.167 ns, +0.102 ns and +0.062 ns | r15 |
+| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates | setup slack +0.855 ns (func), +0.188 ns (shift), extracted; +0.839 ns and +0.167 ns with the fill at its bound | r16, `make fill-bound` |
+| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r16 |
+| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.167 ns, +0.102 ns and +0.062 ns; +0.175, +0.105 and +0.064 ns with the fill at its bound | r16, `make fill-bound` |
 | throughput | at least 1,000 REs per 1,000 cycles inside an output burst | 1,000 | bench, workload run |
-| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r15, `scripts/check_latency.tcl` |
-| stage slack on that path after routing | at least 0.5 ns | 0.553 ns at the worst of seven stages (stage 3), with the sign-off parasitics | r15, `scripts/check_latency.tcl` |
-| register loads | at most 24 per datapath register | 24 at most over all 2,647 datapath registers of the plan's register-class table (twelve units, stream input to stream output, RS accumulator, estimate builder, register file and AXI slave included), with 93 clones of 83 sources listed against their sources in `runs/r15_clones.txt`; three control registers over 24 loads drive buffer trees with over 2 ns of setup slack (`runs/r15_control_trees.txt`) | r15, `scripts/check_loads.tcl` |
-| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | 0.358 to 0.478 ns, all eight | r15, `scripts/check_clocks.tcl` |
-| `clk_core` register skew | at most 0.25 ns at the slow corner, insertion delay at most 2.807 ns | 0.198 ns, insertion delay 2.205 to 2.403 ns (mean 2.282 ns), the 23 spare flops among the registers | r15, `scripts/check_clocks.tcl` |
-| `clk_axi` mean | within 0.1 ns of `clk_core`'s | 2.259 ns, 0.023 ns before `clk_core`'s | r15, `scripts/check_clocks.tcl` |
-| clock pins | slew at most 150 ps at the typical corner | 113 ps at worst | r15 |
+| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r16, `scripts/check_latency.tcl` |
+| stage slack on that path after routing | at least 0.5 ns | 0.553 ns at the worst of seven stages (stage 3), with the sign-off parasitics; 0.537 ns with the fill at its bound (the flow's extraction: 0.566 ns without the fill, 0.550 ns with it) | r16, `scripts/check_latency.tcl`, `make fill-bound` |
+| register loads | at most 24 per datapath register | 24 at most over all 2,647 datapath registers of the plan's register-class table (twelve units, stream input to stream output, RS accumulator, estimate builder, register file and AXI slave included), with 93 clones of 83 sources listed against their sources in `runs/r16_clones.txt`; three control registers over 24 loads drive buffer trees with over 2 ns of setup slack (`runs/r15_control_trees.txt`, the same trees) | r16, `scripts/check_loads.tcl` |
+| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | 0.358 to 0.478 ns, all eight; 0.363 to 0.471 ns with the fill at its bound | r16, `scripts/check_clocks.tcl`, `make fill-bound` |
+| `clk_core` register skew | at most 0.25 ns at the slow corner, insertion delay at most 2.807 ns | 0.198 ns, insertion delay 2.205 to 2.403 ns (mean 2.282 ns), the 23 spare flops among the registers; 0.198 ns and 2.214 to 2.413 ns with the fill at its bound | r16, `scripts/check_clocks.tcl`, `make fill-bound` |
+| `clk_axi` mean | within 0.1 ns of `clk_core`'s | 2.259 ns, 0.023 ns before `clk_core`'s; 0.027 ns before with the fill at its bound | r16, `scripts/check_clocks.tcl`, `make fill-bound` |
+| clock pins | slew at most 150 ps at the typical corner | 113 ps at worst; 115 ps with the fill at its bound | r16, `make fill-bound` |
 | cells | about 30,000 placed | 35,910 routed with clock trees, hold and pin buffers, 117 spare cells and 676 tie cells (35,117 without both) | r15 |
 | spare cells | at most 1% of the standard-cell area | 117 cells and 24 tie cells of their own in eleven clusters, 2,324 um2, 0.47% | r15 |
 | outline | rectangle 1.6:1, long side east-west | core 2109.60 x 1319.22 um (1.599), die 2129.76 x 1341.90 um, 2,857,925 um2 against at most 2,891,000, as in release 1.1 | r15 |
