@@ -22,7 +22,8 @@ Its LVS extracted the filled GDS and passed (12 of 12 items).
 Every own check passed in the same run: scan shift through all eight chains, four-state RTL, delay-buffer reads, latency and stage slack, register loads and classes with the clone report, clocks and utilization, no TopMetal2 on the filled GDS, the new fill check, and the views.
 ``make own-checks-bad`` on the same build saw all twenty bad inputs fail, the three new ones among them: a filler shape on a clock wire of Metal3, an Activ filler shape inside a row cell, and the bound's figures with a func setup 0.1 ns worse.
 
-RELEASE_VERDICT
+``signoff run signoff/ceq.toml --release`` on the same build, from a checkout of commit d1234c7 (``runs/signoff.csv`` of this run, ``signoff/pending`` holding only the density configuration's TopMetal2 row) beside the locked limits, took 577 s and ended **SIGNOFF PASS**: 31 checks pass, ``lock`` and ``record`` (17 of 17 figures) among them; its DRC ran the main deck's 590 rules on the filled GDS, as the command does for a release of over 10,000 cells, and passed in 463 s, and its LVS passed.
+With the sign-off command's pass and every own check passing, release 1.3 is **signed off**; the kit's density rules pass on the block but for the chip's TopMetal2 rule, which the release configuration leaves out.
 
 Density
 =======

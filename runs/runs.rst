@@ -373,3 +373,26 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 35,910
      - 59.0%
      - :doc:`eco_rehearsal`
+   * - r16a, fill trials
+     - d250605 and its working changes, on the final GDS and database of run r15
+     - fill, density deck, ``make fill-bound``; sign-off DRC and LVS of trials 1 and 5
+     - +0.839 (sign-off figure of r15 plus the fill's effect, trial 5)
+     - 0 (flow)
+     - +0.064 at the fast corner (bound, trial 5)
+     - 0
+     - 0 on the filled GDS (trial 5, density configuration); trial 1: 255 filler space markers
+     - 35,910
+     - 59.0%
+     - :doc:`r16a_fill_trials`
+   * - r16, release 1.3 from a clean checkout
+     - 126591d (flow), a9b0435 (views), the stages of run r15 and the fill stage
+     - routed, ECO, GDS, fill, views, full sign-off, density configuration, fill bound, own checks, ``--release``
+     - +0.855, +0.188 in ``shift`` (sign-off); +0.839, +0.167 with the fill at its bound
+     - 0 (sign-off)
+     - +0.062 at the fast corner (sign-off), +0.064 at the bound
+     - 0
+     - 0 on the filled GDS (kit deck with extra rules), 0 router markers; density: only the chip's TM2.c open
+     - 35,910
+     - 59.0%
+     - :doc:`r16_release`
+
