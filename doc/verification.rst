@@ -127,7 +127,7 @@ Mutant survivors
 On the RTL of commit 7e87fe3 the bench catches 30 of the 30 mutants drawn over all modules and 15 of the 20 drawn in control logic (sign-off run of the design, bench and mutants on that RTL with the bench of release 1.2).
 The command proved one more mutant of the first draw and three of the second equivalent to the design, and set one of the first draw aside by its own rule, so these are not counted.
 The bench of release 1.1 gives the same draw and the same verdicts on that RTL, and so does the bench of commit 7184f1c with the meeting trials of the markers case (sign-off run of the design, bench and mutants at that commit).
-The release runs r14 and r15 drew the same 30 and 20 mutants and caught the same, with the same five survivors.
+The release runs r14, r15 and r16 drew the same 30 and 20 mutants and caught the same, with the same five survivors.
 Each of the five survivors changes nothing that the ports can show, by the reasoning below, so no test of the bench can catch it.
 The last one still breaks a rule of the specification, and the delay-buffer read check catches it (see *Delay-buffer reads*).
 

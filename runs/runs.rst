@@ -395,4 +395,15 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 35,910
      - 59.0%
      - :doc:`r16_release`
+   * - r16r, ECO rehearsal
+     - d1234c7, on the final database of run r16
+     - metal-only ECO, GDS, fill, views, full sign-off of the ECO build, density configuration
+     - +0.855, +0.189 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.063 at the fast corner (sign-off)
+     - 0
+     - 0 on the refilled GDS (kit deck with extra rules), 0 router markers; density: DENSITY_ROW
+     - 35,910
+     - 59.0%
+     - :doc:`eco_rehearsal`
 
