@@ -769,7 +769,7 @@ The fill keeps clear of three kinds of wire, whose nets the fill stage finds in 
   These stages carry the latency limit of 0.5 ns a stage, the smallest margin of the block (0.553 ns on stage 3 in run r15).
   The history banks' read data reach 19,819 nets, most of the datapath, and are left to the critical-path rule.
 
-The extra spaces on Metal3 to Metal5 and the sparse squares on Metal4, Metal5 and TopMetal1 take the fill's capacitance off the long nets of the upper layers: each of the trials after the first brought the fill's power at the bound down (from 0.182 mW to 0.110 mW), while every layer kept the kit's least density.
+The extra spaces on Metal3 to Metal5 and the sparse squares on Metal4, Metal5 and TopMetal1 keep the fill further from the wiring where the kit's least density leaves room: each of the trials after the first brought the fill's power at the bound down (from 0.182 mW to 0.110 mW), while every layer kept the kit's least density.
 
 Parasitics
 ----------

@@ -199,7 +199,7 @@ The sign-off ended **SIGNOFF PASS** with 30 checks passing, on the ECO's filled 
 ``rtl`` passed against the patched RTL (336 of 11,802 compare points on random runs with no difference), ``equiv`` against its synthesis, and the bench and gate simulation passed with ``+version=2``.
 DRC with the kit's extra rules (862 rules) and LVS passed on the refilled GDS, and so did antenna, routing, electrical, clocks, power and IR drop.
 The fill check and the TopMetal2 check of ``make own-checks``, run by hand on the ECO's filled GDS and keep-outs, passed (13 of 13 and 1 of 1).
-DENSITY_ECO
+``make eco-density`` (``signoff run signoff/ceq_density.toml -D build=ceq_eco --only drc``, 645 s) ran the kit's density rules on the ECO's filled GDS and ended SIGNOFF PARTIAL with ``drc`` open only on the chip's TM2.c (0.00%), as on the base; every other density rule passed, and the global densities came out as the base's to the hundredth of a percent (Activ 37.77%, Metal1 to Metal5 36.89, 35.55, 36.70, 36.97 and 36.33%, TopMetal1 28.57%, from the command's density log).
 
 The ECO's filler shapes against the base's (``runs/r16r_fill_compare.txt``): Activ, Metal1 and TopMetal1 came out the same; on Metal2 to Metal5, 822 base shapes went and 653 came, between x = 628 and 1,808 um and y = 274 and 1,340 um, of the 253,278.
 The fill places each polygon of the free area on its own, so by construction a shape moves only where a rewritten wire changed its polygon; the comparison did not trace each changed shape to a wire.

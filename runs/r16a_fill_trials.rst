@@ -78,7 +78,7 @@ Trials
 
 Trial 1 failed the func, shift, stage-slack and power targets at the bound: the third stage of the delay-buffer read (``u_time_interpolator.product_i`` to ``h_i_copy1``) lost 0.145 ns and the shift mode's reset-recovery path 0.102 ns, neither of them on the traced read paths.
 The critical-path keep-out of trial 2 took both back to about 0.02 ns.
-Trials 3 to 5 then moved the fill of the layers that have room to spare further from the wires and apart, since their long nets carried most of the added power: the effect fell from 0.163 to 0.110 mW, while each metal layer stayed at 36 to 37% of the die (Metal2 35.55%, the least).
+Trials 3 to 5 then moved the fill of the layers that have room to spare further from the wires and apart: ranked by added capacitance times the workload's activity, trial 2's list was led by the clock tree's upper nets, up by a few femtofarads each at the clock's rate, and by long buffered nets of 0.08 to 0.2 pF, up by 30 to 50%. The effect fell from 0.163 to 0.110 mW, while each metal layer stayed at 36 to 37% of the die (Metal2 35.55%, the least).
 Metal1 and Metal2 keep the fill at 0.5 um from their wires, since they have the least room: Metal2 ends at 35.55% of the die, and before trial 1, with the fill 1.0 um from the wires, it reached only 29.3%.
 
 The clock figures with the grounded fill of trial 5, by the clock check of ``make own-checks`` on the fill's extraction: ``clk_core`` insertion delay 2.215 to 2.417 ns (2.206 to 2.407 without the fill, in the same extraction), skew 0.202 ns (0.202), SRAM leads 0.369 to 0.471 ns, every target met.

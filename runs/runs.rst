@@ -402,7 +402,7 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 0 (sign-off)
      - +0.063 at the fast corner (sign-off)
      - 0
-     - 0 on the refilled GDS (kit deck with extra rules), 0 router markers; density: DENSITY_ROW
+     - 0 on the refilled GDS (kit deck with extra rules), 0 router markers; density: only the chip's TM2.c open
      - 35,910
      - 59.0%
      - :doc:`eco_rehearsal`
