@@ -190,5 +190,7 @@ A change is a folder under ``eco/`` with three files.
 ``change.tcl`` maps it by hand onto the spares: each new spare gate or flop by its kit cell, and each connection by query (a register's pin, a pin in the fan-in of a register input that reads a given net, a tie output of an ``ID`` bit).
 ``settings.mk`` gives the bench plusargs of the changed design, so that the bench checks the new behaviour.
 ``make eco-signoff ECO=NAME`` then builds ``build/ceq_eco`` from the release's final database: it synthesizes the patched RTL, takes for each spare the nearest free one of its cell, makes the connections, routes only the changed nets again, streams the GDS, extracts and writes the views.
+The database holds no fill, so the ECO routes without taking any out, and the fill stage fills the ECO's streamed GDS again from its own database: Activ filler comes out the same, and metal filler changes only where the ECO's wires changed the free area, so the change stays in the metal masks (rehearsal r16r: 822 of 253,278 filler shapes out and 653 in, on Metal2 to Metal5).
+``make eco-density`` runs the kit's density rules on the ECO's filled GDS.
 ``signoff/ceq_eco.toml`` judges the result against the patched RTL, with ``frozen`` holding the base layers, ports, pins, pin order, outline and clock tree to the release's final database.
 A change that raises the version field moves the two tie outputs of each changed bit, so software can tell the fixed silicon apart.
