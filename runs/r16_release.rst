@@ -115,3 +115,24 @@ What was run
 * The metal-only rehearsal on the filled release (run r16r, *Runs r14r1, r14r and r15r: ECO rehearsal on the 1.2 and 1.2.1 bases*, section r16r).
 
 Not run: a second antenna deck stricter than the kit's, timing of the block inside a chip, and an extraction that takes the fill as floating metal (OpenROAD's extractor has none), so the bound takes it as ground.
+
+Seen and left alone
+===================
+
+* The fill's bound comes from the flow's extraction (the kit's rules with both resistance and capacitance scaled by 1.11 at the slow corner), while the sign-off command's scales only capacitance, by 1.12, and sets its own via resistances; each target is judged on the sign-off figure plus the effect that the flow's extraction gives, not on a sign-off extraction with the fill.
+* The bound takes the fill as ground; the floating fill adds less, by an amount that no extraction here measures.
+* The power is the target nearest its limit at the bound: 29.145 mW against 29.2 mW. Metal1 and Metal2 keep their fill 0.5 um from their wires to reach the kit's 35%, and Metal2 stands at 35.55% of the die, the density nearest its limit.
+* Activ filler goes only outside the cells, 12.5% of the die; Activ stands at 37.77% over the die and 35.88% in its least window, so a later floorplan with less room outside the cells would need the rows' filler cells, which carry their own Activ, to make up for it.
+* The fill check holds the filler shapes to the keep-out wires that the fill stage wrote; it does not find the clock, critical and read-path nets again by itself (the fill stage's log counts them: 1,074, 604 and 7,158).
+* The streamed GDS carries the writing time in its header, so two runs' GDS files differ in those bytes even where the layout is the same.
+* ``make density-windows`` takes about 10 minutes, since the SRAMs' arrays are flattened window by window.
+* The three control registers over 24 loads, the estimate builder's cloned sign bits, R22's congestion-report names, the ECO's SRAM lead correction and the locked ``cells = 60000`` stand as in release 1.2.1 (*Run r15: release 1.2.1, the load limit over every datapath*).
+
+.. figure:: r16_routed.png
+
+   Routed layout of run r16 (the layout of run r15), each history bank and its read path in a colour of its own, the spare clusters and ``ID`` straps in black
+
+.. figure:: r16_fill_metal3.png
+
+   Metal3 of run r16's filled GDS, 80 um square round (1700, 200) um: wires in grey, the clock wires in red with the fill 2 um clear of them, filler shapes in blue, the top of an SRAM below
+
