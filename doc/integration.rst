@@ -175,7 +175,7 @@ The block's density by layer, over the die and at its least and greatest 800 by 
 The kit's density rules were judged on the filled GDS by the sign-off command (``signoff/ceq_density.toml``, run r16): every rule passes except TM2.c, the global TopMetal2 minimum of 25%, at 0.00%, which is the chip's to meet with its own TopMetal2.
 For the chip's own sums, the block's area counts at the densities above on Metal1 to TopMetal1 and at 0% on TopMetal2.
 
-The sign-off parasitics and the SPEF of the hand-off views leave the fill out: both extractions read the database, which holds no fill.
+The sign-off parasitics and the SPEF of the hand-off views leave the fill out: both extractions read the database, which holds no filler shapes.
 With every metal filler shape taken as grounded metal, the worst the floating fill can be, the block's figures moved by the amounts in ``runs/r16_fill_bound.txt``: setup by -0.016 ns (func) and -0.021 ns (shift) at the slow corner, hold up at every corner, the ``clk_core`` insertion delay by 0.009 to 0.010 ns with the skew unchanged, the clock-pin slew by +1.2 ps, and the power by +0.110 mW, every target still met.
 A chip that times the block from the hand-off views can take those amounts as the fill's bound.
 
@@ -190,7 +190,7 @@ A change is a folder under ``eco/`` with three files.
 ``change.tcl`` maps it by hand onto the spares: each new spare gate or flop by its kit cell, and each connection by query (a register's pin, a pin in the fan-in of a register input that reads a given net, a tie output of an ``ID`` bit).
 ``settings.mk`` gives the bench plusargs of the changed design, so that the bench checks the new behaviour.
 ``make eco-signoff ECO=NAME`` then builds ``build/ceq_eco`` from the release's final database: it synthesizes the patched RTL, takes for each spare the nearest free one of its cell, makes the connections, routes only the changed nets again, streams the GDS, extracts and writes the views.
-The database holds no fill, so the ECO routes without taking any out, and the fill stage fills the ECO's streamed GDS again from its own database: Activ filler comes out the same, and metal filler changes only where the ECO's wires changed the free area, so the change stays in the metal masks (rehearsal r16r: 822 of 253,278 filler shapes out and 653 in, on Metal2 to Metal5).
+The database holds no filler shapes, so the ECO routes without taking any out, and the fill stage fills the ECO's streamed GDS again from its own database: Activ filler comes out the same, and metal filler changes only where the ECO's wires changed the free area, so the change stays in the metal masks (rehearsal r16r: 822 of 253,278 filler shapes out and 653 in, on Metal2 to Metal5).
 ``make eco-density`` runs the kit's density rules on the ECO's filled GDS.
 ``signoff/ceq_eco.toml`` judges the result against the patched RTL, with ``frozen`` holding the base layers, ports, pins, pin order, outline and clock tree to the release's final database.
 A change that raises the version field moves the two tie outputs of each changed bit, so software can tell the fixed silicon apart.

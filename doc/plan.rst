@@ -719,7 +719,7 @@ Fill
 The block's LEF blocks Metal1 to TopMetal1 over the whole die, so the chip's fill cannot enter it on those layers, and the block fills them itself.
 The kit's density rules hold over any 800 by 800 um window, which lies wholly inside this die, and over the whole die.
 Fill is a stage of the flow, ``make fill``, after the GDS is streamed: ``flow/fill_keepout.tcl`` writes the wires that the fill keeps clear of, from the final database, and ``flow/fill.py`` writes ``6_fill.gds``, the streamed GDS with filler shapes in its top cell on each layer's filler datatype (22).
-That GDS is the hand-off GDS, and the one that the sign-off command's DRC and LVS read; the database holds no fill.
+That GDS is the hand-off GDS, and the one that the sign-off command's DRC and LVS read; the database holds no filler shapes, only the rows' filler cells.
 The kit's density rules are judged by the sign-off command in a configuration of their own (``signoff/ceq_density.toml``).
 
 .. list-table::
@@ -774,7 +774,7 @@ The extra spaces on Metal3 to Metal5 and the sparse squares on Metal4, Metal5 an
 Parasitics
 ----------
 
-Both extractions, the flow's and the sign-off command's, read the database, which holds no fill, so the sign-off parasitics leave the fill out.
+Both extractions, the flow's and the sign-off command's, read the database, which holds no filler shapes, so the sign-off parasitics leave the fill out.
 Its effect is bounded by ``make fill-bound``: ``flow/fill_parasitics.tcl`` adds every metal filler shape to the database in memory as a wire of ``VSS`` and extracts it with the flow's rules and corner factors, and the same script without the fill gives the comparison.
 The fill floats in silicon; as ground it gives each wire the largest capacitance that it can.
 Activ filler lies at the substrate, which the extraction rules already take as ground, and is left out.
@@ -784,7 +784,7 @@ The flow's timing session counts the clock uncertainty differently from the sign
 ECO
 ---
 
-The metal-only ECO stage works on the final database, which holds no fill, so nothing has to be taken out before it routes.
+The metal-only ECO stage works on the final database, which holds no filler shapes, so nothing has to be taken out before it routes.
 Its GDS is streamed again from its own database and filled again by the same stage, with keep-outs from its own database and parasitics, so the fill keeps its spaces to every rerouted wire.
 Activ filler depends only on the cells' outlines, which a metal-only change keeps, so it comes out the same.
 Metal filler is placed for each polygon of the free area on its own, so it changes where the ECO's wires changed a polygon; the rehearsal counts how many shapes changed.
