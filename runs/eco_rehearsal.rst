@@ -192,7 +192,7 @@ Run r16r: the rehearsal on the filled 1.3 base
 
 Run r16r is ``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` in the checkout of the release run r16, on its final database, at commit d1234c7 with 8 threads, run once, followed by ``make eco-density`` and ``make eco-fill-compare``.
 The database of run r16 is run r15's, so the ECO stage made the same change with the same five spares at the same distances, changed the same 14 nets, and took 144 s.
-The ECO's database holds no fill, like the base's, so nothing was taken out before it routed; its GDS was streamed from its own database and filled again by the fill stage, with keep-outs from its own database (1,074 clock nets, 604 critical nets, 7,158 read-path nets, as in the base), in 46 s.
+The ECO's database holds no filler shapes, like the base's, so nothing was taken out before it routed; its GDS was streamed from its own database and filled again by the fill stage, with keep-outs from its own database (1,074 clock nets, 604 critical nets, 7,158 read-path nets, as in the base), in 46 s.
 
 The sign-off ended **SIGNOFF PASS** with 30 checks passing, on the ECO's filled GDS.
 ``frozen`` kept base layers, ports, pins, pin order, outline and clock tree, with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 71.

@@ -45,7 +45,7 @@ The fill itself (``runs/r16_fill.txt``, the fill stage's report): 253,278 filler
 Timing and power with the fill
 ==============================
 
-Both extractions, the flow's and the sign-off command's, read the database, which holds no fill: the sign-off command's extraction read ``layout/final.odb``, a copy of ``build/ceq/6_final.odb``, and extracted 36,266 nets, the same count as in run r15, whose GDS had no fill.
+Both extractions, the flow's and the sign-off command's, read the database, which holds no filler shapes: the sign-off command's extraction read ``layout/final.odb``, a copy of ``build/ceq/6_final.odb``, and extracted 36,266 nets, the same count as in run r15, whose GDS had no fill.
 The sign-off parasitics therefore leave the fill out, and ``make fill-bound`` bounded its effect: every metal filler shape as a grounded wire in the flow's extraction (233,554 shapes added), the same extraction without them, timing of each corner and mode and power on the sign-off run's workload activity in sessions of their own, and the clock and latency checks on both extractions.
 The total wire capacitance of the signal nets at the typical corner rose by 16.0 pF, from 386.2 pF (4.1%).
 Each target is judged on the sign-off figure plus the fill's effect (``runs/r16_fill_bound.txt``):
