@@ -779,7 +779,7 @@ Its effect is bounded by ``make fill-bound``: ``flow/fill_parasitics.tcl`` adds 
 The fill floats in silicon; as ground it gives each wire the largest capacitance that it can.
 Activ filler lies at the substrate, which the extraction rules already take as ground, and is left out.
 ``scripts/fill_bound.tcl`` then times each corner and mode and takes the power on the sign-off run's workload activity, each in a session of its own, and the clock and latency checks of ``make own-checks`` run on both extractions.
-The flow's timing session counts the clock uncertainty differently from the sign-off command's, so each timing and power target is judged on the sign-off figure plus the fill's effect (``scripts/fill_table.py``).
+The flow's timing session and the sign-off command's read different figures on the same layout (func setup +0.566 ns against +0.855 ns in run r16; why was not traced), so each timing and power target is judged on the sign-off figure plus the fill's effect (``scripts/fill_table.py``).
 
 ECO
 ---

@@ -4,8 +4,8 @@
 Reads the figure files that scripts/fill_bound.tcl wrote for both
 extractions ("corner mode figure value" lines) and prints each figure with
 the fill's effect. The flow's timing session and the sign-off command's
-differ in how they count the clock uncertainty, so a target is judged on
-the sign-off run's own figure (report.json) plus the fill's effect. Every
+read different figures on the same layout, so a target is judged on the
+sign-off run's own figure (report.json) plus the fill's effect. Every
 figure must be present in all three: a missing one fails.
 """
 
