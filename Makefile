@@ -544,7 +544,7 @@ HANDOFF_DB ?= $(BUILD)/6_final.odb
 COMMITTED_VIEWS ?= views
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-.PHONY: views-commit clone-report control-trees pin-table view-table
+.PHONY: views-commit clone-report control-trees pin-table view-table compare-paths
 
 # The sign-off command holds the committed copies to the ones in $(VIEW_DIR).
 # A LEF is compared line for line, header included, so the run named in
@@ -568,6 +568,20 @@ control-trees:
 
 pin-table:
 	HANDOFF_DB=$(HANDOFF_DB) PIN_TABLE=$(REPORT_DIR)/pin_table.rst openroad -no_splash -exit scripts/pin_table.tcl
+
+# The worst setup paths in the flow's timing session and in the sign-off
+# command's, side by side (scripts/compare_paths.tcl), with the Liberty
+# files that the sign-off run's func session at the slow corner read
+COMPARE_SIGNOFF ?= build/signoff/ceq
+SIGNOFF_STA_SCRIPT := $(COMPARE_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tcl
+compare-paths:
+	test -s $(SIGNOFF_STA_SCRIPT) || { echo "$(SIGNOFF_STA_SCRIPT) is missing"; exit 1; }
+	libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(SIGNOFF_STA_SCRIPT) | tr -d '"'); \
+	test -n "$$libs" || { echo "no Liberty list in $(SIGNOFF_STA_SCRIPT)"; exit 1; }; \
+	COMPARE_WORK=$(BUILD)/compare_paths COMPARE_DB=$(HANDOFF_DB) COMPARE_FLOW_SPEF=$(BUILD)/6_final \
+	  COMPARE_SIGNOFF_SPEF=$(COMPARE_SIGNOFF)/parasitics/slow_1p08V_125C.spef COMPARE_SIGNOFF_LIBS="$$libs" \
+	  COMPARE_THREADS=$(OWN_THREADS) COMPARE_REPORT=$(REPORT_DIR)/compare_paths.txt \
+	  openroad -no_splash -exit scripts/compare_paths.tcl
 
 view-table:
 	python3 scripts/view_table.py --sdc constraints/ceq_func.sdc \

@@ -292,8 +292,11 @@ line = f"{'Activ':10s} fill {100 * filled_area / die_area:6.2f} %  shapes {count
 report_lines.append(line)
 log(line)
 
-# Flattening with pruning has removed the filler cells themselves
-layout.write(output)
+# Flattening with pruning has removed the filler cells themselves. No time
+# stamps, as in flow/stream_gds.py: the hand-off GDS is matched by checksum.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 with open(report, "w") as handle:
     handle.write("# fill of the block, percent of the die area\n")
     handle.write("\n".join(report_lines) + "\n")

@@ -45,5 +45,10 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(output)
+# No time stamps in the header or the cells, so that the same layout gives
+# the same file, byte for byte, and a received copy can be matched to its
+# release by checksum
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(output, options)
 print(f"wrote {output}, {result.cells()} cells")

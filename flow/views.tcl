@@ -39,3 +39,14 @@ write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/6_abstract.lef
 # Parasitics
 source flow/extract.tcl
 extract_corners $views/$::env(TOP)
+
+# The extractor writes the time of writing into each SPEF's *DATE line. A
+# fixed one takes its place, so that the same layout gives the same file
+# and a received copy can be matched to its release by checksum.
+foreach corner {slow fast} {
+  set spef $views/$::env(TOP)_$corner.spef
+  exec sed -i {1,10s/^\*DATE .*$/*DATE "not recorded"/} $spef
+  if {[exec head -10 $spef | grep -c {^\*DATE "not recorded"$}] != 1} {
+    utl::error FLW 90 "$spef: the *DATE line was not replaced"
+  }
+}
