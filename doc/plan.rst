@@ -713,6 +713,50 @@ A Metal1 rail midway between two straps of its net 100 um apart then drops about
 The strap pitch is therefore set by the Metal2 and Metal4 tracks that the via stacks block (about 6%), not by the drop.
 The static drop is judged with the supply fed only where the chip's TopMetal2 stripes cross the straps (*sweetpea-ceq integration notes*).
 
+Current density
+---------------
+
+The sign-off command judges the static drop only; current density in the grid is the project's own check, ``scripts/check_current_density.py``, part of ``make own-checks``.
+The limits are the kit's technology LEF's ``DCCURRENTDENSITY AVERAGE`` of each layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - layer
+     - limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2, Metal3, Metal4, Metal5
+     - 2 mA per um of width
+   * - TopMetal1
+     - 15 mA per um of width
+   * - Via1, Via2, Via3, Via4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+   * - TopVia2 and TopMetal2
+     - 10 mA per cut and 16 mA per um of width; the chip's layers, which the block does not draw
+
+The currents judged are those of the sign-off run's ``ir`` check, which solves each rail's grid, fed at the chip's TopMetal2 crossings, with each cell's and SRAM's average power on the workload run at the typical corner, and writes the current of every resistor of its model.
+They are average currents, which is what the LEF's average limits judge.
+The workload run is the bench's sustained run: NB-IoT and LTE-M transmissions back to back with various group sizes, the input at one RE per cycle and each output burst at one RE per cycle (*sweetpea-ceq verification*, section Cases and runs); its power is the figure of the power target, at most 29.2 mW.
+The specification allows no input faster than one RE per cycle, but a stream without the workload's gaps could keep more units busy at once, and the fast corner's 1.32 V draws about a tenth more switching current than the typical corner's 1.2 V.
+The check therefore reports by how much every current could grow before the worst ratio reaches 1; in run r16's grid that is 3.5 times, far more than either effect.
+
+Each metal resistor is judged as its current over its width times the limit.
+The width is that of the narrowest of the rail's drawn rectangles on that layer that hold both of its nodes (rail, strap, stripe, via enclosure, or a cell's or SRAM's supply pin), measured across the resistor; where a rail meets a narrower pin the resistor is judged at the pin, which overstates its ratio.
+Each via resistor is judged as the current of its array over the array's cuts times the limit.
+The check finds the arrays in the database: each via of the rail's special wiring has its cut count (rows times columns of a generated via, or the cut shapes of a fixed one) and its centre, and a via resistor belongs to the array of its cut layer whose centre lies nearest its midpoint, within 5 um.
+The grid model makes one resistor for a small array and one for each cut of a larger one, and merges nodes closer than its node pitch, so the currents of every resistor of one array are added; where one resistor stands for two arrays, the nearest array's cuts alone are counted, which overstates its ratio.
+A via resistor with no array within 5 um would be judged as one cut and counted in the report (none in run r16).
+The check also adds the currents that leave each feed point and compares their sum with the rail's current, power over supply, within 2%; the chip sizes its TopVia2 arrays at the crossings from these currents (*sweetpea-ceq integration notes*, section Power).
+It fails on any ratio over 1, on a missing file, a row that it cannot read, a layer or cut with no limit, a resistor with a node on no shape of its rail, and feed currents that do not add up.
+
+Signal nets are not checked.
+The kit's technology LEF gives average limits only, and no RMS or peak limit (no ``ACCURRENTDENSITY``), and a signal net's average current, which charges and discharges the same capacitance, is near zero.
+The clock nets carry the largest switching currents of the block, on wires of the router's least width, and with no RMS limit from the kit they stay unjudged; a chip that holds such a limit from the foundry can judge them on the hand-off SPEF and the Liberty views' clock-pin capacitances.
+
 Fill
 ====
 

@@ -4,7 +4,8 @@ Run inside OpenROAD's Python (openroad -python -exit), which reads the
 database. Inputs, from the environment:
   CURRENT_DIR     the sign-off run's ir folder: VDD.current.csv, VSS.current.csv
                   (each resistor of the rail's grid model, its two nodes and
-                  its current in amperes) and VDD.log, VSS.log (total power)
+                  its current in amperes) and VDD.log, VSS.log (supply voltage)
+  CURRENT_SIGNOFF_REPORT  the sign-off run's report.json (power on the workload)
   CURRENT_DB      the database that the sign-off run analysed
   CURRENT_LEF     the kit's technology LEF (DCCURRENTDENSITY AVERAGE)
   CURRENT_SOURCES the sign-off configuration that lists the rails' feed
@@ -33,25 +34,28 @@ within MATCH_DISTANCE is judged as one cut, and counted in the report.
 
 A feed point's current is the sum of the currents that leave the nodes of
 its layer within FEED_WINDOW of it. The sum over a rail's feed points is
-compared with the rail's total current, power / supply, from the log.
+compared with the rail's total current, the sign-off run's power over the
+supply voltage of the power rail's log.
 
 The check fails on any ratio over 1, a missing file, a row that it cannot
 parse, a layer or cut with no limit, a node on no shape of the rail, and
-feed currents that do not add up to the rail's current within 2%.
+feed currents that do not add up to the rail's current within 0.5%.
 """
 
 import csv
+import json
 import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 import odb
 
 MATCH_DISTANCE = 5.0   # um, via resistor midpoint to the centre of its array
 FEED_WINDOW = 6.0      # um, half width of the square taken as a feed point
-FEED_TOLERANCE = 0.02  # feed currents against power / supply
+FEED_TOLERANCE = 0.005  # feed currents against power / supply
 BUCKET = 20.0          # um, grid of the rectangle index
 EPS = 1e-4             # um, rounding of the current file's coordinates
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer",
@@ -115,13 +119,13 @@ def lef_limits(path):
 
 
 def toml_sources(path, net):
-    """[[layer, x, y], ...] of sources.NET in a sign-off configuration."""
-    text = open(path).read()
-    match = re.search(rf"^sources\.{net}\s*=\s*\[(.*?)\]\s*$", text, re.S | re.M)
-    if not match:
+    """[(layer, x, y), ...] of [power] sources.NET in a sign-off configuration."""
+    with open(path, "rb") as handle:
+        power = tomllib.load(handle).get("power", {})
+    points = power.get("sources", {}).get(net)
+    if not points:
         return None
-    points = re.findall(r'\[\s*"([^"]+)"\s*,\s*([0-9.eE+-]+)\s*,\s*([0-9.eE+-]+)\s*\]', match.group(1))
-    return [(layer, float(x), float(y)) for layer, x, y in points]
+    return [(str(layer), float(x), float(y)) for layer, x, y in points]
 
 
 class Rects:
@@ -245,22 +249,19 @@ def read_rows(path):
     return rows
 
 
-def total_power(path):
-    power = volts = None
+def supply_volts(path):
+    """The supply voltage that the rail's analysis log states."""
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^Total power\s*:\s*([0-9.eE+-]+)\s*W", line)
-            if match:
-                power = float(match.group(1))
             match = re.match(r"^Supply voltage\s*:\s*([0-9.eE+-]+)\s*V", line)
             if match:
-                volts = float(match.group(1))
-    return power, volts
+                return float(match.group(1))
+    return None
 
 
 def main():
     global failed
-    names = ["CURRENT_DIR", "CURRENT_DB", "CURRENT_LEF", "CURRENT_SOURCES"]
+    names = ["CURRENT_DIR", "CURRENT_DB", "CURRENT_LEF", "CURRENT_SOURCES", "CURRENT_SIGNOFF_REPORT"]
     for name in names:
         if not os.environ.get(name):
             item(False, f"inputs: {name} is not set")
@@ -268,11 +269,13 @@ def main():
     folder = os.environ["CURRENT_DIR"]
     nets = os.environ.get("CURRENT_NETS", "VDD VSS").split()
     out(f"# Current density in the power grid: {' '.join(nets)}")
-    out(f"# currents {folder}/NET.current.csv, power {folder}/NET.log")
+    out(f"# currents {folder}/NET.current.csv, supply voltage {folder}/NET.log")
+    out(f"# power figures.power_mw of {os.environ['CURRENT_SIGNOFF_REPORT']}")
     out(f"# database {os.environ['CURRENT_DB']}")
     out(f"# limits DCCURRENTDENSITY AVERAGE of {os.environ['CURRENT_LEF']}")
     out(f"# feed points sources of {os.environ['CURRENT_SOURCES']}")
-    for path in [os.environ["CURRENT_DB"], os.environ["CURRENT_LEF"], os.environ["CURRENT_SOURCES"]] + \
+    for path in [os.environ["CURRENT_DB"], os.environ["CURRENT_LEF"], os.environ["CURRENT_SOURCES"],
+                 os.environ["CURRENT_SIGNOFF_REPORT"]] + \
             [f"{folder}/{net}.{kind}" for net in nets for kind in ("current.csv", "log")]:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             item(False, f"inputs: {path} is missing or empty")
@@ -297,6 +300,13 @@ def main():
             cut_between[(below.getName(), above.getName())] = cut.getName()
             cut_between[(above.getName(), below.getName())] = cut.getName()
 
+    # Outlines of the macros, for the worst ratios over them
+    macros = []
+    for inst in block.getInsts():
+        if inst.getMaster().getType() == "BLOCK":
+            box = inst.getBBox()
+            macros.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
+
     out("")
     out("Limits (DCCURRENTDENSITY AVERAGE): " + ", ".join(
         f"{layer} {value:g} mA/{'cut' if kinds.get(layer) == 'CUT' else 'um'}"
@@ -304,8 +314,14 @@ def main():
 
     # A ground rail's log gives a supply of 0 V; it carries the current of
     # the power rails' supply
-    logs = {net: total_power(f"{folder}/{net}.log") for net in nets}
-    supplies = [volts for _, volts in logs.values() if volts]
+    logs = {net: supply_volts(f"{folder}/{net}.log") for net in nets}
+    supplies = [volts for volts in logs.values() if volts]
+    try:
+        with open(os.environ["CURRENT_SIGNOFF_REPORT"]) as handle:
+            power = float(json.load(handle)["figures"]["power_mw"]) * 1e-3
+    except (OSError, KeyError, ValueError, TypeError) as error:
+        item(False, f"power: no figures.power_mw in {os.environ['CURRENT_SIGNOFF_REPORT']}: {error}")
+        close()
     summary = {}
     worst_items = []
     for net_name in nets:
@@ -418,6 +434,14 @@ def main():
         for layer in [name for name in limits if name in layer_worst]:
             ratio, _, x, y, current, text = layer_worst[layer]
             out(f"{layer:10s} {ratio:11.4f} {current * 1e3:10.4f}  ({x:8.2f}, {y:8.2f})  {text}")
+        macro_worst = {}
+        for entry in items:
+            ratio, layer, x, y = entry[:4]
+            if any(xl <= x <= xh and yl <= y <= yh for xl, yl, xh, yh in macros):
+                if layer not in macro_worst or ratio > macro_worst[layer][0]:
+                    macro_worst[layer] = entry
+        out(f"{net_name} over the {len(macros)} SRAMs: " + ", ".join(
+            f"{layer} {macro_worst[layer][0]:.4f}" for layer in limits if layer in macro_worst))
         over = [entry for entry in items if entry[0] > 1.0]
         worst = max(items, key=lambda entry: entry[0]) if items else None
         if worst is None:
@@ -430,14 +454,14 @@ def main():
 
         # Feed points
         sources = toml_sources(os.environ["CURRENT_SOURCES"], net_name)
-        power, volts = logs[net_name]
+        volts = logs[net_name]
         if volts == 0 and supplies:
             volts = max(supplies)
         if not sources:
             item(False, f"{net_name}: no sources.{net_name} in {os.environ['CURRENT_SOURCES']}")
             continue
-        if power is None or volts is None or volts <= 0:
-            item(False, f"{net_name}: no total power or supply voltage in {folder}/{net_name}.log")
+        if volts is None or volts <= 0:
+            item(False, f"{net_name}: no supply voltage in {folder}/{net_name}.log")
             continue
         feed = []
         source_layers = {layer for layer, _, _ in sources}
@@ -450,6 +474,10 @@ def main():
                 if inside(layer0, x0, y0) != inside(layer1, x1, y1):
                     current += amps
             feed.append((current, layer, sx, sy))
+        out(f"{net_name} feed points (layer, x, y: mA):")
+        for row_start in range(0, len(feed), 5):
+            out("  " + "; ".join(f"{layer} {sx:.2f} {sy:.2f}: {current * 1e3:.4f}"
+                                 for current, layer, sx, sy in feed[row_start:row_start + 5]))
         total = sum(entry[0] for entry in feed)
         rail = power / volts
         largest = max(feed)
@@ -461,7 +489,7 @@ def main():
                 f"{largest[0] * 1e3 / limits['TopVia2']:.4f}")
         item(abs(total - rail) <= FEED_TOLERANCE * rail,
              f"{net_name} feed points: their currents add up to {total * 1e3:.3f} mA against the rail's {rail * 1e3:.3f} mA "
-             f"(within {FEED_TOLERANCE:.0%})")
+             f"(within {FEED_TOLERANCE:.1%})")
 
     out("")
     out("Ten worst items")

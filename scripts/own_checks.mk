@@ -13,6 +13,7 @@ OWN_WORK ?= build/checks
 OWN_THREADS ?= 4
 OWN_IR ?= build/signoff/ceq/ir
 OWN_IR_DB ?= build/signoff/ceq/layout/final.odb
+OWN_SIGNOFF_REPORT ?= build/signoff/ceq/report.json
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 OWN_SESSION = CHECK_DB=$(1) CHECK_WORK=$(OWN_WORK)/$(2) CHECK_SDC=$(OWN_SDC) CHECK_SPEF=$(OWN_SPEF) \
@@ -28,7 +29,7 @@ own_clocks = $(call OWN_SESSION,$(1),clocks$(2)) openroad -no_splash -exit scrip
 own_topmetal2 = $(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(1)
 own_fill = $(KLAYOUT_PYTHON) scripts/check_fill.py --gds $(1) --keepout $(OWN_KEEPOUT) --clock-halo $(FILL_CLOCK_HALO) \
   --read-halo $(FILL_READ_HALO) --cross-halo $(FILL_CROSS_HALO) --edge $(FILL_EDGE)
-own_current = CURRENT_DIR=$(1) CURRENT_DB=$(OWN_IR_DB) CURRENT_LEF=$(TECH_LEF) CURRENT_SOURCES=signoff/ceq_common.toml \
+own_current = CURRENT_DIR=$(1) CURRENT_DB=$(OWN_IR_DB) CURRENT_SIGNOFF_REPORT=$(OWN_SIGNOFF_REPORT) CURRENT_LEF=$(TECH_LEF) CURRENT_SOURCES=$(or $(3),signoff/ceq_common.toml) \
   CURRENT_REPORT=$(2) openroad -no_splash -python -exit scripts/check_current_density.py
 own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_DIR=$(1) $(3) \
   openroad -no_splash -exit scripts/check_views.tcl
@@ -84,8 +85,8 @@ check-reads:
 # shape on a clock wire and one inside a cell, and the fill bound's table
 # figures with a func setup slack 0.1 ns worse (it runs after make
 # fill-bound), and the current density check a current file with one
-# Metal1 rail resistor over its limit. This target passes only when all
-# twenty-one are caught.
+# Metal1 rail resistor over its limit and feed points with one left out.
+# This target passes only when all twenty-two are caught.
 OWN_BAD := $(OWN_WORK)/bad
 # A spoiled func SDC needs only one corner, a spoiled LEF none, and their
 # tables stay out of the reports
@@ -106,7 +107,7 @@ own-checks-bad:
 	$(KLAYOUT_PYTHON) tests/cases/bad_topmetal2/make_gds.py $(OWN_BAD)/topmetal2.gds
 	$(KLAYOUT_PYTHON) tests/cases/bad_fill/make_gds.py $(OWN_GDS) $(OWN_KEEPOUT) $(OWN_BAD)/fill.gds
 	python3 tests/cases/bad_fill_bound/edit.py $(FILL_BOUND_DIR)/fill.figures $(OWN_BAD)/fill_bound.figures
-	python3 tests/cases/bad_current_density/edit.py $(OWN_IR) $(OWN_BAD)/ir
+	python3 tests/cases/bad_current_density/edit.py $(OWN_IR) signoff/ceq_common.toml $(OWN_BAD)/current
 	for fault in source port unconstrained antenna clock obstruction; do \
 	  python3 tests/cases/bad_views/edit.py $$fault $(OWN_VIEWS) $(OWN_BAD)/views_$$fault; \
 	done
@@ -129,7 +130,8 @@ own-checks-bad:
 	expect topmetal2 '$(call own_topmetal2,$(OWN_BAD)/topmetal2.gds)' 'FAIL TopMetal2:'; \
 	expect fill_keepout '$(call own_fill,$(OWN_BAD)/fill.gds)' 'FAIL keepout: Metal3'; \
 	expect fill_activ '$(call own_fill,$(OWN_BAD)/fill.gds)' 'FAIL activ: 1 of'; \
-	expect current '$(call own_current,$(OWN_BAD)/ir,$(OWN_BAD)/current_density.txt)' 'FAIL VDD density:'; \
+	expect current '$(call own_current,$(OWN_BAD)/current/ir,$(OWN_BAD)/current_density.txt)' 'FAIL VDD density:'; \
+	expect current_feed '$(call own_current,$(OWN_IR),$(OWN_BAD)/current_feed.txt,$(OWN_BAD)/current/sources.toml)' 'FAIL VDD feed points:'; \
 	expect fill_bound 'python3 scripts/fill_table.py --base $(FILL_BOUND_DIR)/base.figures --fill $(OWN_BAD)/fill_bound.figures \
 	  --signoff $(FILL_SIGNOFF) --run bad' '>= 0.8: FAIL'; \
 	expect views_source '$(call own_views,$(OWN_BAD)/views_source,_bad_source,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_alone:'; \
