@@ -544,7 +544,7 @@ HANDOFF_DB ?= $(BUILD)/6_final.odb
 COMMITTED_VIEWS ?= views
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-.PHONY: views-commit clone-report control-trees pin-table view-table compare-paths
+.PHONY: views-commit clone-report control-trees pin-table view-table compare-paths view-checksums
 
 # The sign-off command holds the committed copies to the ones in $(VIEW_DIR).
 # A LEF is compared line for line, header included, so the run named in
@@ -582,6 +582,15 @@ compare-paths:
 	  COMPARE_SIGNOFF_SPEF=$(COMPARE_SIGNOFF)/parasitics/slow_1p08V_125C.spef COMPARE_SIGNOFF_LIBS="$$libs" \
 	  COMPARE_THREADS=$(OWN_THREADS) COMPARE_REPORT=$(REPORT_DIR)/compare_paths.txt \
 	  openroad -no_splash -exit scripts/compare_paths.tcl
+
+# SHA-256 of every hand-off view, for the release record. The GDS holds no
+# time stamp and the SPEF a fixed *DATE line, so a rebuild of the same
+# layout gives the same sums.
+view-checksums:
+	@test -n "$$(ls $(VIEW_DIR))" || { echo "$(VIEW_DIR) is empty"; exit 1; }
+	{ echo "# SHA-256 of the hand-off views of run $(RUN_NAME), written by make view-checksums"; \
+	  cd $(VIEW_DIR) && sha256sum -- *; } > $(REPORT_DIR)/view_checksums.txt
+	cat $(REPORT_DIR)/view_checksums.txt
 
 view-table:
 	python3 scripts/view_table.py --sdc constraints/ceq_func.sdc \

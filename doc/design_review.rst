@@ -9,6 +9,7 @@ Rows R17 and R18 come from the change from three taps to four, for which every e
 Rows R19 to R23 come from a reading of release 1.1's records, views and flow scripts, before the block was made ready for metal-only changes.
 Row R24 comes from a reading of release 1.2's records and load check.
 Row R25 comes from a reading of release 1.2.1's records, integration notes and final stage, before the block was handed to a chip.
+Rows R26 and R27 come from a reading of release 1.3's records, plan, integration notes and reports.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,13 @@ Row R25 comes from a reading of release 1.2.1's records, integration notes and f
      - serious
      - A fill stage fills Metal1 to Metal5, TopMetal1 and, outside the cells, Activ, clear of the clock trees, the critical paths and the delay-buffer read paths and never on TopMetal2; the metal-only ECO fills its own GDS again; the kit's density rules run in a configuration of their own, and the fill's effect on timing and power is bounded with the fill as grounded metal (*sweetpea-ceq design plan*, section Fill; *sweetpea-ceq integration notes*, section Fill and density).
      - ``signoff run signoff/ceq_density.toml --only drc`` on the filled GDS (every density rule but the chip's TopMetal2 rule passes), the sign-off command's DRC and LVS on the filled GDS, ``make fill-bound``, the fill check of ``make own-checks`` with two bad inputs of ``make own-checks-bad``; release run r16 and rehearsal r16r
+   * - R26
+     - Current density in the power grid had never been judged: the sign-off command's ``ir`` check judges the static drop only, and no record, plan section or integration note gave a figure. The via stacks into the SRAMs' supply pins and under the chip's TopMetal2 crossings were the likely tight places, and the chip needs the current at each crossing to size its own TopVia2 arrays.
+     - serious
+     - An own check judges every metal resistor and via array of both rails in the sign-off run's grid model against the kit's average limits, and lists each feed point's current, whose sum must equal the rail's current (*sweetpea-ceq design plan*, section Current density; *sweetpea-ceq integration notes*, section Power).
+     - the current density check of ``make own-checks``, with two bad inputs of ``make own-checks-bad`` (a Metal1 rail resistor over its limit, a feed point left out); release run r17
+   * - R27
+     - The hand-off GDS held the time of writing in its header and cells, and the views' SPEF in its ``*DATE`` line, so two builds of the same layout gave different files, and a chip could not match a received GDS to its release record by checksum.
+     - minor
+     - The GDS is written without time stamps and the SPEF with a fixed ``*DATE`` line, and the release record gives the SHA-256 of each hand-off view.
+     - release run r17 (checksums in its record)

@@ -4,24 +4,17 @@ sweetpea-ceq is the repetition channel-estimation and combining block of an NB-I
 It sits between the resource-element demapper (west) and the LLR demapper (east), estimates the channel from the reference REs of each group of repeated subframes, equalizes every data RE and adds the results over all repetitions of a transmission.
 It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V, 125 C), built with four taps and eight SRAMs, configured over AXI4-Lite.
 
-![Routed layout, run r16, each history bank and its read path in a colour of its own, the spare cells and ID straps in black](runs/r16_routed.png)
+![Routed layout of run r17, each history bank and its read path in a colour of its own, the spare cells and ID straps in black](runs/r17_routed.png)
 
-![Metal3 of the filled GDS, run r16, 80 um square round (1700, 200) um: wires in grey, clock wires in red with the fill 2 um clear of them, filler shapes in blue, an SRAM below](runs/r16_fill_metal3.png)
-
-Release 1.3 adds fill to release 1.2.1 and keeps its function, RTL, targets, outline, pins and ECO readiness.
-The block's LEF blocks Metal1 to TopMetal1 over the whole die, so the chip's fill cannot enter it; a fill stage now puts filler shapes on Metal1 to Metal5, TopMetal1 and, outside the cells, Activ, clear of the clock trees, the critical paths and the delay-buffer read paths and never on TopMetal2 (*sweetpea-ceq design plan*, section Fill).
-The filled GDS is the hand-off GDS, and the sign-off command's DRC and LVS read it.
-Release 1.3 is commit d1234c7, the commit on which its release sign-off ran.
-Run r16 built it in a clean checkout with an empty build folder and ran the whole sign-off, which ended SIGNOFF PASS with 30 checks passing on the filled GDS, and every one of the project's own checks passed in the same run, the new fill check among them (`runs/r16_release.rst`).
-`signoff run signoff/ceq.toml --release` on the same build took 577 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.3.
-The record run's DRC ran the kit's main deck and its extra rules, 862 rules, and the release run the main deck's 590, as the sign-off command does for a release of over 10,000 cells, both on the filled GDS and with no marker counted.
-The kit's density rules run in a configuration of their own, `signoff/ceq_density.toml`, since its TopMetal2 rules are the chip's: on the filled GDS every density rule passes except TM2.c, the global TopMetal2 minimum, at 0.00%, which stands in `signoff/pending` as the chip's rule.
-The release configuration `signoff/ceq.toml` stays the plain block's: it runs DRC and LVS on the filled GDS without the density rules.
-The sign-off parasitics leave the fill out, since every extraction reads the database; `make fill-bound` bounds its effect with the fill as grounded metal, and every timing and power target holds at that bound (`runs/r16_fill_bound.txt`).
-The metal-only rehearsal, repeated on the filled release (run r16r), fills the ECO's GDS again (`runs/eco_rehearsal.rst`); it is a trial, and nothing of it is released.
-RTL freeze is declared at commit b8ee500, the four-tap RTL; release 1.1 changed the delay buffer after it, and release 1.2 moved the `ID` fields into their strap module, each for a reason that its commit names; releases 1.2.1 and 1.3 leave the RTL unchanged.
-Release 1.2.1 (commit 3cb8a2d, run r15) is superseded by release 1.3: it carried no fill (*sweetpea-ceq design review*, R25).
-Figures come from run r16 unless a row names another; the flow's stages are those of run r15, so its database and sign-off figures are r15's.
+Release 1.3.1 keeps release 1.3's function, RTL, targets, outline, pins, fill and ECO readiness, and adds two things to its hand-off: the current density of the power grid, judged on every segment and via array of both rails against the kit's limits (*sweetpea-ceq design plan*, section Current density), and views that come out byte for byte the same from the same layout, with the SHA-256 of each in the release record.
+Release 1.3.1 is commit RELEASE_COMMIT, the commit on which its release sign-off ran.
+Run r17 built it in a clean checkout with an empty build folder and ran the whole sign-off and every own check (`runs/r17_release.rst`).
+RELEASE_VERDICT
+The filled GDS is the hand-off GDS; the sign-off command's DRC and LVS read it, and the kit's density rules run in a configuration of their own, `signoff/ceq_density.toml`, since its TopMetal2 rules are the chip's.
+The release configuration `signoff/ceq.toml` is the plain block's, without the density rules.
+RTL freeze is declared at commit b8ee500, the four-tap RTL; releases 1.1 and 1.2 changed it afterwards, each for a reason that its commit names, and releases 1.2.1 to 1.3.1 leave it unchanged.
+Release 1.3 (commit d1234c7, run r16) is superseded by release 1.3.1: its hand-off carried no current-density figure (*sweetpea-ceq design review*, R26).
+Every figure below comes from run r17; the run column names the script or configuration that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,6 +44,22 @@ Figures come from run r16 unless a row names another; the flow's stages are thos
 The sign-off SDCs set no slew limit of their own on clock paths, so the clock-pin slew is judged by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner.
 The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees, the read paths held beside their banks and the spare cells add to it, and no logic was cut or added to move it; synthesis gives 27,810 cells.
 
+## What is open
+
+- The neighbours' acceptance: the block's job ends when the resource-element demapper (west) and the LLR demapper (east) accept its pin order and latency (*sweetpea-ceq integration notes*); neither has answered yet.
+- TM2.c, the kit's global TopMetal2 density rule, fails at 0.00% on the block alone: TopMetal2 is the chip's layer, and the row stands in `signoff/pending` for the chip to meet.
+- Signal nets are not judged for current density: the kit gives no RMS or peak limit (*sweetpea-ceq design plan*, section Current density).
+- The check's Metal1 figures are pessimistic where a rail meets a narrower cell pin, which it judges at the pin; the worst item, 0.284 of the limit, is one of these.
+- The fill's bound comes from the flow's extraction, with the fill taken as ground, not from the sign-off command's with floating fill; the power is the target nearest its limit at the bound (29.145 of 29.2 mW).
+- Metal2 stands at 35.55% of the die against the kit's least of 35%, and Activ filler goes only outside the cells (12.5% of the die).
+- The fill check trusts the keep-out wires that the fill stage wrote, and an ECO's refill can move filler shapes beyond the wires that it touches.
+- `make density-windows` takes about 10 minutes.
+- Three control registers drive buffer trees over 24 loads (each with over 2 ns of setup slack), and the estimate builder's sign bits are cloned rather than rewritten in the RTL.
+- The fix of the congestion reports' file names (R22) has not been seen to act; the ECO's SRAM lead correction lands up to 0.06 ns from its estimate.
+- Spare flops are held in place only by their FIRM status; the LEF's antenna figures are checked for presence and sign, not value; a stricter antenna deck than the kit's has not been run.
+- The worst `shift` path is the reset tree's recovery check; the locked `cells = 60000` is twice the specification's estimate of about 30,000.
+- Some own-check scripts repeat the same PASS and FAIL lines.
+
 ## Using the repository
 
 The tools are the installed Yosys, OpenROAD, KLayout (with its Python module under `$PYTHON_EXE`), Verilator and Python 3, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off and must be installed on the machine.
@@ -67,12 +76,14 @@ The tools are the installed Yosys, OpenROAD, KLayout (with its Python module und
 | `make density` | `signoff run signoff/ceq_density.toml --only drc`: the kit's density rules on the filled GDS (`make eco-density` on the ECO's) |
 | `make fill-bound` | the fill's effect on timing and power, with the fill as grounded metal, against the targets; after `make signoff` |
 | `make density-windows` | density by layer over the die and at the least and greatest 800 um window, for the integration notes |
-| `make own-checks` | the project's own checks on the final layout, and `make own-checks-bad` shows each failing on its bad input (after `make fill-bound`) |
+| `make own-checks` | the project's own checks on the final layout and the sign-off run's reports, current density in the power grid among them, and `make own-checks-bad` shows each failing on its bad input (after `make fill-bound`) |
 | `make check-reads` | every bench run again with a count of the delay-buffer macro reads, which must not read a word twice in a pass (also part of `make own-checks`) |
 | `make check-views` | reads each hand-off SDC alone with the hand-off netlist and SPEF in a fresh OpenROAD session, and checks the LEF abstract's antenna figures, clock pins and obstructions (also part of `make own-checks`) |
 | `make clone-report`, `make pin-table`, `make view-table` | the clone report, the stream pin tables and the Liberty view table from the final database and views |
 | `make control-trees` | the buffer trees of the control registers over 24 loads, with their slack at the slow corner from the sign-off parasitics |
 | `make views-commit` | copies the LEF and Liberty views into `views/` |
+| `make view-checksums` | the SHA-256 of every hand-off view |
+| `make compare-paths` | the worst setup paths in the flow's timing session and in the sign-off command's, side by side, after `make signoff` |
 | `make eco-metal` | the metal-only ECO `eco/$ECO` (default `rehearsal`) on the final database of `build/ceq`, routed, extracted and written to `build/ceq_eco` |
 | `make eco-signoff` | the ECO's GDS, its fill and views and the synthesis of its patched RTL, then `signoff run signoff/ceq_eco.toml` |
 | `make eco-fill-compare` | the ECO's filler shapes against the base's, by layer |
