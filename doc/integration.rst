@@ -103,6 +103,19 @@ The block's static drop is judged with its supply fed only at those crossings, 1
 In run r16 it was 0.062% (0.75 mV) on VDD and 0.086% (1.03 mV) on VSS, against the budget of 3% on each rail; the fill floats and carries no supply current.
 The power on the workload run was 29.03 mW at the typical corner without the fill and 29.145 mW with the fill at its bound (29.03 mW in release 1.2.1, 28.96 mW in release 1.2, 28.93 mW in release 1.1 and 32.7 mW in release 1.0).
 
+Current density
+---------------
+
+The grid's current density is judged on the sign-off run's static currents on the workload at the typical corner, fed at the crossings above, against the kit's technology LEF's average limits (*sweetpea-ceq design plan*, section Current density).
+The worst ratio of current to limit on each layer, in run r17 (``runs/r17_current_density.txt``):
+
+CURRENT_TABLE
+
+Every current could grow CURRENT_HEADROOM times before the worst item reached its limit.
+The chip's vias at the crossings carry the block's whole current, 24.2 mA on each rail.
+The largest current at one crossing is CURRENT_FEED_VDD on ``VDD`` and CURRENT_FEED_VSS on ``VSS``, against the kit's limit of 10 mA for each TopVia2 cut, so the current does not set the size of those arrays; the record lists every crossing's current.
+Signal nets are not judged: the kit gives no RMS or peak limit.
+
 Hand-off views
 ==============
 

@@ -740,9 +740,10 @@ The limits are the kit's technology LEF's ``DCCURRENTDENSITY AVERAGE`` of each l
 
 The currents judged are those of the sign-off run's ``ir`` check, which solves each rail's grid, fed at the chip's TopMetal2 crossings, with each cell's and SRAM's average power on the workload run at the typical corner, and writes the current of every resistor of its model.
 They are average currents, which is what the LEF's average limits judge.
-The workload run is the bench's sustained run: NB-IoT and LTE-M transmissions back to back with various group sizes, the input at one RE per cycle and each output burst at one RE per cycle (*sweetpea-ceq verification*, section Cases and runs); its power is the figure of the power target, at most 29.2 mW.
-The specification allows no input faster than one RE per cycle, but a stream without the workload's gaps could keep more units busy at once, and the fast corner's 1.32 V draws about a tenth more switching current than the typical corner's 1.2 V.
-The check therefore reports by how much every current could grow before the worst ratio reaches 1; in run r16's grid that is 3.5 times, far more than either effect.
+The workload run is the bench's sustained run: NB-IoT and LTE-M transmissions back to back with various group sizes, each output burst at one RE per cycle (*sweetpea-ceq verification*, section Cases and runs); its power is the figure of the power target, at most 29.2 mW.
+It offers an RE in 37,632 of its 80,054 cycles (47%), about 45 times the rate of LTE-M's six resource blocks on air (1,008 REs a millisecond, one RE in 100 cycles).
+The interface takes one RE every cycle, 2.1 times the workload's rate, and the fast corner's 1.32 V draws about a tenth more switching current than the typical corner's 1.2 V.
+The check therefore reports by how much every current could grow before the worst ratio reaches 1; in run r16's grid that is 3.5 times, more than both together even if every current grew with the input rate, which the clock tree's and the SRAMs' do not.
 
 Each metal resistor is judged as its current over its width times the limit.
 The width is that of the narrowest of the rail's drawn rectangles on that layer that hold both of its nodes (rail, strap, stripe, via enclosure, or a cell's or SRAM's supply pin), measured across the resistor; where a rail meets a narrower pin the resistor is judged at the pin, which overstates its ratio.
