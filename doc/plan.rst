@@ -743,14 +743,14 @@ They are average currents, which is what the LEF's average limits judge.
 The workload run is the bench's sustained run: NB-IoT and LTE-M transmissions back to back with various group sizes, each output burst at one RE per cycle (*sweetpea-ceq verification*, section Cases and runs); its power is the figure of the power target, at most 29.2 mW.
 It offers an RE in 37,632 of its 80,054 cycles (47%), about 45 times the rate of LTE-M's six resource blocks on air (1,008 REs a millisecond, one RE in 100 cycles).
 The interface takes one RE every cycle, 2.1 times the workload's rate, and the fast corner's 1.32 V draws about a tenth more switching current than the typical corner's 1.2 V.
-The check therefore reports by how much every current could grow before the worst ratio reaches 1; in run r16's grid that is 3.5 times, more than both together even if every current grew with the input rate, which the clock tree's and the SRAMs' do not.
+The check therefore reports by how much every current could grow before the worst ratio reaches 1; in run r17's grid that is 3.5 times, more than both together even if every current grew with the input rate, which the clock tree's and the SRAMs' do not.
 
 Each metal resistor is judged as its current over its width times the limit.
 The width is that of the narrowest of the rail's drawn rectangles on that layer that hold both of its nodes (rail, strap, stripe, via enclosure, or a cell's or SRAM's supply pin), measured across the resistor; where a rail meets a narrower pin the resistor is judged at the pin, which overstates its ratio.
 Each via resistor is judged as the current of its array over the array's cuts times the limit.
 The check finds the arrays in the database: each via of the rail's special wiring has its cut count (rows times columns of a generated via, or the cut shapes of a fixed one) and its centre, and a via resistor belongs to the array of its cut layer whose centre lies nearest its midpoint, within 5 um.
 The grid model makes one resistor for a small array and one for each cut of a larger one, and merges nodes closer than its node pitch, so the currents of every resistor of one array are added; where one resistor stands for two arrays, the nearest array's cuts alone are counted, which overstates its ratio.
-A via resistor with no array within 5 um would be judged as one cut and counted in the report (none in run r16).
+A via resistor with no array within 5 um would be judged as one cut and counted in the report (none in run r17, where every array had exactly one resistor).
 The check also adds the currents that leave each feed point and compares their sum with the rail's current, power over supply, within 2%; the chip sizes its TopVia2 arrays at the crossings from these currents (*sweetpea-ceq integration notes*, section Power).
 It fails on any ratio over 1, on a missing file, a row that it cannot read, a layer or cut with no limit, a resistor with a node on no shape of its rail, and feed currents that do not add up.
 
@@ -824,7 +824,11 @@ Its effect is bounded by ``make fill-bound``: ``flow/fill_parasitics.tcl`` adds 
 The fill floats in silicon; as ground it gives each wire the largest capacitance that it can.
 Activ filler lies at the substrate, which the extraction rules already take as ground, and is left out.
 ``scripts/fill_bound.tcl`` then times each corner and mode and takes the power on the sign-off run's workload activity, each in a session of its own, and the clock and latency checks of ``make own-checks`` run on both extractions.
-The flow's timing session and the sign-off command's read different figures on the same layout (func setup +0.566 ns against +0.855 ns in run r16; why was not traced), so each timing and power target is judged on the sign-off figure plus the fill's effect (``scripts/fill_table.py``).
+The flow's timing session and the sign-off command's read different figures on the same layout (func setup +0.566 ns against +0.855 ns in runs r16 and r17, both with the same setup uncertainty), so each timing and power target is judged on the sign-off figure plus the fill's effect (``scripts/fill_table.py``).
+The difference is the cells' Liberty, as run r11's record found on an earlier layout.
+Taken apart on run r17's worst func path (``make compare-paths``, *Run r17: release 1.3.1*, section Flow and sign-off timing), the flow reads the path 0.289 ns slower: its cells 0.234 ns (2.9%) slower, its nets 0.021 ns slower, its launch clock 0.022 ns later and its capture clock 0.016 ns earlier.
+The flow reads the kit's cell Liberty, revision 0.1.4, and the sign-off command the OpenROAD flow scripts' copy of revision 0.1.3; with the sign-off command's copy in the flow's own session, the two read the path within 0.013 ns of each other, the flow's extraction (resistance and capacitance scaled by 1.11, against the sign-off command's capacitance by 1.12) giving slower nets and faster cells.
+The flow keeps the kit's newer revision, the slower of the two.
 
 ECO
 ---

@@ -225,6 +225,15 @@ The TopMetal2 check reads the filled GDS.
 
 The fill's effect on timing and power is bounded by ``make fill-bound``, with every metal filler shape as grounded metal in the flow's extraction (*sweetpea-ceq design plan*, section Fill, subsection Parasitics); the table holds each target's sign-off figure plus the effect to the target and fails on a miss or a missing figure.
 
+Current density
+===============
+
+The current density check of ``make own-checks`` (``scripts/check_current_density.py``) reads the sign-off run's grid currents and judges every metal resistor and via array of both rails against the kit's average limits (*sweetpea-ceq design plan*, section Current density).
+It fails on a ratio over 1, a missing file, a row that it cannot read, a layer with no limit, a node on no shape of its rail, and feed-point currents that do not add up to the rail's current within 0.5%.
+``make own-checks-bad`` gives it a current file in which one straight Metal1 rail resistor of ``VDD`` carries 1 mA, 2.27 times what a 0.44 um rail may, and a copy of the sign-off configuration's feed points with the first ``VDD`` point left out, and the check must fail on each.
+In run r17 it judged 211,337 resistors of ``VDD`` and 205,583 of ``VSS``; every via resistor of the model matched one array of the rail (13,911 and 14,679), each array one resistor.
+The check reads the same model that the sign-off command solves and does not solve the grid again itself; it judges the currents that the sign-off run's power gives, at the typical corner.
+
 Coverage
 ========
 

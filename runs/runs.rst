@@ -407,3 +407,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 59.0%
      - :doc:`eco_rehearsal`
 
+   * - r17, release 1.3.1 from a clean checkout
+     - 8d48ca4 (flow), 468b5a2 (views); the stages of run r16, with the GDS and views written without time stamps
+     - routed, ECO, GDS, fill, views, full sign-off, density configuration, fill bound, own checks with current density, ``--release``
+     - +0.855, +0.188 in ``shift`` (sign-off); +0.839, +0.167 with the fill at its bound
+     - 0 (sign-off)
+     - +0.062 at the fast corner (sign-off), +0.064 at the bound
+     - 0
+     - 0 on the filled GDS (kit deck with extra rules), 0 router markers; density: only the chip's TM2.c open; current density at most 0.284 of the kit's limit
+     - 35,910
+     - 59.0%
+     - :doc:`r17_release`

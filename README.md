@@ -18,31 +18,32 @@ Every figure below comes from run r17; the run column names the script or config
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates | setup slack +0.855 ns (func), +0.188 ns (shift), extracted; +0.839 ns and +0.167 ns with the fill at its bound | r16, `make fill-bound` |
-| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r16 |
-| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.167 ns, +0.102 ns and +0.062 ns; +0.175, +0.105 and +0.064 ns with the fill at its bound | r16, `make fill-bound` |
-| throughput | at least 1,000 REs per 1,000 cycles inside an output burst | 1,000 | bench, workload run |
-| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r16, `scripts/check_latency.tcl` |
-| stage slack on that path after routing | at least 0.5 ns | 0.553 ns at the worst of seven stages (stage 3), with the sign-off parasitics; 0.537 ns with the fill at its bound (the flow's extraction: 0.566 ns without the fill, 0.550 ns with it) | r16, `scripts/check_latency.tcl`, `make fill-bound` |
-| register loads | at most 24 per datapath register | 24 at most over all 2,647 datapath registers of the plan's register-class table (twelve units, stream input to stream output, RS accumulator, estimate builder, register file and AXI slave included), with 93 clones of 83 sources listed against their sources in `runs/r16_clones.txt`; three control registers over 24 loads drive buffer trees with over 2 ns of setup slack (`runs/r15_control_trees.txt`, the same trees) | r16, `scripts/check_loads.tcl` |
-| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | 0.358 to 0.478 ns, all eight; 0.363 to 0.471 ns with the fill at its bound | r16, `scripts/check_clocks.tcl`, `make fill-bound` |
-| `clk_core` register skew | at most 0.25 ns at the slow corner, insertion delay at most 2.807 ns | 0.198 ns, insertion delay 2.205 to 2.403 ns (mean 2.282 ns), the 23 spare flops among the registers; 0.198 ns and 2.214 to 2.413 ns with the fill at its bound | r16, `scripts/check_clocks.tcl`, `make fill-bound` |
-| `clk_axi` mean | within 0.1 ns of `clk_core`'s | 2.259 ns, 0.023 ns before `clk_core`'s; 0.027 ns before with the fill at its bound | r16, `scripts/check_clocks.tcl`, `make fill-bound` |
-| clock pins | slew at most 150 ps at the typical corner | 113 ps at worst; 115 ps with the fill at its bound | r16, `make fill-bound` |
-| cells | about 30,000 placed | 35,910 routed with clock trees, hold and pin buffers, 117 spare cells and 676 tie cells (35,117 without both) | r16 |
-| spare cells | at most 1% of the standard-cell area | 117 cells and 24 tie cells of their own in eleven clusters, 2,324 um2, 0.47% | r16 |
-| outline | rectangle 1.6:1, long side east-west | core 2109.60 x 1319.22 um (1.599), die 2129.76 x 1341.90 um, 2,857,925 um2 against at most 2,891,000, as in release 1.1 | r16 |
-| utilization | 54% at the floorplan, macros counted, 54.0 to 55.0% with spares | 54.61% at the floorplan, 54.69% with the spares, 58.98% routed | r16 |
-| pins | stream in west, stream out east, the rest north | held by `scripts/check_floorplan.tcl`, north pins in the order of *sweetpea-ceq integration notes*, the pin table unchanged since r11 | r16 |
-| routing layers | signals Metal1 to Metal5, grid TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | r16 |
-| static IR drop | at most 3% per rail | 0.062% (0.75 mV) on VDD and 0.086% (1.03 mV) on VSS, fed at the chip's TopMetal2 crossings | r16 |
-| power | at most 29.2 mW at the typical corner on the workload run | 29.03 mW (SRAMs 15.12, clock network 4.58, flops 5.48, other logic 3.85, of which leakage 0.01); 29.145 mW with the fill at its bound | r16, `make fill-bound` |
-| DRC and LVS | the kit's decks, no waiver, with the fill | clean on the filled GDS, with the kit's main deck and extra rules | r16 |
-| density | the kit's density rules on the filled block, TopMetal2's aside | every rule passes; over the die Activ 37.77%, GatPoly 21.23%, Metal1 to Metal5 36.89, 35.55, 36.70, 36.97 and 36.33%, TopMetal1 28.57%; least 800 um window 26.39% (Metal2); TopMetal2 0.00%, the chip's (TM2.c open in `signoff/pending`) | r16, `signoff/ceq_density.toml` |
-| hand-off LEF | antenna figures on every signal pin, clock pins marked, every layer blocked | 134 inputs with gate area, 117 outputs with diffusion area, `clk_core` and `clk_axi` `USE CLOCK`, Metal1 to TopMetal1 blocked over the die | r16, `make check-views` |
+| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates | setup slack +0.855 ns (func), +0.188 ns (shift), extracted; +0.839 ns and +0.167 ns with the fill at its bound | r17, `make fill-bound` |
+| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r17 |
+| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.167 ns, +0.102 ns and +0.062 ns; +0.175, +0.105 and +0.064 ns with the fill at its bound | r17, `make fill-bound` |
+| throughput | at least 1,000 REs per 1,000 cycles inside an output burst | 1,000 | r17, bench workload run |
+| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r17, `scripts/check_latency.tcl` |
+| stage slack on that path after routing | at least 0.5 ns | 0.553 ns at the worst of seven stages (stage 3), with the sign-off parasitics; 0.537 ns with the fill at its bound (the flow's extraction: 0.566 ns without the fill, 0.550 ns with it) | r17, `scripts/check_latency.tcl`, `make fill-bound` |
+| register loads | at most 24 per datapath register | 24 at most over all 2,647 datapath registers of the plan's register-class table (twelve units, stream input to stream output, RS accumulator, estimate builder, register file and AXI slave included), with 93 clones of 83 sources listed against their sources in `runs/r17_clones.txt`; three control registers over 24 loads drive buffer trees with over 2 ns of setup slack (`runs/r17_control_trees.txt`) | r17, `scripts/check_loads.tcl` |
+| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | 0.358 to 0.478 ns, all eight; 0.363 to 0.471 ns with the fill at its bound | r17, `scripts/check_clocks.tcl`, `make fill-bound` |
+| `clk_core` register skew | at most 0.25 ns at the slow corner, insertion delay at most 2.807 ns | 0.198 ns, insertion delay 2.205 to 2.403 ns (mean 2.282 ns), the 23 spare flops among the registers; 0.198 ns and 2.214 to 2.413 ns with the fill at its bound | r17, `scripts/check_clocks.tcl`, `make fill-bound` |
+| `clk_axi` mean | within 0.1 ns of `clk_core`'s | 2.259 ns, 0.023 ns before `clk_core`'s; 0.027 ns before with the fill at its bound | r17, `scripts/check_clocks.tcl`, `make fill-bound` |
+| clock pins | slew at most 150 ps at the typical corner | 113 ps at worst; 115 ps with the fill at its bound | r17, `make fill-bound` |
+| cells | about 30,000 placed | 35,910 routed with clock trees, hold and pin buffers, 117 spare cells and 676 tie cells (35,117 without both) | r17 |
+| spare cells | at most 1% of the standard-cell area | 117 cells and 24 tie cells of their own in eleven clusters, 2,324 um2, 0.47% | r17 |
+| outline | rectangle 1.6:1, long side east-west | core 2109.60 x 1319.22 um (1.599), die 2129.76 x 1341.90 um, 2,857,925 um2 against at most 2,891,000, as in release 1.1 | r17 |
+| utilization | 54% at the floorplan, macros counted, 54.0 to 55.0% with spares | 54.61% at the floorplan, 54.69% with the spares, 58.98% routed | r17 |
+| pins | stream in west, stream out east, the rest north | held by `scripts/check_floorplan.tcl`, north pins in the order of *sweetpea-ceq integration notes*, the pin table unchanged since run r11 | r17 |
+| routing layers | signals Metal1 to Metal5, grid TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | r17 |
+| static IR drop | at most 3% per rail | 0.062% (0.75 mV) on VDD and 0.086% (1.03 mV) on VSS, fed at the chip's TopMetal2 crossings | r17 |
+| current density | at most the kit's limit on every segment and via of both rails | worst 0.284 of the limit (VSS Metal1 where a rail enters a cell's pin), via arrays 0.024 at most, TopMetal1 0.006; every current could grow 3.5 times; largest TopMetal2 crossing 0.37 mA against 10 mA per TopVia2 cut | r17, `scripts/check_current_density.py` |
+| power | at most 29.2 mW at the typical corner on the workload run | 29.03 mW (SRAMs 15.12, clock network 4.58, flops 5.48, other logic 3.85, of which leakage 0.01); 29.145 mW with the fill at its bound | r17, `make fill-bound` |
+| DRC and LVS | the kit's decks, no waiver, with the fill | clean on the filled GDS, with the kit's main deck and extra rules | r17 |
+| density | the kit's density rules on the filled block, TopMetal2's aside | every rule passes; over the die Activ 37.77%, GatPoly 21.23%, Metal1 to Metal5 36.89, 35.55, 36.70, 36.97 and 36.33%, TopMetal1 28.57%; least 800 um window 26.39% (Metal2); TopMetal2 0.00%, the chip's (TM2.c open in `signoff/pending`) | r17, `signoff/ceq_density.toml` |
+| hand-off LEF | antenna figures on every signal pin, clock pins marked, every layer blocked | 134 inputs with gate area, 117 outputs with diffusion area, `clk_core` and `clk_axi` `USE CLOCK`, Metal1 to TopMetal1 blocked over the die | r17, `make check-views` |
 
 The sign-off SDCs set no slew limit of their own on clock paths, so the clock-pin slew is judged by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner.
-The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees, the read paths held beside their banks and the spare cells add to it, and no logic was cut or added to move it; synthesis gives 27,810 cells.
+The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees, the read paths held beside their banks and the spare cells add to it, and no logic was cut or added to move it; synthesis gives 27,818 cells (run r17, the synthesis report).
 
 ## What is open
 
