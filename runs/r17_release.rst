@@ -20,7 +20,8 @@ Its DRC read the filled GDS with the kit's main deck and its extra rules, 862 ru
 Every own check passed in the same run, the new current density check among them: scan shift through all eight chains, four-state RTL, delay-buffer reads, latency and stage slack, register loads and classes with the clone report, clocks and utilization, no TopMetal2 on the filled GDS, the fill, current density, and the views.
 ``make own-checks-bad`` on the same build saw all twenty-two bad inputs fail, the two new ones among them: a current file in which one Metal1 rail resistor of ``VDD`` carries 1 mA (ratio 2.27), and the feed points with the first ``VDD`` point left out (24.037 mA against the rail's 24.195 mA).
 
-RELEASE_RUN
+``signoff run signoff/ceq.toml --release`` on the same build, from a checkout of commit 0d91235 (``runs/signoff.csv`` of this run, ``signoff/pending`` holding only the density configuration's TopMetal2 row) beside the locked limits, took 558 s and ended **SIGNOFF PASS**: 31 checks pass, ``lock`` and ``record`` (17 of 17 figures) among them; its DRC ran the main deck's 590 rules on the filled GDS, as the command does for a release of over 10,000 cells, and passed in 470 s, and its LVS passed.
+With the sign-off command's pass and every own check passing, release 1.3.1 is **signed off**; the kit's density rules pass on the block but for the chip's TopMetal2 rule, which the release configuration leaves out.
 
 Current density
 ===============

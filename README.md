@@ -7,9 +7,10 @@ It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V,
 ![Routed layout of run r17, each history bank and its read path in a colour of its own, the spare cells and ID straps in black](runs/r17_routed.png)
 
 Release 1.3.1 keeps release 1.3's function, RTL, targets, outline, pins, fill and ECO readiness, and adds two things to its hand-off: the current density of the power grid, judged on every segment and via array of both rails against the kit's limits (*sweetpea-ceq design plan*, section Current density), and views that come out byte for byte the same from the same layout, with the SHA-256 of each in the release record.
-Release 1.3.1 is commit RELEASE_COMMIT, the commit on which its release sign-off ran.
-Run r17 built it in a clean checkout with an empty build folder and ran the whole sign-off and every own check (`runs/r17_release.rst`).
-RELEASE_VERDICT
+Release 1.3.1 is commit 0d91235, the commit on which its release sign-off ran.
+Run r17 built it in a clean checkout with an empty build folder and ran the whole sign-off, which ended SIGNOFF PASS with 30 checks passing on the filled GDS, and every one of the project's own checks passed in the same run, the new current density check among them (`runs/r17_release.rst`).
+`signoff run signoff/ceq.toml --release` on the same build took 558 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.3.1.
+The record run's DRC ran the kit's main deck and its extra rules, 862 rules, and the release run the main deck's 590, as the sign-off command does for a release of over 10,000 cells, both on the filled GDS and with no marker counted.
 The filled GDS is the hand-off GDS; the sign-off command's DRC and LVS read it, and the kit's density rules run in a configuration of their own, `signoff/ceq_density.toml`, since its TopMetal2 rules are the chip's.
 The release configuration `signoff/ceq.toml` is the plain block's, without the density rules.
 RTL freeze is declared at commit b8ee500, the four-tap RTL; releases 1.1 and 1.2 changed it afterwards, each for a reason that its commit names, and releases 1.2.1 to 1.3.1 leave it unchanged.
@@ -43,11 +44,11 @@ Every figure below comes from run r17; the run column names the script or config
 | hand-off LEF | antenna figures on every signal pin, clock pins marked, every layer blocked | 134 inputs with gate area, 117 outputs with diffusion area, `clk_core` and `clk_axi` `USE CLOCK`, Metal1 to TopMetal1 blocked over the die | r17, `make check-views` |
 
 The sign-off SDCs set no slew limit of their own on clock paths, so the clock-pin slew is judged by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner.
-The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees, the read paths held beside their banks and the spare cells add to it, and no logic was cut or added to move it; synthesis gives 27,818 cells (run r17, the synthesis report).
+The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees, the read paths held beside their banks and the spare cells add to it, and no logic was cut or added to move it; synthesis gives 27,810 cells (run r17, the sign-off command's count).
 
 ## What is open
 
-- The neighbours' acceptance: the block's job ends when the resource-element demapper (west) and the LLR demapper (east) accept its pin order and latency (*sweetpea-ceq integration notes*); neither has answered yet.
+- The neighbours' acceptance: the block's job ends when the resource-element demapper (west) and the LLR demapper (east) accept its pin order and latency (*sweetpea-ceq integration notes*); neither acceptance is on record yet.
 - TM2.c, the kit's global TopMetal2 density rule, fails at 0.00% on the block alone: TopMetal2 is the chip's layer, and the row stands in `signoff/pending` for the chip to meet.
 - Signal nets are not judged for current density: the kit gives no RMS or peak limit (*sweetpea-ceq design plan*, section Current density).
 - The check's Metal1 figures are pessimistic where a rail meets a narrower cell pin, which it judges at the pin; the worst item, 0.284 of the limit, is one of these.
