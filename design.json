@@ -5,6 +5,7 @@
     "rtl/ceq_clock_gate.sv",
     "rtl/ceq_reset_sync.sv",
     "rtl/ceq_id_straps.sv",
+    "rtl/ceq_mbist_collar.sv",
     "rtl/ceq_sram_256x48.sv",
     "rtl/ceq_sram_1024x64.sv",
     "rtl/ceq_sram_512x64.sv",
@@ -18,6 +19,7 @@
     "rtl/ceq_equalizer.sv",
     "rtl/ceq_combiner.sv",
     "rtl/ceq_stream_out.sv",
+    "rtl/ceq_mbist.sv",
     "rtl/ceq_regfile.sv",
     "rtl/ceq_axi_slave.sv",
     "rtl/ceq.sv"

@@ -181,8 +181,22 @@ module ceq
   logic acknowledge;
   logic response_error;
   logic [31:0] response_data;
-  logic [1:0] irq_status;
-  logic [1:0] irq_enable;
+  logic [2:0] irq_status;
+  logic [2:0] irq_enable;
+
+  // memory test
+  test_bus_t test_bus;
+  logic test_start;
+  logic input_hold;
+  logic test_busy;
+  logic test_done;
+  logic test_finishing;
+  logic [TEST_MACROS-1:0] test_mismatch;
+  logic [TEST_MACROS-1:0] test_macro_fail;
+  logic test_failure_valid;
+  logic [2:0] test_failure_macro;
+  logic [3:0] test_failure_element;
+  logic [9:0] test_failure_address;
 
   // input side
   ceq_stream_in u_stream_in (
@@ -202,6 +216,7 @@ module ceq
     .group_bank      (group_bank),
     .group_buffer    (group_buffer),
     .processing_busy (processing_busy),
+    .hold            (input_hold),
     .closing         (closing),
     .group_close     (group_close),
     .close_hop       (close_hop),
@@ -257,6 +272,7 @@ module ceq
     .clk                    (clk_core),
     .rst_n                  (core_reset_n),
     .scan_en                (scan_en),
+    .test_mode              (test_mode),
     .accumulator_bank       (accumulator_bank),
     .accumulator_read       (accumulator_read),
     .accumulator_write      (accumulator_write),
@@ -271,13 +287,16 @@ module ceq
     .issue_subcarrier       (issue_subcarrier),
     .issue_read             (issue_read),
     .bank_data              (bank_data),
-    .bank_estimate          (bank_estimate)
+    .bank_estimate          (bank_estimate),
+    .test_bus               (test_bus),
+    .test_mismatch          (test_mismatch[3:0])
   );
 
   ceq_delay_buffer u_delay_buffer (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .store_valid   (store_valid),
     .store_buffer  (store_buffer),
     .store_address (store_address),
@@ -287,7 +306,9 @@ module ceq
     .issue_buffer  (issue_buffer),
     .issue_address (issue_address),
     .issue_odd     (issue_odd),
-    .y_data        (y_data)
+    .y_data        (y_data),
+    .test_bus      (test_bus),
+    .test_mismatch (test_mismatch[5:4])
   );
 
   // pass scheduling
@@ -367,6 +388,7 @@ module ceq
     .clk          (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .issue_valid  (issue_valid),
     .issue_index  (issue_index),
     .issue_clear  (issue_clear),
@@ -377,7 +399,9 @@ module ceq
     .denominator  (denominator),
     .result_valid (result_valid),
     .result_last  (result_last),
-    .result_data  (result_data)
+    .result_data  (result_data),
+    .test_bus     (test_bus),
+    .test_mismatch (test_mismatch[7:6])
   );
 
   ceq_stream_out u_stream_out (
@@ -415,7 +439,35 @@ module ceq
     .transmission_done (transmission_done),
     .settings          (settings),
     .weight_row_index  (weight_row_index),
-    .weight_row        (weight_row)
+    .weight_row        (weight_row),
+    .test_start           (test_start),
+    .input_hold           (input_hold),
+    .test_busy            (test_busy),
+    .test_done            (test_done),
+    .test_finishing       (test_finishing),
+    .test_macro_fail      (test_macro_fail),
+    .test_failure_valid   (test_failure_valid),
+    .test_failure_macro   (test_failure_macro),
+    .test_failure_element (test_failure_element),
+    .test_failure_address (test_failure_address)
+  );
+
+  // memory test
+  ceq_mbist u_mbist (
+    .clk             (clk_core),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .start           (test_start),
+    .mismatch        (test_mismatch),
+    .bus             (test_bus),
+    .busy            (test_busy),
+    .done            (test_done),
+    .finishing       (test_finishing),
+    .macro_fail      (test_macro_fail),
+    .failure_valid   (test_failure_valid),
+    .failure_macro   (test_failure_macro),
+    .failure_element (test_failure_element),
+    .failure_address (test_failure_address)
   );
 
   ceq_axi_slave u_axi_slave (

@@ -45,8 +45,8 @@ module ceq_axi_slave (
   input  logic        acknowledge,
   input  logic        response_error,
   input  logic [31:0] response_data,
-  input  logic [1:0]  irq_status,
-  input  logic [1:0]  irq_enable
+  input  logic [2:0]  irq_status,
+  input  logic [2:0]  irq_enable
 );
 
   localparam logic [1:0] OKAY = 2'b00;

@@ -7,6 +7,7 @@ module ceq_combiner (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // RE tags from pass control, sampled at E0
   input  logic        issue_valid,
@@ -23,7 +24,11 @@ module ceq_combiner (
   // sums at E6
   output logic        result_valid,
   output logic        result_last,
-  output logic [63:0] result_data
+  output logic [63:0] result_data,
+
+  // memory test
+  input  ceq_pkg::test_bus_t test_bus,
+  output logic [1:0]  test_mismatch
 );
 
   localparam logic signed [22:0] SUM_MAX = 23'sd2097151;
@@ -36,6 +41,7 @@ module ceq_combiner (
   logic [6:0]         stream;
   logic [6:0]         last;
   logic               pass_clk;
+  logic [1:0]         test_select;
   logic [127:0]       read_data;
   logic [127:0]       capture;
   logic [1:0]         old_select_copy0;
@@ -70,7 +76,7 @@ module ceq_combiner (
 
   ceq_clock_gate pass_gate (
     .clk       (clk),
-    .enable    (issue_valid || valid[5:0] != '0),
+    .enable    (issue_valid || valid[5:0] != '0 || test_select != '0),
     .scan_en   (scan_en),
     .gated_clk (pass_clk)
   );
@@ -95,13 +101,20 @@ module ceq_combiner (
     assign address = write_hit ? index[6][9:1] : index[3][9:1];
 
     ceq_sram_512x64 memory (
-      .clk        (clk),
-      .enable     (read_hit || write_hit),
-      .write      (write_hit),
-      .address    (address),
-      .write_data (result_data),
-      .write_mask ({64{1'b1}}),
-      .read_data  (read_data[m*64 +: 64])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .test_mode     (test_mode),
+      .enable        (read_hit || write_hit),
+      .write         (write_hit),
+      .address       (address),
+      .write_data    (result_data),
+      .read_data     (read_data[m*64 +: 64]),
+      .test_bus      (test_bus),
+      .capture       (capture[m*64 +: 64]),
+      .test_select   (test_select[m]),
+      .test_read     (),
+      .test_mismatch (test_mismatch[m])
     );
   end
 

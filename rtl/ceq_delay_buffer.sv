@@ -8,6 +8,7 @@ module ceq_delay_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // write from the stream input
   input  logic        store_valid,
@@ -22,10 +23,14 @@ module ceq_delay_buffer (
   input  logic [9:0]  issue_address,
   input  logic        issue_odd,
 
-  output logic [31:0] y_data
+  output logic [31:0] y_data,
+
+  // memory test
+  input  ceq_pkg::test_bus_t test_bus,
+  output logic [1:0]  test_mismatch
 );
 
-  logic [63:0]  write_mask;
+  logic [1:0]   test_select;
   logic [127:0] read_data;
   logic [127:0] capture;
   logic         valid_e0;
@@ -38,8 +43,6 @@ module ceq_delay_buffer (
   logic         pass_clk;
 
   // Macro ports
-  assign write_mask = store_odd ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-
   for (genvar m = 0; m < 2; m++) begin : buffer
     logic       store_hit;
     logic       issue_hit;
@@ -54,11 +57,11 @@ module ceq_delay_buffer (
     assign address = store_hit ? store_address : issue_address;
 
     // Word at the macro's output. A write leaves the output as it is but may
-    // change the word in the array, so it ends the hold.
+    // change the word in the array, so it ends the hold, and so does a test.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         word_held <= 1'b0;
-      end else if (store_hit) begin
+      end else if (store_hit || test_select[m]) begin
         word_held <= 1'b0;
       end else if (read_hit) begin
         word_held <= 1'b1;
@@ -72,13 +75,22 @@ module ceq_delay_buffer (
     end
 
     ceq_sram_1024x64 memory (
-      .clk        (clk),
-      .enable     (store_hit || read_hit),
-      .write      (store_hit),
-      .address    (address),
-      .write_data ({store_data, store_data}),
-      .write_mask (write_mask),
-      .read_data  (read_data[m*64 +: 64])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .test_mode     (test_mode),
+      .enable        (store_hit || read_hit),
+      .write         (store_hit),
+      .address       (address),
+      .write_data    (store_data),
+      .mask_low      (!store_odd),
+      .mask_high     (store_odd),
+      .read_data     (read_data[m*64 +: 64]),
+      .test_bus      (test_bus),
+      .capture       (capture[m*64 +: 64]),
+      .test_select   (test_select[m]),
+      .test_read     (),
+      .test_mismatch (test_mismatch[m])
     );
   end
 
@@ -95,7 +107,7 @@ module ceq_delay_buffer (
 
   ceq_clock_gate pass_gate (
     .clk       (clk),
-    .enable    (issue_valid || valid_e0 || valid_e1),
+    .enable    (issue_valid || valid_e0 || valid_e1 || test_select != '0),
     .scan_en   (scan_en),
     .gated_clk (pass_clk)
   );

@@ -9,6 +9,7 @@ module ceq_history
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic                         test_mode,
 
   // RS accumulator port
   input  logic [BANK_BITS-1:0]         accumulator_bank,
@@ -30,13 +31,18 @@ module ceq_history
   input  logic [TAPS-1:0]              issue_read,
 
   output logic [TAPS*HISTORY_WIDTH-1:0] bank_data,
-  output logic [TAPS*32-1:0]           bank_estimate
+  output logic [TAPS*32-1:0]           bank_estimate,
+
+  // memory test
+  input  test_bus_t                    test_bus,
+  output logic [TAPS-1:0]              test_mismatch
 );
 
   logic [TAPS-1:0] read_e0_copy0;
   logic [TAPS-1:0] read_e0_copy1;
   logic            valid_e0;
   logic            capture_clk;
+  logic [TAPS-1:0] test_read;
 
   // Bank port multiplexers
   for (genvar b = 0; b < TAPS; b++) begin : bank
@@ -69,22 +75,30 @@ module ceq_history
     assign write_data = accumulator_hit ? accumulator_write_data : builder_write_data;
 
     ceq_sram_256x48 memory (
-      .clk        (clk),
-      .enable     (enable),
-      .write      (write),
-      .address    (address),
-      .write_data (write_data),
-      .write_mask ({HISTORY_WIDTH{1'b1}}),
-      .read_data  (bank_data[b*HISTORY_WIDTH +: HISTORY_WIDTH])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .test_mode     (test_mode),
+      .enable        (enable),
+      .write         (write),
+      .address       (address),
+      .write_data    (write_data),
+      .read_data     (bank_data[b*HISTORY_WIDTH +: HISTORY_WIDTH]),
+      .test_bus      (test_bus),
+      .capture       (bank_estimate[b*32 +: 32]),
+      .test_select   (),
+      .test_read     (test_read[b]),
+      .test_mismatch (test_mismatch[b])
     );
   end
 
-  // Banks read at E0, one copy of the flags for each half of the capture
+  // Banks read at E0, one copy of the flags for each half of the capture.
+  // A test read takes the same capture.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_e0 <= 1'b0;
     end else begin
-      valid_e0 <= issue_valid;
+      valid_e0 <= issue_valid || test_read != '0;
     end
   end
 
@@ -94,8 +108,8 @@ module ceq_history
       read_e0_copy0 <= '0;
       read_e0_copy1 <= '0;
     end else begin
-      read_e0_copy0 <= issue_valid ? issue_read : '0;
-      read_e0_copy1 <= issue_valid ? issue_read : '0;
+      read_e0_copy0 <= issue_valid ? issue_read : test_read;
+      read_e0_copy1 <= issue_valid ? issue_read : test_read;
     end
   end
 

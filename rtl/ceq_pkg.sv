@@ -36,4 +36,22 @@ package ceq_pkg;
     logic [10:0] groups_minus_1;
   } settings_t;
 
+  // memory test
+  localparam int TEST_MACROS = 8;
+  localparam int TEST_WORDS = 1024;
+
+  // Broadcast of one test operation, the same for every macro
+  typedef struct packed {
+    logic       active;
+    logic       valid;
+    logic       write;
+    logic [9:0] address;
+    logic       value_low;
+    logic       value_high;
+    logic       mask_low;
+    logic       mask_high;
+    logic       mask_element;
+    logic       checkerboard;
+  } test_bus_t;
+
 endpackage

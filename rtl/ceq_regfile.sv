@@ -19,8 +19,8 @@ module ceq_regfile
   output logic                        acknowledge,
   output logic                        response_error,
   output logic [31:0]                 response_data,
-  output logic [1:0]                  irq_status,
-  output logic [1:0]                  irq_enable,
+  output logic [2:0]                  irq_status,
+  output logic [2:0]                  irq_enable,
 
   // status and events of the core
   input  logic                        settings_load,
@@ -32,7 +32,19 @@ module ceq_regfile
 
   // weight row for pass control
   input  logic [3:0]                  weight_row_index,
-  output logic [TAPS*WEIGHT_BITS-1:0] weight_row
+  output logic [TAPS*WEIGHT_BITS-1:0] weight_row,
+
+  // memory test
+  output logic                        test_start,
+  output logic                        input_hold,
+  input  logic                        test_busy,
+  input  logic                        test_done,
+  input  logic                        test_finishing,
+  input  logic [TEST_MACROS-1:0]      test_macro_fail,
+  input  logic                        test_failure_valid,
+  input  logic [2:0]                  test_failure_macro,
+  input  logic [3:0]                  test_failure_element,
+  input  logic [9:0]                  test_failure_address
 );
 
   localparam int ROW_BITS = TAPS * WEIGHT_BITS;
@@ -47,9 +59,12 @@ module ceq_regfile
   localparam logic [9:0] ACTIVE_MODE_ADDRESS = 10'h006;
   localparam logic [9:0] ACTIVE_GROUPS_ADDRESS = 10'h007;
   localparam logic [9:0] MARKER_ERRORS_ADDRESS = 10'h008;
+  localparam logic [9:0] MBIST_CONTROL_ADDRESS = 10'h009;
+  localparam logic [9:0] MBIST_STATUS_ADDRESS = 10'h00A;
+  localparam logic [9:0] MBIST_FAILURE_ADDRESS = 10'h00B;
 
   localparam logic [15:0] ID_CODE = 16'hCE01;
-  localparam logic [7:0] ID_VERSION = 8'd1;
+  localparam logic [7:0] ID_VERSION = 8'd2;
 
   // A reset row puts 1.0 on the tap of the group's own estimate.
   localparam logic [ROW_BITS-1:0] RESET_ROW = ROW_BITS'(1024) << ((TAPS - 2) * WEIGHT_BITS);
@@ -77,18 +92,22 @@ module ceq_regfile
 
   // request handshake
   // The acknowledge falls one edge after the request does, well before the
-  // slave can raise its next request, so each request is performed once.
+  // slave can raise its next request, so each request is performed once. A
+  // test start holds its acknowledge until the start is judged.
   logic perform;
   logic perform_write;
+  logic start_request;
+  logic start_pending;
+  logic start_judged;
 
-  assign perform = request && axi_active && !acknowledge;
+  assign perform = request && axi_active && !acknowledge && !start_pending;
   assign perform_write = perform && request_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request && axi_active;
+      acknowledge <= request && axi_active && !start_request && (!start_pending || start_judged);
     end
   end
 
@@ -99,11 +118,12 @@ module ceq_regfile
   logic next_mode_valid;
   logic weight_refused;
   logic next_mode_refused;
+  logic next_groups_refused;
   logic access_error;
 
-  assign idle = !receiving && !processing;
+  assign idle = !receiving && !processing && !test_busy;
   assign weight_access = request_address[9:5] == 5'b00010 && request_address[4:1] != 4'hF;
-  assign register_access = request_address <= MARKER_ERRORS_ADDRESS;
+  assign register_access = request_address <= MBIST_FAILURE_ADDRESS;
 
   always_comb begin
     next_mode_valid = request_data[10:8] <= 3'd5;
@@ -117,8 +137,9 @@ module ceq_regfile
   end
 
   assign weight_refused = weight_access && !idle;
-  assign next_mode_refused = request_address == NEXT_MODE_ADDRESS && !next_mode_valid;
-  assign access_error = !(register_access || weight_access) || (request_write && (weight_refused || next_mode_refused));
+  assign next_mode_refused = request_address == NEXT_MODE_ADDRESS && (!next_mode_valid || test_busy);
+  assign next_groups_refused = request_address == NEXT_GROUPS_ADDRESS && test_busy;
+  assign access_error = !(register_access || weight_access) || (request_write && (weight_refused || next_mode_refused || next_groups_refused));
 
   // write strobes
   logic write_irq_status;
@@ -131,26 +152,48 @@ module ceq_regfile
 
   assign write_irq_status = perform_write && request_address == IRQ_STATUS_ADDRESS;
   assign write_irq_enable = perform_write && request_address == IRQ_ENABLE_ADDRESS;
-  assign write_next_mode = perform_write && request_address == NEXT_MODE_ADDRESS && next_mode_valid;
-  assign write_next_groups = perform_write && request_address == NEXT_GROUPS_ADDRESS;
+  assign write_next_mode = perform_write && request_address == NEXT_MODE_ADDRESS && !next_mode_refused;
+  assign write_next_groups = perform_write && request_address == NEXT_GROUPS_ADDRESS && !next_groups_refused;
   assign write_marker_errors = perform_write && request_address == MARKER_ERRORS_ADDRESS;
   assign weight_write = perform_write && weight_access && idle;
   assign staging_load = weight_write && !request_address[0];
 
-  // interrupt sources, an event wins over its clear
-  logic [1:0] irq_clear;
-  logic [15:0] marker_errors;
+  // test start
+  // The start is judged two cycles after the write, once an RE taken with it
+  // has been decoded, and in_ready is held low from the write on.
+  logic start_delay;
+  logic start_idle;
 
-  assign irq_clear = write_irq_status ? request_data[1:0] : 2'b00;
+  assign start_request = perform_write && request_address == MBIST_CONTROL_ADDRESS && request_data[0];
+  assign start_judged = start_pending && start_delay;
+  assign start_idle = !receiving && !processing && !test_busy;
+  assign test_start = start_judged && start_idle;
+  assign input_hold = start_request || start_pending || test_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 2'b00;
-      irq_enable <= 2'b00;
+      start_pending <= 1'b0;
+      start_delay <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | {marker_error, transmission_done};
+      start_pending <= start_request || (start_pending && !start_delay);
+      start_delay <= start_pending && !start_delay;
+    end
+  end
+
+  // interrupt sources, an event wins over its clear
+  logic [2:0] irq_clear;
+  logic [15:0] marker_errors;
+
+  assign irq_clear = write_irq_status ? request_data[2:0] : 3'b000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= 3'b000;
+      irq_enable <= 3'b000;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | {test_finishing, marker_error, transmission_done};
       if (write_irq_enable) begin
-        irq_enable <= request_data[1:0];
+        irq_enable <= request_data[2:0];
       end
     end
   end
@@ -321,14 +364,18 @@ module ceq_regfile
   always_comb begin
     case (request_address)
       ID_ADDRESS: read_data = {ID_CODE, id_straps};
-      STATUS_ADDRESS: read_data = {29'd0, processing, receiving, idle};
-      IRQ_STATUS_ADDRESS: read_data = {30'd0, irq_status};
-      IRQ_ENABLE_ADDRESS: read_data = {30'd0, irq_enable};
+      STATUS_ADDRESS: read_data = {28'd0, test_busy, processing, receiving, idle};
+      IRQ_STATUS_ADDRESS: read_data = {29'd0, irq_status};
+      IRQ_ENABLE_ADDRESS: read_data = {29'd0, irq_enable};
       NEXT_MODE_ADDRESS: read_data = next_mode_word;
       NEXT_GROUPS_ADDRESS: read_data = {21'd0, next_groups};
       ACTIVE_MODE_ADDRESS: read_data = active_mode_word;
       ACTIVE_GROUPS_ADDRESS: read_data = {21'd0, settings.groups_minus_1};
       MARKER_ERRORS_ADDRESS: read_data = {16'd0, marker_errors};
+      MBIST_CONTROL_ADDRESS: read_data = '0;
+      MBIST_STATUS_ADDRESS: read_data = {16'd0, test_macro_fail, 5'd0, test_macro_fail != '0, test_done, test_busy};
+      MBIST_FAILURE_ADDRESS: read_data = {test_failure_valid, 4'd0, test_failure_macro, 4'd0, test_failure_element,
+                                          6'd0, test_failure_address};
       default: read_data = {4'd0, weight_pair[WEIGHT_BITS+:WEIGHT_BITS], 4'd0, weight_pair[0+:WEIGHT_BITS]};
     endcase
   end
@@ -338,13 +385,13 @@ module ceq_regfile
 
   ceq_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (perform),
+    .enable    (perform || start_judged),
     .scan_en   (scan_en),
     .gated_clk (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
-    response_error <= access_error;
+    response_error <= start_judged ? !start_idle : access_error;
     response_data <= read_data;
   end
 

@@ -26,6 +26,7 @@ module ceq_stream_in (
   input  logic [ceq_pkg::BANK_BITS-1:0] group_bank,
   input  logic                          group_buffer,
   input  logic                          processing_busy,
+  input  logic                          hold,
   output logic                          closing,
   output logic                          group_close,
   output logic                          close_hop,
@@ -187,7 +188,9 @@ module ceq_stream_in (
       closing <= 1'b0;
       receiving <= 1'b0;
     end else begin
-      if (in_ready) begin
+      if (hold) begin
+        in_ready <= 1'b0;
+      end else if (in_ready) begin
         in_ready <= !close_accept;
       end else begin
         in_ready <= !closing && !processing_busy;
