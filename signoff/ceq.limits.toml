@@ -85,8 +85,9 @@ driver = "sg13g2_buf_2"
 figure = "bench_out_re_per_kcycle"
 min = 1000
 
-# Outline at the specification's 54% starting utilization, four taps and
-# eight SRAMs: die 2142.24 x 1349.46 um at the first placement of that size
+# Outline at the specification's 54% starting utilization, four taps, eight
+# SRAMs and their memory test (at most 50,000 um2 of cells at synthesis):
+# core about 2158 x 1349 um, die about 2178 x 1372 um
 [[goal]]
 figure = "die_area_um2"
-max = 2891000
+max = 3000000
