@@ -157,6 +157,13 @@ endif
 	echo "synth $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $@
 
+# Memory test's cells at synthesis, with the hierarchy kept
+.PHONY: test-cells
+test-cells:
+	@mkdir -p $(REPORT_DIR) $(LOGS)
+	STAT_JSON=$(REPORT_DIR)/test_cells_stat.json yosys -q -l $(LOGS)/test_cells.log -c scripts/test_cells.tcl > /dev/null
+	python3 scripts/test_cells.py $(REPORT_DIR)/test_cells_stat.json $(REPORT_DIR)/test_cells.txt $(TEST_CELL_BUDGET) $(TEST_AREA_BUDGET)
+
 $(STAMPS)/floorplan.$(HASH_FLOORPLAN): | $(STAMPS)/synth.$(HASH_SYNTH)
 	$(call openroad_stage,flow/floorplan.tcl,$(BUILD)/1_synth.v,$(BUILD)/2_floorplan.odb,floorplan,$(HASH_FLOORPLAN))
 

@@ -477,6 +477,8 @@ Every register of the block falls in one of three classes, unit by unit, named a
   They take the core reset, so that a copy starts from its source's state.
 - *Control* registers hold state, counters, flags, settings and addresses.
 
+The registers of the memory test, in the controller ``u_mbist`` and in the collar inside each SRAM wrapper (listed under the unit that holds the wrapper), are all put with the datapath registers, so that the load limit binds them and the flow copies them like data.
+
 The flow clones every datapath and select register still over 24 loads after global placement, choosing each clone's loads by location and weighting the loads with little slack, and lists every clone against its source.
 Control registers over the limit are not copied; the repair stage gives them buffer trees (see *Control registers over the limit*).
 The flow's table of classes is ``flow/register_groups.tcl``, which the clone stage and the load check both read, and the load check fails when it differs from the table below, when a register of the layout has no class, or when a name of the table matches no register.
@@ -502,11 +504,11 @@ The spare flops of the ECO clusters belong to no unit and no class.
      - ``select_copy0``, ``select_copy1``
      - ``busy``, ``build_done``, ``mode``, ``step``, ``slot``, ``subcarrier``, ``builder_bank``, ``builder_address``, ``builder_read``, ``builder_write``
    * - ``u_history``
-     - ``bank_estimate``
+     - ``bank_estimate``, the collars' ``select_copy``, ``data_copy``, ``test_select``, ``test_read``, ``test_mismatch``, ``test_enable``, ``test_write``, ``test_address``, ``expect_low``, ``expect_high``, ``expect_macro_low``, ``expect_macro_high``, ``expect_capture_low``, ``expect_capture_high``, ``read_macro``, ``read_capture``, ``upper``
      - ``read_e0_copy0``, ``read_e0_copy1``
      - none
    * - ``u_delay_buffer``
-     - ``capture``, ``y_data``
+     - ``capture``, ``y_data``, the collars' ``select_copy``, ``data_copy``, ``test_select``, ``test_read``, ``test_mismatch``, ``test_enable``, ``test_write``, ``test_address``, ``expect_low``, ``expect_high``, ``expect_macro_low``, ``expect_macro_high``, ``expect_capture_low``, ``expect_capture_high``, ``read_macro``, ``read_capture``, ``test_mask_low``, ``test_mask_high``
      - ``pick_copy0``, ``pick_copy1``
      - ``valid_e0``, ``valid_e1``, ``buffer_e0``, ``odd_e0``, ``word_held``, ``held_address``
    * - ``u_pass_control``
@@ -522,7 +524,7 @@ The spare flops of the ECO clusters belong to no unit and no class.
      - none
      - ``valid_e2``, ``valid_e3``, ``valid_e4``
    * - ``u_combiner``
-     - ``capture``, ``result_data``
+     - ``capture``, ``result_data``, the collars' ``select_copy``, ``data_copy``, ``test_select``, ``test_read``, ``test_mismatch``, ``test_enable``, ``test_write``, ``test_address``, ``expect_low``, ``expect_high``, ``expect_macro_low``, ``expect_macro_high``, ``expect_capture_low``, ``expect_capture_high``, ``read_macro``, ``read_capture``
      - ``old_select_copy0``, ``old_select_copy1``, ``old_select_copy2``, ``old_select_copy3``
      - ``valid``, ``clear``, ``stream``, ``last``, ``index``, ``result_last``
    * - ``u_stream_out``
@@ -532,7 +534,11 @@ The spare flops of the ECO clusters belong to no unit and no class.
    * - ``u_regfile``
      - ``row_value``, ``staging``, ``response_data``
      - none
-     - ``settings``, ``next_mode``, ``next_groups``, ``irq_status``, ``irq_enable``, ``marker_errors``, ``acknowledge``, ``response_error``, ``axi_active``
+     - ``settings``, ``next_mode``, ``next_groups``, ``irq_status``, ``irq_enable``, ``marker_errors``, ``acknowledge``, ``response_error``, ``axi_active``, ``start_pending``, ``start_delay``
+   * - ``u_mbist``
+     - ``test_bus``, ``test_busy``, ``test_done``, ``test_macro_fail``, ``test_failure_valid``, ``test_failure_macro``, ``test_failure_element``, ``test_failure_address``, ``issuing``, ``element``, ``operation``, ``address``, ``drain``, ``bus_element``, ``trace``
+     - none
+     - none
    * - ``u_axi_slave``
      - ``request_data``, ``s_axi_rdata``
      - none

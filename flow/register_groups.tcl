@@ -14,6 +14,9 @@
 #   from its source's state.
 # - control: state, counters, flags, settings and addresses. Over the limit
 #   they get the repair stage's buffer trees.
+# Every register of the memory test, in the controller and in the collars
+# inside the SRAM wrappers, is listed as datapath, so that the limit binds it
+# and the clone stage copies it.
 # The spare flops of the ECO clusters (spare_*) belong to no unit and no class.
 #
 # Reads rtl/ceq.sv and the unit files, so it runs from the project's root.
@@ -38,12 +41,18 @@ set register_classes {
       builder_write}
   }
   u_history {
-    datapath {bank_estimate}
+    datapath {bank_estimate
+      select_copy data_copy test_select test_read test_mismatch test_enable test_write
+      test_address expect_low expect_high expect_macro_low expect_macro_high expect_capture_low
+      expect_capture_high read_macro read_capture upper}
     select {read_e0_copy0 read_e0_copy1}
     control {}
   }
   u_delay_buffer {
-    datapath {capture y_data}
+    datapath {capture y_data
+      select_copy data_copy test_select test_read test_mismatch test_enable test_write
+      test_address expect_low expect_high expect_macro_low expect_macro_high expect_capture_low
+      expect_capture_high read_macro read_capture test_mask_low test_mask_high}
     select {pick_copy0 pick_copy1}
     control {valid_e0 valid_e1 buffer_e0 odd_e0 word_held held_address}
   }
@@ -69,7 +78,10 @@ set register_classes {
     control {valid_e2 valid_e3 valid_e4}
   }
   u_combiner {
-    datapath {capture result_data}
+    datapath {capture result_data
+      select_copy data_copy test_select test_read test_mismatch test_enable test_write
+      test_address expect_low expect_high expect_macro_low expect_macro_high expect_capture_low
+      expect_capture_high read_macro read_capture}
     select {old_select_copy0 old_select_copy1 old_select_copy2 old_select_copy3}
     control {valid clear stream last index result_last}
   }
@@ -82,7 +94,14 @@ set register_classes {
     datapath {row_value staging response_data}
     select {}
     control {settings next_mode next_groups irq_status irq_enable marker_errors acknowledge
-      response_error axi_active}
+      response_error axi_active start_pending start_delay}
+  }
+  u_mbist {
+    datapath {test_bus test_busy test_done test_macro_fail test_failure_valid test_failure_macro
+      test_failure_element test_failure_address issuing element operation address drain
+      bus_element trace}
+    select {}
+    control {}
   }
   u_axi_slave {
     datapath {request_data s_axi_rdata}

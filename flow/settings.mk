@@ -20,6 +20,10 @@ LAYER_RC := Metal2 1.73e-3 1.02e-4 Metal3 1.38e-3 1.83e-4 Metal4 0.53e-3 1.35e-4
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
 
+# Memory test budget at synthesis, cells and um2
+TEST_CELL_BUDGET := 3000
+TEST_AREA_BUDGET := 50000
+
 # Floorplan
 CORE_UTILIZATION := 54
 CORE_ASPECT := 1.6

@@ -17,6 +17,9 @@ foreach lib $sram_libs {
 read_slang --top $::env(TOP) {*}$::env(SYNTH_FILES)
 hierarchy -check -top $::env(TOP)
 
+# Assertions are for simulation
+chformal -remove
+
 # Generic synthesis
 # Booth multipliers and Kogge-Stone carry chains take the equalizer's 16x16
 # products from 7.6 to 6.3 ns at the slow corner, with 12% less cell area.

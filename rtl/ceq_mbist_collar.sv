@@ -61,15 +61,18 @@ module ceq_mbist_collar
   );
 
   // Operation for this macro
-  logic in_range;
+  // The range test is written into each flop's input, since on the delay
+  // buffers it is the broadcast valid itself, and a wire of its own would lend
+  // the controller's register its name.
   logic pattern;
 
-  assign in_range = bus.valid && {1'b0, bus.address} < 11'(WORDS) && (MASKED || !bus.mask_element);
   assign pattern = bus.checkerboard && (bus.address[0] ^ bus.address[2]);
 
   // Collar flops
-  (* keep *) logic [SELECT_COPIES-1:0] select_copy;
-  (* keep *) logic [DATA_COPIES-1:0]   data_copy;
+  // Each copy of the select and of the data bit is a register of its own,
+  // kept apart from its equals here and in the other collars.
+  logic [SELECT_COPIES-1:0]            select_copies;
+  logic [DATA_COPIES-1:0]              data_copies;
   logic                                test_enable;
   logic                                test_write;
   logic [ADDRESS_BITS-1:0]             test_address;
@@ -78,10 +81,39 @@ module ceq_mbist_collar
   logic                                expect_low;
   logic                                expect_high;
 
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    logic select_copy;
+
+    (* keep *)
+    always_ff @(posedge collar_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_copy <= 1'b0;
+      end else begin
+        select_copy <= bus.active;
+      end
+    end
+
+    assign select_copies[c] = select_copy;
+  end
+
+  for (genvar c = 0; c < DATA_COPIES; c++) begin : g_data
+    logic data_copy;
+
+    (* keep *)
+    always_ff @(posedge collar_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_copy <= 1'b0;
+      end else begin
+        data_copy <= bus.value_low ^ pattern;
+      end
+    end
+
+    assign data_copies[c] = data_copy;
+  end
+
+  (* keep *)
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_copy <= '0;
-      data_copy <= '0;
       test_enable <= 1'b0;
       test_write <= 1'b0;
       test_read <= 1'b0;
@@ -91,11 +123,9 @@ module ceq_mbist_collar
       expect_low <= 1'b0;
       expect_high <= 1'b0;
     end else begin
-      select_copy <= {SELECT_COPIES{bus.active}};
-      data_copy <= {DATA_COPIES{bus.value_low ^ pattern}};
-      test_enable <= in_range;
-      test_write <= in_range && bus.write;
-      test_read <= in_range && !bus.write;
+      test_enable <= bus.valid && {1'b0, bus.address} < 11'(WORDS) && (MASKED || !bus.mask_element);
+      test_write <= bus.valid && {1'b0, bus.address} < 11'(WORDS) && (MASKED || !bus.mask_element) && bus.write;
+      test_read <= bus.valid && {1'b0, bus.address} < 11'(WORDS) && (MASKED || !bus.mask_element) && !bus.write;
       test_address <= bus.address[ADDRESS_BITS-1:0];
       test_mask_low <= bus.mask_low;
       test_mask_high <= bus.mask_high;
@@ -104,18 +134,18 @@ module ceq_mbist_collar
     end
   end
 
-  assign test_select = select_copy[0];
+  assign test_select = select_copies[0];
 
   // Input selects
   // test_mode holds every select at functional, so that neither shift nor
   // capture can reach the macro from the collar.
   logic [SELECT_COPIES-1:0] select;
 
-  assign select = select_copy & {SELECT_COPIES{!test_mode}};
+  assign select = select_copies & {SELECT_COPIES{!test_mode}};
 
   always_comb begin
     for (int i = 0; i < DATA_BITS; i++) begin
-      macro_data[i] = select[i / 16] ? data_copy[i / 16] : write_data[i];
+      macro_data[i] = select[i / 16] ? data_copies[i / 16] : write_data[i];
     end
     for (int i = 0; i < ADDRESS_BITS; i++) begin
       macro_address[i] = select[(DATA_BITS + i) / 16] ? test_address[i] : address[i];
@@ -134,6 +164,7 @@ module ceq_mbist_collar
   logic expect_capture_low;
   logic expect_capture_high;
 
+  (* keep *)
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_macro <= 1'b0;
@@ -177,6 +208,7 @@ module ceq_mbist_collar
   assign low_wrong = expect_capture_low ? !(&word[HALF-1:0]) : |word[HALF-1:0];
   assign high_wrong = expect_capture_high ? !(&word[WIDTH-1:HALF]) : |word[WIDTH-1:HALF];
 
+  (* keep *)
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 1'b0;
@@ -190,7 +222,7 @@ module ceq_mbist_collar
   // functional inputs on the macro.
   a_one_owner: assert property (@(posedge clk) disable iff (!rst_n) !(test_select && enable));
   a_test_mode: assert property (@(posedge clk) disable iff (!rst_n)
-    test_mode |-> (macro_enable == enable && macro_write == write && macro_address == address
+    !test_mode || (macro_enable == enable && macro_write == write && macro_address == address
                    && macro_data == write_data && macro_mask_low == mask_low && macro_mask_high == mask_high));
 
 endmodule
