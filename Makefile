@@ -14,7 +14,7 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE TRACK_PITCH_
   PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CORNER_MACRO_HALO ISLAND_HALO ISLAND_GAP TIE_FANOUT ID_STRAPS
 SCAN_SETTINGS := ASYNC_INPUTS
 PDN_SETTINGS := RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH
-GPL_SETTINGS := PLACE_DENSITY READ_PATH_DEPTH READ_PATH_FILL SCAN_CHAINS SCAN_AXI_CHAIN SCAN_BAND TIE_TILE TIE_FANOUT \
+GPL_SETTINGS := PLACE_DENSITY READ_PATH_DEPTH READ_PATH_FILL TEST_BAND_DEPTH TEST_CONTROLLER_SIDE TEST_PLACE_FILL SCAN_CHAINS SCAN_AXI_CHAIN SCAN_BAND TIE_TILE TIE_FANOUT \
   ID_STRAPS SPARE_CELLS SPARE_REGFILE_CELLS SPARE_LINE_WIDTH
 CLONE_SETTINGS := MAX_REGISTER_LOADS
 REPAIR_SETTINGS := SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION MAX_FANOUT FANOUT_BUFFER
@@ -70,7 +70,7 @@ HASH_SYNTH := $(call stage_hash,$(RTL_FILES) flow/synth.tcl,$(TOP) TAPS=$(TAPS) 
 HASH_FLOORPLAN := $(call stage_hash,$(SESSION_FILES) flow/floorplan.tcl,$(HASH_SYNTH) $(call values,$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS)))
 HASH_SCAN := $(call stage_hash,$(SESSION_FILES) flow/scan_swap.tcl,$(HASH_FLOORPLAN) $(call values,$(SCAN_SETTINGS)))
 HASH_PDN := $(call stage_hash,$(SESSION_FILES) flow/pdn.tcl,$(HASH_SCAN) $(call values,$(PDN_SETTINGS)))
-HASH_GPL := $(call stage_hash,$(SESSION_FILES) flow/global_place.tcl flow/read_paths.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/tie_cells.tcl,$(HASH_PDN) $(call values,$(GPL_SETTINGS)))
+HASH_GPL := $(call stage_hash,$(SESSION_FILES) flow/global_place.tcl flow/read_paths.tcl flow/test_places.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/tie_cells.tcl,$(HASH_PDN) $(call values,$(GPL_SETTINGS)))
 HASH_CLONE := $(call stage_hash,$(SESSION_FILES) flow/clone.tcl flow/register_groups.tcl,$(HASH_GPL) $(call values,$(CLONE_SETTINGS)))
 HASH_REPAIR := $(call stage_hash,$(SESSION_FILES) flow/repair.tcl flow/fanout.tcl,$(HASH_CLONE) $(call values,$(REPAIR_SETTINGS)))
 HASH_DPL := $(call stage_hash,$(SESSION_FILES) flow/detail_place.tcl,$(HASH_REPAIR) $(call values,$(DPL_SETTINGS)))

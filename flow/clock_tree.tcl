@@ -146,6 +146,9 @@ utl::info FLW 48 "$downsized register drivers take $leaf_cell, $upsized gate tre
 # along the longer axis of their spread, among leaf buffers of up to 8 loads
 # each, and the trim below removes no balancing buffer whose driver would
 # then exceed it.
+# insert_buffer needs parasitics of the present netlist, which the resizing
+# above has changed; with none to split, release 1.4 never came here.
+estimate_parasitics -placement
 set split_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue

@@ -6,14 +6,16 @@ source flow/report.tcl
 # Placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
-# Read paths moved beside their banks, the rest placed again round them
+# Read paths and the memory test's flops moved beside what they serve, the
+# rest placed again round them
 source flow/read_paths.tcl
+source flow/test_places.tcl
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # ID straps and spare cells, fixed on free sites while the read paths are
 # still locked
 source flow/spare_cells.tcl
-foreach name $read_path_cells {
+foreach name [concat $read_path_cells $test_place_cells] {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED

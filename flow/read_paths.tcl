@@ -33,6 +33,9 @@ proc read_path_bank {name} {
   if {[regexp {^u_time_interpolator\.product_[iq]\[(\d+)\]} $name -> bit]} {
     return [expr {$bit / $::product_bits}]
   }
+  if {[regexp {^u_history\.bank\[(\d+)\]\.memory\.(u_collar\.|test_)} $name -> bank]} {
+    return $bank
+  }
   return -1
 }
 
@@ -47,7 +50,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set bank [read_path_bank $name]
-  if {$bank >= 0} {
+  if {$bank >= 0 && ([[$inst getMaster] isSequential] || ![string match *memory* $name])} {
     dict lappend groups $bank $inst
   }
 }

@@ -71,6 +71,12 @@ READ_PATH_DEPTH := 140
 # The registers fill their rows to 65% from the island outwards, which
 # leaves room for the multipliers beside them.
 READ_PATH_FILL := 65
+# Memory test flops: corner collars in a band this deep along their macro's
+# pin edge, the controller in a square of this side at the register file's
+# centre, each row filled to this percentage
+TEST_BAND_DEPTH := 40
+TEST_CONTROLLER_SIDE := 160
+TEST_PLACE_FILL := 50
 # One tie cell serves up to 8 tied pins of one 40 um tile. On the placed
 # three-tap design this took 2,999 tie cells down to 629, with no load more
 # than 41 um from its tie cell.
