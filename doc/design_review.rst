@@ -11,6 +11,7 @@ Row R24 comes from a reading of release 1.2's records and load check.
 Row R25 comes from a reading of release 1.2.1's records, integration notes and final stage, before the block was handed to a chip.
 Rows R26 and R27 come from a reading of release 1.3's records, plan, integration notes and reports.
 Rows R28 to R30 come from a reading of release 1.3.1's records, plan, integration notes, clock tree script and layout picture, and row R31 was found while the crosstalk bound was built.
+Rows R32 to R38 come from a reading of the first plan of the memory test against the requirements, the kit's SRAM views and datasheets and the RTL of release 1.4, and row R39 from a reading of release 1.4's crosstalk records.
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +170,50 @@ Rows R28 to R30 come from a reading of release 1.3.1's records, plan, integratio
    * - R30
      - The SRAMs' BIST ports are tied off inside the block, so the chip has no production test for the arrays, and neither the README nor the integration notes said so.
      - minor
-     - None in this release, since a memory BIST or test ports at the pins is a design change; the integration notes (section Scan) and the README's open list state it.
-     - none
+     - Release 1.4 stated it in the integration notes and the README. Release 1.5 adds a memory test run over AXI4-Lite, which drives every SRAM through its functional inputs (*sweetpea-ceq interface*, section Memory test; *sweetpea-ceq design plan*, section Memory test).
+     - the memory-test bench and the main bench's test phases (*sweetpea-ceq verification*, section Memory test); release run r19
    * - R31
      - The flow's extraction wrote the fast corner's SPEF at 0.80 of the nominal resistance and capacitance where 0.89 was meant, since ``adjust_rc`` scales the extracted values and the flow had applied the fast factor as a step from the slow one. The flow's fast-corner repair, the hand-off views' fast SPEF and the fill bound's fast figures all took it; the sign-off command's own extraction did not.
      - serious
      - Each corner's factor is applied to the extracted values directly.
      - the extraction totals of run r18 (fast at 0.89 of nominal; *Run r18: release 1.4*, section Crosstalk)
+   * - R32
+     - The compare took a history bank's read word from the E1 capture register, which holds only bits [31:0] of the 48-bit word. Bits [47:32] hold the upper reference sum, which the accumulator and the builder read raw, so a bank with bit 40 stuck at 0 would pass.
+     - serious
+     - Each history collar has a 16-bit test register on ``A_DOUT[47:32]``, loaded on test reads alone, and compares it with the capture of bits [31:0].
+     - memory-test bench run with a stuck bit in [47:32] of a history bank, flagged on that bank alone
+   * - R33
+     - A start written in the same cycle as a transmission's first RE was accepted, since ``in_ready`` is a register and the block's idle state shows the RE one edge late. A second RE was then taken, the test reset the stream state, and every group closed two REs late.
+     - serious
+     - A start write holds ``in_ready`` low from the next cycle, is judged two cycles after the write against the state that an RE taken with it leaves, and then starts the test or answers SLVERR and releases ``in_ready``.
+     - memory-test bench run with a start write in each cycle from before to after a transmission's first RE, on a pass and on a running test, the stream output then compared with the model
+   * - R34
+     - Through the SRAMs' BIST ports the test would never reach the functional inputs: a delay-buffer ``A_BM`` bit stuck enabled or a fault on a hold cell in front of ``A_ADDR`` would pass both the march and scan, since the SRAMs are not in the chains, and would spoil every odd RE's write in use.
+     - serious
+     - The test drives each SRAM through its functional inputs, with a 2:1 select in each collar placed where the signal is still narrow (the delay buffers' half word and half-mask enables). The BIST ports stay tied off, which also leaves out their select, which has no timing arc in the Liberty, and the BIST clock's power.
+     - memory-test bench runs with faults on functional input nets (address, data and enable nets and mask enables) of each kind of macro, each flagged on its macro
+   * - R35
+     - The checkerboard was logical, by word address. The kit's datasheets put the column bits at the low address bits, four columns for each data bit, and invert the row bits, so a logical checkerboard leaves each bit line at one value.
+     - minor
+     - A physical checkerboard: every bit of word ``a`` takes ``a[0] XOR a[2]``, derived in the specification from the datasheets' scrambling.
+     - the specification's derivation; memory-test bench check of the written pattern on one macro
+   * - R36
+     - The mask element wrote the inverse under the upper half's mask and then again under the lower half's, so its second write rewrote a value already there, and an upper-half mask bit stuck enabled was missed.
+     - minor
+     - Each half's pass starts from a write of the background with the full mask.
+     - memory-test bench runs with a mask bit stuck enabled and one stuck disabled in each half
+   * - R37
+     - The test's data flops drove 32 macro pins each on the 64-bit macros, over the load limit of 24.
+     - minor
+     - The select and the data bit are copied in the RTL, each copy driving at most 16 multiplexers, and every test register is a datapath register for the load limit and the clone stage.
+     - the load check of ``make own-checks`` and the clone report of release run r19
+   * - R38
+     - A start written while a test ran was accepted, since the idle state left the test out; the cell budget of 30,000 um2 had no room for R32 and R34; and the test time was given as 22,000 cycles.
+     - minor
+     - Idle includes a running test. The budget is 3,000 cells and 50,000 um2 at synthesis, and the die goal 3,000,000 um2. The specification gives the test time from the algorithm, 26,629 cycles (about 29,000 in the first plan, which counted eight operations per word for the mask element where it has six).
+     - memory-test bench run with a start on a running test and the exact cycle count; ``make test-cells``
+   * - R39
+     - Release 1.4 repaired hold under the crosstalk bound to exactly zero at the fast corner in the flow's own timer and not at all at the typical corner: the bound column of run r18 read 0.000 ns fast and -0.002 ns typical, and the judged margins of +0.013 and +0.018 ns came from the sign-off command's Liberty revision, which reads more hold than the kit's.
+     - minor
+     - The ECO repairs hold under the bound at the slow, typical and fast corners, and every corner must read at least 0 in the flow's own timer as well as when judged.
+     - the crosstalk table of ``make own-checks`` (flow reading and judged, every corner); release run r19

@@ -249,9 +249,36 @@ Mode ``shift`` has its own SDC and its own Liberty views, ``views/ceq_shift_slow
 No ATPG tool is installed here, so no test patterns have been generated and the stuck-at fault coverage of the chains is not measured.
 The chip's test flow must generate the patterns from the hand-off netlist and this description.
 
-The SRAMs have no production test from the chip.
-Their BIST ports are tied off inside the block, and the arrays are reached only by functional traffic through the stream ports, so a defective bit cell is found only by a functional pattern that happens to read it.
-A memory BIST, or the SRAMs' test ports brought out to the block's pins, is a design change and is not part of this release.
+The SRAMs are not in the chains, and their BIST ports stay tied off inside the block.
+From release 1.5 the block's own memory test covers them (section Memory test).
+
+Memory test
+===========
+
+The chip runs the memory test over AXI4-Lite, with no pin of its own, at the ordinary ``clk_core`` of 100 MHz in mode ``func``.
+The sequence and the registers are in *sweetpea-ceq interface*, section Memory test.
+
+1. Make sure the streams are idle: ``STATUS.idle`` reads 1, and the resource-element demapper sends no transmission until the test ends (``in_ready`` is low while it runs).
+2. Optionally set ``IRQ_ENABLE[2]`` to get ``irq`` at the end.
+3. Write 0x1 to ``MBIST_CONTROL``. An answer of SLVERR means that a transmission, a build, a pass or a test was still under way two cycles after the write, and nothing was started.
+4. Wait 26,629 ``clk_core`` cycles (0.266 ms), for ``irq`` with ``IRQ_STATUS.TEST_DONE``, or poll ``MBIST_STATUS`` until DONE reads 1.
+5. Read ``MBIST_STATUS``: FAIL = 0 is a pass. Otherwise ``MACRO_FAIL`` names each failing macro (bits 0 to 3 the history banks, 4 and 5 the delay buffers, 6 and 7 the combiner) and ``MBIST_FAILURE`` the first failure by macro, element and word address.
+6. Write 0x4 to ``IRQ_STATUS``.
+
+The test destroys the contents of every SRAM, which only matters for a transmission in progress, and it cannot start while one is open.
+Settings, the weight table and the interrupt enables are kept, and the next transmission is handled as after a reset.
+A core reset stops a test at once.
+While ``test_mode`` is 1 the test cannot drive the SRAMs, so scan patterns need not care about it.
+
+The test detects, on every word and bit of all eight SRAMs:
+
+* stuck-at, transition and coupling faults between cells, and address-decoder faults (March C-, run over a solid and a physical checkerboard background);
+* write-mask bits of the delay buffers stuck enabled or stuck disabled, in either half;
+* stuck nets and hold cells between the block's logic and every address, enable, write, data and mask-enable input of each SRAM, since the test drives the SRAMs through their functional inputs;
+* faults on each SRAM's read data up to the capture registers that the block uses, bits [47:32] of the history banks included.
+
+It does not cover the SRAMs' BIST ports, which are tied off and unused, retention or data-dependent leakage over time, or the logic behind the capture registers, which the scan chains cover.
+Every bit of a word carries one value in both backgrounds, so a short between two data nets of one SRAM that always carry the same value is not found.
 
 Fill and density
 ================

@@ -900,7 +900,7 @@ Full scan uses eight chains, seven on ``clk_core`` and one on ``clk_axi``, so no
 Flops are swapped for scan flops before the power grid is built and stitched by location after global placement, the core chains in west-to-east strips of about 420 flops and the ``clk_axi`` chain with its 78 flops (four-tap placement, run r06).
 The first stages of the reset synchronizers stay out of the chains.
 In mode ``shift`` both clocks run at 25 MHz from the tester, ``test_mode`` is 1, and ``scan_en`` is timed as an input.
-The SRAMs are not in the chains.
+The SRAMs are not in the chains; the memory test covers them and the logic in front of their inputs (section Memory test).
 ``make views`` writes the chains as stitched in the final netlist, with their ports, clock, length and flops in shift order, for the chip's test (``scripts/scan_chains.py``, *sweetpea-ceq integration notes*, section Scan), and the scan shift check of ``make own-checks`` compares that description with the netlist that it shifts through.
 No ATPG tool is installed here, so no test patterns have been generated and the stuck-at coverage is not measured.
 
@@ -949,6 +949,83 @@ The flops are stitched into the chains by location like any other, with D tied l
 A used spare flop has its D taken off the tie cell and joined to the new logic, and its Q drives the new loads beside the next flop's scan input.
 It keeps its place in its chain, so every chain keeps its length and order, and only the test patterns through that flop change.
 A flop left out of the chains would be untested once used, or would need a scan connection in the ECO.
+
+Memory test
+===========
+
+From release 1.5 the block tests its eight SRAMs itself, started by the chip over AXI4-Lite (*sweetpea-ceq interface*, section Memory test, gives the registers, the algorithm, the checkerboard and the cycle count).
+We drive each macro through its functional inputs rather than through its BIST port, so that the test also covers the wires and hold cells in front of the pins, the mask path and the read path up to the capture registers that the passes use.
+Through the BIST port a delay-buffer ``A_BM`` bit stuck enabled, or a fault on a hold cell in front of ``A_ADDR``, would pass both the march and scan, since the SRAMs are not in the chains, and the BIST port's select has no timing arc in the Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - memory test controller
+     - ``ceq_mbist``
+     - element, operation and word counters, the broadcast of one operation per cycle, fail bits and the first failure, on a clock gate that is open only while a test runs
+   * - collars
+     - ``ceq_mbist_collar``, one in each SRAM wrapper
+     - the collar flops (select, address, enable, write, data), a 2:1 select on every functional input that is not tied, the expected word, and the compare
+   * - register file
+     - ``ceq_regfile``
+     - the start and its judgement, ``MBIST_STATUS`` and ``MBIST_FAILURE``, ``STATUS.testing`` and ``IRQ_STATUS.TEST_DONE``
+
+Macro inputs
+------------
+
+Each collar puts its select where the functional signal is still narrow, so that the fan-out behind it is tested too.
+On the delay buffers the select sits on the 32-bit half word and on the two half-mask enables, ahead of their copy to both halves of the macro and to its 64 mask pins; on the history banks it sits on the 48-bit word after the port multiplexer, and on the combiner on ``result_data`` at each macro.
+The mask pins of the history banks and the combiner are tied to all ones, so they have no select.
+The select is a registered signal, held at functional outside a test and by ``test_mode``, and the input paths stay flop to pin within one cycle of ``clk_core``.
+The select adds one gate to each of them, which eases their hold repair (about 1.0 ns at the slow corner) rather than taxing their setup.
+
+The collar flops copy each operation from the controller's broadcast one edge later.
+The select and the data bit each drive 16 multiplexers at most, from copies that synthesis keeps apart (``g_select[c].select_copy``, ``g_data[c].data_copy``), and every test register is held to the datapath load limit of 24 (section Register classes).
+
+Algorithm and patterns
+----------------------
+
+March C- runs twice, with a solid and with a checkerboard background, and a mask element follows on the delay buffers, the only macros with a partial write mask.
+For each half it writes the background with the full mask, writes the inverse under that half's mask and reads the word, so a mask bit stuck enabled changes a bit of the other half and one stuck disabled leaves a bit of its own half unchanged.
+Each half starts from a full-mask write, so the second half cannot inherit the first half's inverse.
+All eight macros run at once over a common word counter; a 256- or 512-word macro idles while the counter is above its depth.
+The test takes 26,629 cycles (0.266 ms): 20 x 1,024 operations of the marches, 6 x 1,024 of the mask element, and 5 cycles for the last read to reach its compare.
+
+The checkerboard is physical.
+The kit's SRAM datasheets give ``ADDR[1:0]`` as the column address with four columns for each data bit, the row address as ``ADDR[R:2]`` inverted, and the two sub-arrays mirrored about the row decoder.
+Neighbouring columns in a row then hold words whose ``ADDR[0]`` differs and neighbouring rows words whose ``ADDR[2]`` differs, while the columns of two neighbouring data bits are four apart, so the value ``ADDR[0] XOR ADDR[2]`` in every bit of the word makes each bit cell differ from its four neighbours.
+A logical checkerboard by word address or by bit index would leave each bit line at one value.
+The datasheets' formula for the column order carries constants of another macro size (32 columns per bit, a mirror at bit 12), so we take the mirror at the middle of the word; the phase of the pattern in each sub-array does not matter, since the sub-arrays do not touch.
+
+Compare
+-------
+
+A read's word is taken by the capture register that the pass already uses next to the macro: the delay buffers' and the combiner's read capture, and the history banks' capture of bits [31:0].
+The history capture holds only the estimate half of the 48-bit word, so each history collar adds a 16-bit register on ``A_DOUT[47:32]``, loaded on test reads alone; its one load per bit is small against the bank's read.
+The capture registers load on a test read as well as on a pass read, and the collar compares the captured word with the expected word one cycle later, so no gate is added to the raw ``A_DOUT`` nets.
+Since every bit of a word carries one value, the compare is an AND and an OR over each half of the word.
+
+Start and state
+---------------
+
+A start write holds ``in_ready`` low at once and is judged two cycles later, when an RE taken with it has been decoded and shows in ``receiving``: the test starts only when no transmission is open, no build or pass is pending or running and no test is running, and otherwise the write answers SLVERR and ``in_ready`` is released.
+The test clears the delay buffers' record of the word at each macro's output, since it changes what the outputs hold, and touches no other register of the stream units, which hold no state between transmissions that a transmission reads.
+A core reset stops the test, and the collar flops return every select to functional at the reset edge.
+
+Scan, timing and power
+----------------------
+
+The controller and collar flops are scan flops in the existing chains, and ``test_mode`` holds every select at functional, so neither shift nor capture starts a test or drives a macro.
+The test runs in mode ``func`` at 100 MHz with the same uncertainties, and no timing exception is added.
+The broadcast is registered at the controller and again in each collar, so the wires of up to 1 mm from the controller at the north centre to the corner macros have a whole cycle.
+In functional use the clock gates keep the controller and the collars still, and every collar flop rests at 0.
+During a test every macro is accessed on every cycle, which draws about 52 mW in the SRAMs (*sweetpea-ceq integration notes*, section Memory test, gives the figure of a bench run of the test).
+
+At synthesis the controller and the eight collars take 2,645 cells and 38,601 um2, against a budget of 3,000 cells and 50,000 um2 (``make test-cells``, which synthesizes the block with the flow's recipe and the hierarchy kept); the start logic in the register file and the capture enables in the units are not in that count.
+The flat synthesis grows from 27,818 cells and 1,499,260 um2 with the macros (release 1.4) to 29,843 cells and 1,534,668 um2.
 
 RTL freeze
 ==========
