@@ -32,7 +32,7 @@ module ceq_mbist
 
   ceq_clock_gate u_test_gate (
     .clk       (clk),
-    .enable    (start || busy || !rst_n),
+    .enable    (start || busy || bus.active || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (test_clk)
   );

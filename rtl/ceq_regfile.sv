@@ -168,7 +168,7 @@ module ceq_regfile
   assign start_judged = start_pending && start_delay;
   assign start_idle = !receiving && !processing && !test_busy;
   assign test_start = start_judged && start_idle;
-  assign input_hold = start_request || start_pending || test_busy;
+  assign input_hold = start_request || (start_pending && !start_delay) || test_start || (test_busy && !test_finishing);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
