@@ -14,6 +14,9 @@ NEXT_GROUPS = 0x014
 ACTIVE_MODE = 0x018
 ACTIVE_GROUPS = 0x01C
 MARKER_ERRORS = 0x020
+MBIST_CONTROL = 0x024
+MBIST_STATUS = 0x028
+MBIST_FAILURE = 0x02C
 WEIGHT_BASE = 0x100
 WEIGHT_ROWS = 15
 
@@ -22,6 +25,7 @@ SLVERR = 2
 
 DONE = 0x1
 MARKER_ERROR = 0x2
+TEST_DONE = 0x4
 
 NBIOT = 0
 LTEM = 1
@@ -576,7 +580,8 @@ class Block:
     def read_register(self, address):
         full = 0xFFFFFFFF
         if address == ID:
-            return OKAY, 0xCE010000 | (self.version << 8) | self.taps, full
+            # The version field is the release's, which the bench sets
+            return OKAY, 0xCE010000 | (self.version << 8) | self.taps, full & ~0xFF00
         if address == STATUS:
             idle = self.idle()
             value = (int(bool(idle)) << 0) | (int(self.receiving) << 1)
@@ -608,6 +613,8 @@ class Block:
         if address == MARKER_ERRORS:
             known = self.marker_settle == 0 and self.marker_errors_known
             return OKAY, self.marker_errors, full if known else 0
+        if address in (MBIST_CONTROL, MBIST_STATUS, MBIST_FAILURE):
+            return OKAY, 0, full
         row, high = self.weight_register(address)
         if row is not None:
             return OKAY, self.weight_word(self.weights[row], high), full
@@ -637,14 +644,18 @@ class Block:
 
     def write_register(self, address, data, strobe):
         row, high = self.weight_register(address)
-        mapped = address <= MARKER_ERRORS or row is not None
+        mapped = address <= MBIST_FAILURE or row is not None
         if not mapped or strobe != 0xF:
             return SLVERR
 
-        if address in (ID, STATUS, ACTIVE_MODE, ACTIVE_GROUPS):
+        if address in (ID, STATUS, ACTIVE_MODE, ACTIVE_GROUPS, MBIST_STATUS, MBIST_FAILURE):
+            return OKAY
+        if address == MBIST_CONTROL:
+            if data & 0x1:
+                raise ModelError("a memory test is not part of the model")
             return OKAY
         if address == IRQ_STATUS:
-            clear = data & (DONE | MARKER_ERROR)
+            clear = data & (DONE | MARKER_ERROR | TEST_DONE)
             if clear & DONE and self.done_pending:
                 raise ModelError("DONE cleared while a transmission's end is still on its way")
             if clear & MARKER_ERROR and self.marker_bit_settle:
@@ -652,7 +663,7 @@ class Block:
             self.irq_status &= ~clear
             return OKAY
         if address == IRQ_ENABLE:
-            self.irq_enable = data & (DONE | MARKER_ERROR)
+            self.irq_enable = data & (DONE | MARKER_ERROR | TEST_DONE)
             return OKAY
         if address == NEXT_MODE:
             candidate = Settings.from_mode_word(data, self.next.groups_minus_1)

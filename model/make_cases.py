@@ -551,8 +551,17 @@ def case_registers(taps, version):
         case.write(address, FULL, expect=m.OKAY)
         case.read(address)
 
+    # Memory test registers with no test run, and writes that start none
+    for address in (m.MBIST_CONTROL, m.MBIST_STATUS, m.MBIST_FAILURE):
+        case.read(address)
+    for address in (m.MBIST_STATUS, m.MBIST_FAILURE):
+        case.write(address, FULL, expect=m.OKAY)
+        case.read(address)
+    case.write(m.MBIST_CONTROL, 0xFFFFFFFE, expect=m.OKAY)
+    case.read(m.MBIST_STATUS)
+
     # Unmapped addresses
-    for address in (0x024, 0x028, 0x0FC, 0x178, 0x17C, 0x200, 0x800, 0xFFC):
+    for address in (0x030, 0x034, 0x0FC, 0x178, 0x17C, 0x200, 0x800, 0xFFC):
         case.read(address)
         case.write(address, FULL, expect=m.SLVERR)
 

@@ -179,7 +179,7 @@ def test_largest_delay_addresses():
 
 def test_reset_values():
     block = Block(4)
-    assert block.read(ID) == (OKAY, 0xCE010104, 0xFFFFFFFF)
+    assert block.read(ID) == (OKAY, 0xCE010104, 0xFFFF00FF)
     assert block.read(STATUS)[:2] == (OKAY, 1)
     assert block.read(weight_low_address(3))[1] == 0
     assert block.read(weight_high_address(3))[1] == 0x400
@@ -209,7 +209,9 @@ def test_partial_strobe_and_unmapped():
     block = Block(4)
     assert block.write(IRQ_ENABLE, 3, strobe=0x1) == SLVERR
     assert block.read(IRQ_ENABLE)[1] == 0
-    assert block.write(0x024, 1) == SLVERR
+    assert block.write(0x030, 1) == SLVERR
+    assert block.write(0x024, 0) == OKAY
+    assert block.read(0x028) == (OKAY, 0, 0xFFFFFFFF)
     assert block.read(0x178) == (SLVERR, 0, 0xFFFFFFFF)
     assert block.write(NEXT_GROUPS, 0xFFFFFFFF) == OKAY
     assert block.read(NEXT_GROUPS)[1] == 0x7FF
