@@ -449,8 +449,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Continuous integration: model tests, the bench with coverage and mutants,
-# the delay-buffer read check, and the flow through global placement with its
-# checks
+# the delay-buffer read check, the memory test's cells at synthesis, and the
+# flow through global placement with its checks
 SIGNOFF_CI_OUT := build/signoff-ci
 
 .PHONY: ci model-test cases bench-signoff
@@ -463,7 +463,7 @@ cases:
 bench-signoff:
 	signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j 8
 
-ci: model-test bench-signoff check-reads ci-flow
+ci: model-test bench-signoff check-reads test-cells ci-flow
 
 # Sign-off: the whole build from synthesis to GDS and views, the sign-off
 # command in full, the crosstalk bound, which reads the sign-off figures,

@@ -3,14 +3,14 @@
 
 import argparse
 import json
-import os
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-SRAM_CORE = KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+# The bench's SRAM models, which the sign-off command's bench uses too: the
+# memory-test phases of the runs inject their faults through them.
+MODELS = Path("tb/models")
 BUILD_SECONDS = 900
 RUN_SECONDS = 300
 
@@ -49,8 +49,8 @@ def main():
             return close()
         files[files.index(original)] = other
     bench = design["bench"]
-    models = ["tb/kit_cells.sv", str(SRAM_CORE)]
-    models += [str(KIT / "sg13g2_sram" / "verilog" / f"{macro}.v") for macro in design["macros"]]
+    models = ["tb/kit_cells.sv"]
+    models += [str(MODELS / f"{macro}.v") for macro in design["macros"]]
     sources = models + files + bench["files"] + ["tb/ceq_reads_tb.sv"]
     missing = [path for path in sources if not Path(path).is_file()]
     if missing:

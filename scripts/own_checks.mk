@@ -96,8 +96,9 @@ check-reads:
 # short of its target (both run after make signoff).
 # The scan shift check has a second bad input, a chain description with two
 # flops in each other's places, and the clock check a second one, the
-# clk_core port's net off the clock rule.
-# This target passes only when all twenty-five are caught.
+# clk_core port's net off the clock rule. The memory test's cell count has
+# a synthesis statistic with its controller ten times its size.
+# This target passes only when all twenty-six are caught.
 OWN_BAD := $(OWN_WORK)/bad
 # A spoiled func SDC needs only one corner, a spoiled LEF none, and their
 # tables stay out of the reports
@@ -121,6 +122,7 @@ own-checks-bad:
 	$(KLAYOUT_PYTHON) tests/cases/bad_fill/make_gds.py $(OWN_GDS) $(OWN_KEEPOUT) $(OWN_BAD)/fill.gds
 	python3 tests/cases/bad_fill_bound/edit.py $(FILL_BOUND_DIR)/base.figures $(FILL_BOUND_DIR)/fill.figures $(FILL_SIGNOFF) $(OWN_BAD)/fill_bound.figures
 	python3 tests/cases/bad_current_density/edit.py $(OWN_IR) signoff/ceq_common.toml $(OWN_BAD)/current
+	python3 tests/cases/bad_test_cells/edit.py $(REPORT_DIR)/test_cells_stat.json $(OWN_BAD)/test_cells_stat.json
 	python3 tests/cases/bad_si_bound/edit.py $(SI_BOUND_DIR)/nominal.figures $(SI_BOUND_DIR)/bound_fill.figures $(FILL_SIGNOFF) $(OWN_BAD)/si_bound.figures
 	for fault in source port unconstrained antenna clock obstruction; do \
 	  python3 tests/cases/bad_views/edit.py $$fault $(OWN_VIEWS) $(OWN_BAD)/views_$$fault; \
@@ -138,7 +140,7 @@ own-checks-bad:
 	expect latency '$(call own_latency,$(OWN_BAD)/latency.odb,_bad)' 'FAIL delay_buffer_latency:'; \
 	expect loads '$(call own_loads,$(OWN_BAD)/loads.odb,_bad)' 'FAIL datapath_loads:'; \
 	expect loads_builder '$(call own_loads,$(OWN_BAD)/loads_builder.odb,_builder_bad)' 'FAIL datapath_loads: u_estimate_builder.difference_i'; \
-	expect plan '$(call own_loads,$(OWN_DB),_plan_bad,CHECK_PLAN=$(OWN_BAD)/plan.rst)' 'FAIL plan_table: 15 units in $(OWN_BAD)/plan.rst, differing: u_estimate_builder datapath: flow only {difference_i}'; \
+	expect plan '$(call own_loads,$(OWN_DB),_plan_bad,CHECK_PLAN=$(OWN_BAD)/plan.rst)' 'FAIL plan_table: 16 units in $(OWN_BAD)/plan.rst, differing: u_estimate_builder datapath: flow only {difference_i}'; \
 	expect classes '$(call own_loads,$(OWN_DB),_classes_bad,CHECK_GROUPS=$(OWN_BAD)/register_groups.tcl)' 'FAIL register_classes:'; \
 	expect clone '$(call own_loads,$(OWN_BAD)/clone.odb,_clone_bad)' 'FAIL clone_row:'; \
 	expect clocks '$(call own_clocks,$(OWN_BAD)/clocks.odb,_bad)' 'FAIL sram_clock: u_history.bank\[0\]'; \
@@ -149,6 +151,7 @@ own-checks-bad:
 	expect current '$(call own_current,$(OWN_BAD)/current/ir,$(OWN_BAD)/current_density.txt)' 'FAIL VDD density:'; \
 	expect current_feed '$(call own_current,$(OWN_IR),$(OWN_BAD)/current_feed.txt,$(OWN_BAD)/current/sources.toml)' 'FAIL VDD feed points:'; \
 	expect si '$(call own_si,$(OWN_BAD)/si_bound.txt,,$(OWN_BAD)/si_bound.figures)' 'FAIL fast func hold_ns:'; \
+	expect test_cells 'python3 scripts/test_cells.py $(OWN_BAD)/test_cells_stat.json $(OWN_BAD)/test_cells.txt $(TEST_CELL_BUDGET) $(TEST_AREA_BUDGET)' 'FAIL test_cells'; \
 	expect fill_bound 'python3 scripts/fill_table.py --base $(FILL_BOUND_DIR)/base.figures --fill $(OWN_BAD)/fill_bound.figures \
 	  --signoff $(FILL_SIGNOFF) --run bad' '>= 0.8: FAIL'; \
 	expect views_source '$(call own_views,$(OWN_BAD)/views_source,_bad_source,$(OWN_VIEWS_BAD))' 'FAIL func/slow/sdc_alone:'; \

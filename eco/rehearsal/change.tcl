@@ -1,8 +1,7 @@
-# ID version 2 and one MARKER_ERROR report per transmission, as rtl.patch
+# ID version 3 and one MARKER_ERROR report per transmission, as rtl.patch
 
-# ID version 2: bit 8 takes its tie-low cell and bit 9 its tie-high cell
-move {cell u_regfile.u_id_straps.g_bit[8].u_high L_HI} {cell u_regfile.u_id_straps.g_bit[8].u_low L_LO}
-move {cell u_regfile.u_id_straps.g_bit[9].u_low L_LO} {cell u_regfile.u_id_straps.g_bit[9].u_high L_HI}
+# ID version 3: bit 8 takes its tie-high cell
+move {cell u_regfile.u_id_straps.g_bit[8].u_low L_LO} {cell u_regfile.u_id_straps.g_bit[8].u_high L_HI}
 
 # MARKER_ERROR
 # marker_reported takes (marker_reported | marker_error) & !transmission_done,
