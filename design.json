@@ -61,17 +61,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +case=workload",
-      "+case=nbiot_group8 +jitter=1 +seed=1",
-      "+case=hop +jitter=1 +seed=2",
-      "+case=settings +jitter=1 +seed=3",
-      "+case=registers +jitter=1 +seed=4",
-      "+case=markers +jitter=1 +seed=5",
-      "+case=weights +jitter=1 +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_axi +case=hop +jitter=1 +seed=8",
-      "+test=reset_both +seed=9",
-      "+test=reset_sweep +seed=10",
-      "+test=reset_axi +case=settings +seed=11"
+      "+case=nbiot_group8 +jitter=1 +seed=1 +mbist=test_mode",
+      "+case=hop +jitter=1 +seed=2 +mbist=before +fault=0:stuck:255:40:1",
+      "+case=settings +jitter=1 +seed=3 +mbist=after +fault=5:transition:1023:63:rise",
+      "+case=registers +jitter=1 +seed=4 +mbist=after +fault=6:coupling:470:0:500:20:rise:invert",
+      "+case=markers +jitter=1 +seed=5 +mbist=meet +fault=1:stuck:230:15:0",
+      "+case=weights +jitter=1 +seed=6 +mbist=before +fault=7:decoder:511:500",
+      "+test=reset_core +seed=7 +mbist=reset +fault=4:stuck:1008:31:0",
+      "+test=reset_axi +case=hop +jitter=1 +seed=8 +mbist=after +fault=1:stuck:255:47:1,3:stuck:255:47:1",
+      "+test=reset_both +seed=9 +mbist=after +fault=2:transition:220:45:rise",
+      "+test=reset_sweep +seed=10 +mbist=after +fault=6:stuck:511:63:1,7:stuck:511:63:1",
+      "+test=reset_axi +case=settings +seed=11 +mbist=after +fault=4:decoder:1020:1023,5:coupling:1010:40:1015:2:fall:1"
     ]
   },
   "spec": "doc/plan.rst",

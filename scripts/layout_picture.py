@@ -1,10 +1,14 @@
 # Draws a placed or routed database as a PNG: macros, cells by kind, and pins.
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH] [read-paths|clock-nets]
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH] [read-paths|clock-nets|memory-test]
 # With read-paths, each history bank and the registers of its read path
 # (capture, weight copies and products) get a colour of their own, and the
 # spare cells and ID straps are drawn in black with a margin. With
 # clock-nets, the cells are drawn faint and the clock nets' wires on top,
-# in a colour for each layer.
+# in a colour for each layer. With memory-test, the memory test's controller
+# and its collars are drawn over faint cells, each in a colour of its own:
+# their flops and clock gates by name, the logic in front of each test flop
+# back to the nearest flop, and the select multiplexers that drive the SRAM
+# pins.
 import re
 import struct
 import sys
@@ -17,6 +21,7 @@ picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 read_paths = len(sys.argv) > 4 and sys.argv[4] == "read-paths"
 clock_nets = len(sys.argv) > 4 and sys.argv[4] == "clock-nets"
+memory_test = len(sys.argv) > 4 and sys.argv[4] == "memory-test"
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -60,6 +65,66 @@ def bank_of(instance):
             return int(match.group(1)) // bits
     return None
 pixels = [bytearray(colours["background"] * width) for _ in range(height)]
+test_colours = {"controller": (0, 0, 0), "collar": (230, 25, 75)}
+
+# Memory-test cells: flops and gates by name, then the logic in front of them
+controller_name = re.compile(r"^(u_mbist\.|test_bus\\?\[|test_busy|test_done|test_macro_fail|test_failure_)")
+collar_name = re.compile(r"\.memory\.(u_collar\.|test_)")
+
+
+def is_sequential(instance):
+    name = instance.getMaster().getName()
+    return "dfr" in name or "sdf" in name or "dll" in name or "lgcp" in name
+
+
+def test_cells():
+    owner = {}
+    for instance in block.getInsts():
+        if instance.getMaster().isBlock():
+            continue
+        name = instance.getName()
+        if controller_name.search(name):
+            owner[instance.getName()] = "controller"
+        elif collar_name.search(name):
+            owner[instance.getName()] = "collar"
+    queue = [(instance, owner[instance.getName()]) for instance in block.getInsts() if instance.getName() in owner]
+    seen = set(owner)
+    while queue:
+        instance, group = queue.pop()
+        for term in instance.getITerms():
+            if not term.isInputSignal() or term.getNet() is None or term.getMTerm().getName() in ("CLK", "GATE", "SCE", "SCD", "RESET_B"):
+                continue
+            for source in term.getNet().getITerms():
+                driver = source.getInst()
+                if not source.isOutputSignal() or driver.getName() in seen or is_sequential(driver) or driver.getMaster().isBlock():
+                    continue
+                seen.add(driver.getName())
+                owner[driver.getName()] = group
+                queue.append((driver, group))
+    # select multiplexers: the first non-buffer cell in front of each SRAM input
+    for instance in block.getInsts():
+        if not instance.getMaster().isBlock():
+            continue
+        for term in instance.getITerms():
+            pin = term.getMTerm().getName()
+            if not term.isInputSignal() or term.getNet() is None or pin.startswith("A_BIST") or pin in ("A_CLK", "A_DLY"):
+                continue
+            net = term.getNet()
+            for _ in range(8):
+                drivers = [source.getInst() for source in net.getITerms() if source.isOutputSignal()]
+                if not drivers:
+                    break
+                driver = drivers[0]
+                if kind(driver) == "buffer":
+                    inputs = [t for t in driver.getITerms() if t.isInputSignal() and t.getNet() is not None]
+                    if not inputs:
+                        break
+                    net = inputs[0].getNet()
+                    continue
+                if kind(driver) == "logic":
+                    owner[driver.getName()] = "collar"
+                break
+    return owner
 
 
 def fill(box, colour):
@@ -94,11 +159,12 @@ def instance_box(instance):
 
 
 fill(block.getCoreArea(), colours["core"])
+test_owner = test_cells() if memory_test else {}
 for instance in block.getInsts():
     master = instance.getMaster()
     if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or "fill" in master.getName() or "decap" in master.getName():
         continue
-    if clock_nets:
+    if clock_nets or memory_test:
         fill(instance_box(instance), faint[kind(instance)])
     elif read_paths:
         bank = bank_of(instance)
@@ -124,6 +190,20 @@ if read_paths:
         if not instance.getMaster().isBlock():
             box = odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow)
         fill(box, bank_colours[bank % len(bank_colours)])
+
+# Memory-test cells drawn last, with a margin so that single cells show
+if memory_test:
+    grow = int(1.5 / scale)
+    for instance in block.getInsts():
+        group = test_owner.get(instance.getName())
+        if group is None:
+            continue
+        box = instance_box(instance)
+        fill(odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow), test_colours[group])
+    counts = {}
+    for group in test_owner.values():
+        counts[group] = counts.get(group, 0) + 1
+    print("memory-test cells drawn: " + ", ".join(f"{group} {count}" for group, count in sorted(counts.items())))
 
 # Clock wires drawn last, at least a pixel wide
 if clock_nets:

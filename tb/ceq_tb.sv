@@ -1,7 +1,12 @@
 // Self-checking top-level testbench of ceq
 `timescale 1ns / 1ps
 
-module ceq_tb;
+// The memory-test runs build this bench again under a top of their own
+`ifndef CEQ_BENCH_TOP
+`define CEQ_BENCH_TOP ceq_tb
+`endif
+
+module `CEQ_BENCH_TOP;
 
   // Stimulus operations
   localparam logic [3:0] OP_END = 4'd0;
@@ -18,13 +23,18 @@ module ceq_tb;
   // Registers
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] STATUS_ADDRESS = 12'h004;
+  localparam logic [11:0] IRQ_STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] IRQ_ENABLE_ADDRESS = 12'h00C;
   localparam logic [11:0] NEXT_MODE_ADDRESS = 12'h010;
   localparam logic [11:0] NEXT_GROUPS_ADDRESS = 12'h014;
+  localparam logic [11:0] MBIST_CONTROL_ADDRESS = 12'h024;
+  localparam logic [11:0] MBIST_STATUS_ADDRESS = 12'h028;
+  localparam logic [11:0] MBIST_FAILURE_ADDRESS = 12'h02C;
   localparam logic [11:0] WEIGHT_ADDRESS = 12'h100;
   localparam int WEIGHT_ROWS = 15;
   localparam logic [15:0] ID_CODE = 16'hCE01;
   localparam logic [31:0] ID_MASK = 32'hFFFF_FF00;
+  localparam int ID_VERSION = 2;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -34,9 +44,18 @@ module ceq_tb;
   localparam int READY_CYCLES = 10;
   localparam int BURST_START_CYCLES = 4000;
   localparam int MARKER_CYCLES = 8;
+  localparam int TEST_CYCLES = 26629;
+  localparam int IRQ_CYCLES = 4;
 
-  // Bench time-outs in clk_core cycles
-  localparam int RE_TIMEOUT = 10000;
+  // in_ready reads low from the cycle after the register file takes a start
+  // until the cycle after the edge that ends the test, and for two cycles
+  // when the start is refused
+  localparam int TEST_READY_LOW = TEST_CYCLES + 2;
+  localparam int REFUSED_READY_LOW = 2;
+  localparam int TEST_TIMEOUT = TEST_CYCLES + 4000;
+
+  // Bench time-outs in clk_core cycles. An RE may wait for a whole memory test.
+  localparam int RE_TIMEOUT = 40000;
   localparam int AXI_TIMEOUT = 4000;
   localparam int OUTPUT_TIMEOUT = 10000;
   localparam int IDLE_TIMEOUT = 20000;
@@ -76,6 +95,7 @@ module ceq_tb;
   int unsigned jitter = 0;
   int unsigned watchdog_cycles = 0;
   int unsigned version = 1;
+  int unsigned id_version = ID_VERSION;
   logic [31:0] id_value = '0;
   bit options_ready = 1'b0;
   logic [31:0] random_state = 32'h2545_F491;
@@ -218,7 +238,7 @@ module ceq_tb;
   bit tracker_valid = 1'b0;
   logic [14:0] next_mode = '0;
   logic [10:0] next_groups = '0;
-  logic [1:0] irq_enable = '0;
+  logic [2:0] irq_enable = '0;
   logic [14:0] active_mode = '0;
   logic [10:0] active_groups = '0;
   bit transmission_open = 1'b0;
@@ -228,10 +248,23 @@ module ceq_tb;
   int position_group = 0;
 
   // in_ready rules
-  typedef enum int {READY_RESET, READY_OPEN, READY_CLOSE, READY_HELD} ready_state_t;
+  typedef enum int {READY_RESET, READY_OPEN, READY_CLOSE, READY_HELD, READY_START} ready_state_t;
   ready_state_t ready_state = READY_RESET;
   bit last_transfer = 1'b0;
   bit final_output_due = 1'b0;
+
+  // in_ready around a memory test start, and irq, as sampled at clk_core
+  // edges: the START write's first cycle offered, in_ready's fall and rise,
+  // an RE's first cycle offered and the last transfer
+  bit start_window = 1'b0;
+  int start_offer_cycle = 0;
+  int start_fall_cycle = 0;
+  int start_rise_cycle = 0;
+  bit offer_watch = 1'b0;
+  int offer_cycle = 0;
+  int transfer_cycle = 0;
+  bit irq_seen = 1'b0;
+  int irq_rise_cycle = 0;
 
   // Weight writes at a transmission's close
   bit close_writes_on = 1'b0;
@@ -311,6 +344,9 @@ module ceq_tb;
       12'h018: return "ACTIVE_MODE";
       12'h01C: return "ACTIVE_GROUPS";
       12'h020: return "MARKER_ERRORS";
+      12'h024: return "MBIST_CONTROL";
+      12'h028: return "MBIST_STATUS";
+      12'h02C: return "MBIST_FAILURE";
       default: ;
     endcase
     if (word >= WEIGHT_ADDRESS && word < WEIGHT_ADDRESS + 12'(8 * WEIGHT_ROWS)) return $sformatf("%s(%0d)", word[2] ? "WEIGHT_HI" : "WEIGHT_LO", (word - WEIGHT_ADDRESS) / 8);
@@ -345,7 +381,8 @@ module ceq_tb;
     void'($value$plusargs("jitter=%d", jitter));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("version=%d", version));
-    id_value = {ID_CODE, 8'(version), 8'h00};
+    void'($value$plusargs("id_version=%d", id_version));
+    id_value = {ID_CODE, 8'(id_version), 8'h00};
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h2545_F491;
     options_ready = 1'b1;
@@ -505,7 +542,7 @@ module ceq_tb;
     case ({address[11:2], 2'b00})
       NEXT_MODE_ADDRESS: next_mode = data[14:0];
       NEXT_GROUPS_ADDRESS: next_groups = data[10:0];
-      IRQ_ENABLE_ADDRESS: irq_enable = data[1:0];
+      IRQ_ENABLE_ADDRESS: irq_enable = data[2:0];
       default: ;
     endcase
   endfunction
@@ -534,9 +571,18 @@ module ceq_tb;
         end
       end
       READY_OPEN: begin
-        if (!in_ready) begin
+        if (!in_ready && start_window) begin
+          ready_state = READY_START;
+          start_fall_cycle = cycle;
+        end else if (!in_ready) begin
           if (tracker_valid || !last_transfer) fail("in_ready fell outside a group close");
           ready_state = READY_HELD;
+        end
+      end
+      READY_START: begin
+        if (in_ready) begin
+          ready_state = READY_OPEN;
+          start_rise_cycle = cycle;
         end
       end
       READY_CLOSE: begin
@@ -554,6 +600,7 @@ module ceq_tb;
 
     last_transfer = transfer;
     if (transfer) begin
+      transfer_cycle = cycle;
       res_taken++;
       closing = tracker_take();
       if (closing && tracker_valid) begin
@@ -674,6 +721,10 @@ module ceq_tb;
       check_output();
     end
     if (clk_axi) check_axi();
+    if (start_window && start_offer_cycle == 0 && s_axi_awvalid && s_axi_awaddr[11:2] == MBIST_CONTROL_ADDRESS[11:2]) start_offer_cycle = cycle;
+    if (offer_watch && offer_cycle == 0 && in_valid) offer_cycle = cycle;
+    if (irq && !irq_seen) irq_rise_cycle = cycle;
+    irq_seen = irq;
     if (watchdog_cycles != 0 && cycle > int'(watchdog_cycles)) fatal($sformatf("watchdog: no end after %0d cycles", watchdog_cycles));
   end
 
@@ -1004,7 +1055,14 @@ module ceq_tb;
     logic [1:0] response;
     bit completed;
     logic [31:0] mask;
+    logic [31:0] wanted;
     mask = record[31:0];
+    wanted = record[63:32];
+
+    // The cases' ID reads follow the marker behaviour that +version selects,
+    // so the ID's version field is held to the register version instead.
+    if ({record[91:82], 2'b00} == ID_ADDRESS) wanted[15:8] = 8'(id_version);
+
     axi_acquire(PLAYER);
     if (owner_epoch != epoch) begin
       axi_release();
@@ -1019,10 +1077,10 @@ module ceq_tb;
         if (data != '0) fail($sformatf("read of %03h answered SLVERR at a core reset with data %h", record[91:80], data));
       end else begin
         in_flight_normal++;
-        if (response != record[73:72] || (data & mask) != (record[63:32] & mask)) fail($sformatf("read of %03h cut by a core reset returned %h, response %0d", record[91:80], data, response));
+        if (response != record[73:72] || (data & mask) != (wanted & mask)) fail($sformatf("read of %03h cut by a core reset returned %h, response %0d", record[91:80], data, response));
       end
-    end else if (response != record[73:72] || (data & mask) != (record[63:32] & mask)) begin
-      fail($sformatf("read of %03h (%s) returned %h response %0d, expected %h under mask %h, response %0d", record[91:80], register_name(record[91:80]), data, response, record[63:32], mask, record[73:72]));
+    end else if (response != record[73:72] || (data & mask) != (wanted & mask)) begin
+      fail($sformatf("read of %03h (%s) returned %h response %0d, expected %h under mask %h, response %0d", record[91:80], register_name(record[91:80]), data, response, wanted, mask, record[73:72]));
     end
   endtask
 
@@ -1190,6 +1248,9 @@ module ceq_tb;
       epoch++;
       monitor_on = 1'b0;
       rst_core_n = 1'b0;
+      held_status = '0;
+      held_failure = '0;
+      taken_at_last_test = -1;
     end
     if (axi) rst_axi_n = 1'b0;
     #(period_ns * cycles);
@@ -1365,6 +1426,893 @@ module ceq_tb;
     in_valid_next = 1'b0;
   endtask
 
+  // Memory test
+
+  // Macro faults, as the bench models take them from +fault (history bank b
+  // is macro b, delay buffer m is 4 + m, combiner sums m is 6 + m)
+  localparam int MACROS = 8;
+  localparam int COUNTER_WORDS = 1024;
+  localparam int ELEMENTS = 14;
+  localparam int MAX_FAULTS = 8;
+
+  typedef enum int {FAULT_STUCK, FAULT_TRANSITION, FAULT_COUPLING, FAULT_DECODER, FAULT_ADDRESS, FAULT_DATA, FAULT_MASK, FAULT_OUTPUT, FAULT_ENABLE} fault_kind_t;
+
+  // A fault's value is the held value, the transition or trigger (1 rises),
+  // or the address of a decoder fault; its word is the cell's, the
+  // aggressor's, or the word that the decoder fault reaches.
+  typedef struct {
+    int macro;
+    fault_kind_t kind;
+    int word;
+    int bit_number;
+    int value;
+    int victim_word;
+    int victim_bit;
+    int effect;
+  } fault_t;
+
+  // Operations of the test elements
+  typedef enum int {OP_W0, OP_W1, OP_R0, OP_R1, OP_W1_LOW, OP_W1_HIGH, OP_R_LOW, OP_R_HIGH} test_op_t;
+
+  string memory_mode = "";
+  string fault_text = "";
+  real fault_from_ns = 0.0;
+  fault_t faults[$];
+  bit faults_armed = 1'b0;
+
+  // Expected contents of every macro, bit by bit known or not
+  logic [63:0] array_value[MACROS][COUNTER_WORDS];
+  logic [63:0] array_known[MACROS][COUNTER_WORDS];
+  logic [63:0] output_value[MACROS];
+  logic [63:0] output_known[MACROS];
+  int taken_at_last_test = -1;
+
+  // Results that the registers hold, and the start latency seen
+  logic [31:0] held_status = '0;
+  logic [31:0] held_failure = '0;
+  int start_latency = -1;
+  int tests_run = 0;
+  int tests_failed = 0;
+
+  function automatic int macro_words(int macro);
+    if (macro < 4) return 256;
+    if (macro < 6) return 1024;
+    return 512;
+  endfunction
+
+  function automatic int macro_width(int macro);
+    return (macro < 4) ? 48 : 64;
+  endfunction
+
+  function automatic int macro_address_bits(int macro);
+    if (macro < 4) return 8;
+    if (macro < 6) return 10;
+    return 9;
+  endfunction
+
+  function automatic logic [63:0] width_mask(int macro);
+    return (macro < 4) ? 64'h0000_FFFF_FFFF_FFFF : '1;
+  endfunction
+
+  // Fault plusargs
+
+  function automatic void split_text(string text, byte separator, ref string parts[$]);
+    int start;
+    parts.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == separator) begin
+        parts.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit number_text(string text);
+    if (text.len() == 0) return 1'b0;
+    for (int index = 0; index < text.len(); index++) begin
+      if (text[index] < "0" || text[index] > "9") return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int direction_value(string text);
+    if (text == "rise") return 1;
+    if (text == "fall") return 0;
+    return -1;
+  endfunction
+
+  function automatic void read_faults();
+    string entries[$];
+    string fields[$];
+    fault_t fault;
+    int words;
+    int width;
+    bit bad;
+
+    if (!$value$plusargs("fault=%s", fault_text)) return;
+    if (!$value$plusargs("fault_from_ns=%f", fault_from_ns)) fault_from_ns = 0.0;
+    split_text(fault_text, ",", entries);
+    foreach (entries[entry]) begin
+      split_text(entries[entry], ":", fields);
+      bad = (fields.size() < 4) || !number_text(fields[0]) || fields[0].atoi() >= MACROS;
+      if (bad) fatal($sformatf("fault entry '%s' names no macro 0 to 7", entries[entry]));
+      fault.macro = fields[0].atoi();
+      fault.word = 0;
+      fault.bit_number = 0;
+      fault.value = 0;
+      fault.victim_word = 0;
+      fault.victim_bit = 0;
+      fault.effect = 0;
+      words = macro_words(fault.macro);
+      width = macro_width(fault.macro);
+      case (fields[1])
+        "stuck", "transition": begin
+          fault.kind = (fields[1] == "stuck") ? FAULT_STUCK : FAULT_TRANSITION;
+          bad = fields.size() != 5 || !number_text(fields[2]) || !number_text(fields[3]);
+          fault.word = fields[2].atoi();
+          fault.bit_number = fields[3].atoi();
+          fault.value = (fault.kind == FAULT_STUCK) ? (number_text(fields[4]) ? fields[4].atoi() : -1) : direction_value(fields[4]);
+          bad = bad || fault.word >= words || fault.bit_number >= width || fault.value < 0 || fault.value > 1;
+        end
+        "coupling": begin
+          fault.kind = FAULT_COUPLING;
+          bad = fields.size() != 8 || !number_text(fields[2]) || !number_text(fields[3]) || !number_text(fields[4]) || !number_text(fields[5]);
+          fault.word = fields[2].atoi();
+          fault.bit_number = fields[3].atoi();
+          fault.victim_word = fields[4].atoi();
+          fault.victim_bit = fields[5].atoi();
+          fault.value = direction_value(fields[6]);
+          fault.effect = (fields[7] == "invert") ? 2 : (fields[7] == "1") ? 1 : (fields[7] == "0") ? 0 : -1;
+          bad = bad || fault.word >= words || fault.victim_word >= words || fault.word == fault.victim_word;
+          bad = bad || fault.bit_number >= width || fault.victim_bit >= width || fault.value < 0 || fault.effect < 0;
+        end
+        "decoder": begin
+          fault.kind = FAULT_DECODER;
+          bad = fields.size() != 4 || !number_text(fields[2]) || !number_text(fields[3]);
+          fault.value = fields[2].atoi();
+          fault.word = fields[3].atoi();
+          bad = bad || fault.value >= words || fault.word >= words || fault.value == fault.word;
+        end
+        "address", "data", "mask", "output": begin
+          fault.kind = (fields[1] == "address") ? FAULT_ADDRESS : (fields[1] == "data") ? FAULT_DATA : (fields[1] == "mask") ? FAULT_MASK : FAULT_OUTPUT;
+          bad = fields.size() != 4 || !number_text(fields[2]) || !number_text(fields[3]);
+          fault.bit_number = fields[2].atoi();
+          fault.value = fields[3].atoi();
+          bad = bad || fault.value > 1 || fault.bit_number >= ((fault.kind == FAULT_ADDRESS) ? macro_address_bits(fault.macro) : width);
+        end
+        "enable": begin
+          // Only a write enable held low leaves the outcome to the
+          // specification: the others depend on what the pins carry in
+          // cycles where the macro is idle.
+          fault.kind = FAULT_ENABLE;
+          bad = fields.size() != 4 || fields[2] != "wen" || fields[3] != "0";
+          fault.bit_number = 1;
+        end
+        default: bad = 1'b1;
+      endcase
+      if (bad) fatal($sformatf("fault entry '%s' is malformed, does not fit its macro, or has no predicted outcome", entries[entry]));
+      faults.push_back(fault);
+    end
+    if (faults.size() > MAX_FAULTS) fatal($sformatf("%0d faults given, the bench takes at most %0d", faults.size(), MAX_FAULTS));
+  endfunction
+
+  // Expected array behaviour with the faults. Bits are known or unknown, so
+  // that a fault whose outcome rests on power-up contents is found out.
+
+  function automatic void forget_arrays();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int word = 0; word < COUNTER_WORDS; word++) begin
+        array_value[macro][word] = '0;
+        array_known[macro][word] = '0;
+      end
+      output_value[macro] = '0;
+      output_known[macro] = '0;
+    end
+  endfunction
+
+  function automatic bit fault_here(int index, int macro, fault_kind_t kind);
+    return faults_armed && faults[index].macro == macro && faults[index].kind == kind;
+  endfunction
+
+  function automatic logic [63:0] held_pins(int macro, fault_kind_t kind, logic [63:0] pins);
+    foreach (faults[index]) if (fault_here(index, macro, kind)) pins[faults[index].bit_number] = faults[index].value[0];
+    return pins;
+  endfunction
+
+  function automatic logic [63:0] held_pin_mask(int macro, fault_kind_t kind);
+    logic [63:0] held;
+    held = '0;
+    foreach (faults[index]) if (fault_here(index, macro, kind)) held[faults[index].bit_number] = 1'b1;
+    return held;
+  endfunction
+
+  function automatic int decoded_word(int macro, int address);
+    logic [63:0] pins;
+    int word;
+    pins = held_pins(macro, FAULT_ADDRESS, 64'(address));
+    word = int'(pins[9:0]) % macro_words(macro);
+    foreach (faults[index]) if (fault_here(index, macro, FAULT_DECODER) && word == faults[index].value) word = faults[index].word;
+    return word;
+  endfunction
+
+  function automatic void simulate_write(int macro, int address, logic [63:0] data, logic [63:0] mask);
+    int word;
+    int position;
+    logic [63:0] old_value;
+    logic [63:0] old_known;
+    logic [63:0] new_value;
+    logic [63:0] new_known;
+    logic [63:0] victim_value;
+    logic [63:0] victim_known;
+    logic target;
+    bit certain;
+
+    foreach (faults[index]) if (fault_here(index, macro, FAULT_ENABLE)) return;
+    data = held_pins(macro, FAULT_DATA, data);
+    mask = held_pins(macro, FAULT_MASK, mask) & width_mask(macro);
+    word = decoded_word(macro, address);
+    old_value = array_value[macro][word];
+    old_known = array_known[macro][word];
+    new_value = (old_value & ~mask) | (data & mask);
+    new_known = old_known | mask;
+
+    // Cells of the written word
+    foreach (faults[index]) begin
+      if (!faults_armed || faults[index].macro != macro || faults[index].word != word) continue;
+      position = faults[index].bit_number;
+      target = faults[index].value[0];
+      if (faults[index].kind == FAULT_STUCK) begin
+        new_value[position] = target;
+        new_known[position] = 1'b1;
+      end else if (faults[index].kind == FAULT_TRANSITION && new_known[position] && new_value[position] == target) begin
+        if (old_known[position] && old_value[position] != target) new_value[position] = !target;
+        else if (!old_known[position]) new_known[position] = 1'b0;
+      end
+    end
+
+    // Victims of the aggressor cells in it
+    foreach (faults[index]) begin
+      if (!fault_here(index, macro, FAULT_COUPLING) || faults[index].word != word) continue;
+      position = faults[index].bit_number;
+      target = faults[index].value[0];
+      if (!new_known[position] || new_value[position] != target) continue;
+      if (old_known[position] && old_value[position] == target) continue;
+      certain = old_known[position];
+      victim_value = array_value[macro][faults[index].victim_word];
+      victim_known = array_known[macro][faults[index].victim_word];
+      position = faults[index].victim_bit;
+      if (faults[index].effect == 2) begin
+        if (certain) victim_value[position] = !victim_value[position];
+        else victim_known[position] = 1'b0;
+      end else if (certain) begin
+        victim_value[position] = faults[index].effect[0];
+        victim_known[position] = 1'b1;
+      end else if (!(victim_known[position] && victim_value[position] == faults[index].effect[0])) begin
+        victim_known[position] = 1'b0;
+      end
+      array_value[macro][faults[index].victim_word] = victim_value;
+      array_known[macro][faults[index].victim_word] = victim_known;
+    end
+
+    array_value[macro][word] = new_value;
+    array_known[macro][word] = new_known;
+  endfunction
+
+  function automatic void simulate_read(int macro, int address, output logic [63:0] value, output logic [63:0] known);
+    int word;
+    logic [63:0] held;
+    word = decoded_word(macro, address);
+    value = array_value[macro][word];
+    known = array_known[macro][word];
+    foreach (faults[index]) begin
+      if (fault_here(index, macro, FAULT_STUCK) && faults[index].word == word) begin
+        value[faults[index].bit_number] = faults[index].value[0];
+        known[faults[index].bit_number] = 1'b1;
+      end
+    end
+    held = held_pin_mask(macro, FAULT_OUTPUT);
+    value = held_pins(macro, FAULT_OUTPUT, value);
+    known = known | held;
+    output_value[macro] = value;
+    output_known[macro] = known;
+  endfunction
+
+  function automatic int element_operations(int element, output test_op_t operations[3]);
+    case (element % 6)
+      0: operations[0] = OP_W0;
+      1, 3: begin
+        operations[0] = OP_R0;
+        operations[1] = OP_W1;
+      end
+      2, 4: begin
+        operations[0] = OP_R1;
+        operations[1] = OP_W0;
+      end
+      default: operations[0] = OP_R0;
+    endcase
+    if (element == 12 || element == 13) begin
+      operations[0] = OP_W0;
+      operations[1] = (element == 12) ? OP_W1_LOW : OP_W1_HIGH;
+      operations[2] = (element == 12) ? OP_R_LOW : OP_R_HIGH;
+      return 3;
+    end
+    return (element % 6 == 0 || element % 6 == 5) ? 1 : 2;
+  endfunction
+
+  // Runs the test over the expected arrays, in the order of its compare
+  // cycles, and gives MACRO_FAIL and MBIST_FAILURE. Decided is 0 when some
+  // compare before a macro's first mismatch rests on unknown bits.
+  function automatic void simulate_test(output logic [7:0] fail_bits, output logic [31:0] failure, output bit decided);
+    test_op_t operations[3];
+    int count;
+    int address;
+    bit down;
+    logic [63:0] background;
+    logic [63:0] wanted;
+    logic [63:0] value;
+    logic [63:0] known;
+    logic [63:0] full;
+    bit open_question[MACROS];
+
+    fail_bits = '0;
+    failure = '0;
+    decided = 1'b1;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      open_question[macro] = 1'b0;
+      output_known[macro] = '0;
+    end
+
+    for (int element = 0; element < ELEMENTS; element++) begin
+      count = element_operations(element, operations);
+      down = (element % 6 == 3 || element % 6 == 4) && element < 12;
+      for (int step = 0; step < COUNTER_WORDS; step++) begin
+        address = down ? COUNTER_WORDS - 1 - step : step;
+        background = (element >= 6 && element < 12 && (address[0] ^ address[2])) ? '1 : '0;
+        for (int operation = 0; operation < count; operation++) begin
+          for (int macro = 0; macro < MACROS; macro++) begin
+            if (address >= macro_words(macro)) continue;
+            if (element >= 12 && (macro < 4 || macro > 5)) continue;
+            full = width_mask(macro);
+            case (operations[operation])
+              OP_W0: simulate_write(macro, address, background, full);
+              OP_W1: simulate_write(macro, address, ~background, full);
+              OP_W1_LOW: simulate_write(macro, address, '1, 64'h0000_0000_FFFF_FFFF);
+              OP_W1_HIGH: simulate_write(macro, address, '1, 64'hFFFF_FFFF_0000_0000);
+              default: begin
+                case (operations[operation])
+                  OP_R0: wanted = background;
+                  OP_R1: wanted = ~background;
+                  OP_R_LOW: wanted = 64'h0000_0000_FFFF_FFFF;
+                  default: wanted = 64'hFFFF_FFFF_0000_0000;
+                endcase
+                simulate_read(macro, address, value, known);
+                if (fail_bits[macro]) continue;
+                if (((value ^ wanted) & known & full) != '0) begin
+                  if (fail_bits == '0) failure = {1'b1, 4'b0, 3'(macro), 3'b0, 5'(element), 6'b0, 10'(address)};
+                  fail_bits[macro] = 1'b1;
+                end else if ((~known & full) != '0) begin
+                  open_question[macro] = 1'b1;
+                end
+              end
+            endcase
+          end
+        end
+      end
+    end
+
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (open_question[macro]) decided = 1'b0;
+    end
+  endfunction
+
+  function automatic string failure_text(logic [31:0] failure);
+    if (!failure[31]) return "none";
+    return $sformatf("macro %0d element %0d address %0d", failure[26:24], failure[20:16], failure[9:0]);
+  endfunction
+
+  // Register access owned by the bench, with the expected response and a
+  // read's expected value under a mask
+  task automatic bench_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] wanted);
+    logic [1:0] response;
+    bit completed;
+    axi_acquire(BENCH);
+    axi_write(address, data, 4'hF, response, completed);
+    axi_release();
+    if (!completed) fail($sformatf("write of %h to %s dropped", data, register_name(address)));
+    else if (response != wanted) fail($sformatf("write of %h to %s answered %0d, expected %0d", data, register_name(address), response, wanted));
+  endtask
+
+  task automatic bench_read(input logic [11:0] address, input logic [31:0] wanted, input logic [31:0] mask, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axi_acquire(BENCH);
+    axi_read(address, data, response, completed);
+    axi_release();
+    if (!completed || response != OKAY) fail($sformatf("read of %s answered %0d", register_name(address), response));
+    else if ((data & mask) != (wanted & mask)) fail($sformatf("%s reads %h, expected %h under mask %h", register_name(address), data, wanted, mask));
+  endtask
+
+  task automatic check_held_results();
+    logic [31:0] data;
+    bench_read(MBIST_STATUS_ADDRESS, held_status, '1, data);
+    bench_read(MBIST_FAILURE_ADDRESS, held_failure, '1, data);
+  endtask
+
+  // START write offered on a clk_axi edge without random delays, so that the
+  // register file takes it a fixed number of cycles after the offer. The
+  // monitor notes in_ready's fall in the cycle after the take, and its rise.
+  task automatic start_write(input bit fresh, output logic [1:0] response, output bit completed);
+    axi_acquire(BENCH);
+    axi_sync();
+    if (fresh) begin
+      start_offer_cycle = 0;
+      start_fall_cycle = 0;
+      start_rise_cycle = 0;
+    end
+    start_window = 1'b1;
+    axi_write_now(MBIST_CONTROL_ADDRESS, 32'h1, 4'hF, 1'b0, response, completed);
+    start_window = 1'b0;
+    axi_release();
+    if (!completed) fail("START write dropped");
+  endtask
+
+  // Start of a test on an idle block. The expected result comes from the
+  // arrays as the bench knows them.
+  task automatic begin_test(output logic [7:0] fail_bits, output logic [31:0] failure, output bit started);
+    logic [1:0] response;
+    bit completed;
+    bit decided;
+    real test_ns;
+
+    started = 1'b0;
+    test_ns = (TEST_CYCLES + 100) * period_ns;
+    faults_armed = faults.size() > 0 && $realtime >= fault_from_ns;
+    if (faults.size() > 0 && $realtime < fault_from_ns && $realtime + test_ns > fault_from_ns) fatal("a fault sets in during a test");
+    if (res_taken != taken_at_last_test) forget_arrays();
+    simulate_test(fail_bits, failure, decided);
+    if (!decided) fatal("the fault set gives no single outcome from unknown array contents");
+
+    start_write(1'b1, response, completed);
+    if (!completed) return;
+    if (response != OKAY) begin
+      fail($sformatf("START on an idle block answered %0d", response));
+      return;
+    end
+    if (start_fall_cycle == 0) fail("in_ready did not fall after an accepted START");
+    else if (start_latency < 0) start_latency = start_fall_cycle - 1 - start_offer_cycle;
+    else if (start_fall_cycle - 1 - start_offer_cycle != start_latency) fail($sformatf("START taken %0d cycles after its offer, earlier %0d", start_fall_cycle - 1 - start_offer_cycle, start_latency));
+    started = 1'b1;
+    held_status = 32'h1;
+    held_failure = '0;
+    tests_run++;
+  endtask
+
+  // Waits for the end of a test, checks its length and irq, and returns 0
+  // when a core reset cut it
+  task automatic wait_test_end(input bit irq_on, input int owner_epoch, output bit ended);
+    int waited;
+    ended = 1'b0;
+    waited = 0;
+    while (start_rise_cycle == 0) begin
+      @(posedge clk_core);
+      if (owner_epoch != epoch) return;
+      waited++;
+      if (waited > TEST_TIMEOUT) fatal($sformatf("memory test not ended %0d cycles after its start", TEST_TIMEOUT));
+    end
+    ended = 1'b1;
+    if (start_rise_cycle - start_fall_cycle != TEST_READY_LOW) fail($sformatf("in_ready low for %0d cycles over a test, expected %0d", start_rise_cycle - start_fall_cycle, TEST_READY_LOW));
+    repeat (IRQ_CYCLES + 1) @(posedge clk_core);
+    if (irq_on && (irq_rise_cycle <= start_rise_cycle || irq_rise_cycle > start_rise_cycle + IRQ_CYCLES)) begin
+      fail($sformatf("irq rose %0d cycles after the edge that ended the test, expected 2 to %0d", irq_rise_cycle - start_rise_cycle + 1, IRQ_CYCLES + 1));
+    end
+    if (!irq_on && irq) fail("irq high at a test's end with IRQ_ENABLE[2] clear");
+  endtask
+
+  // Result registers and TEST_DONE after a test
+  task automatic check_result(input logic [7:0] fail_bits, input logic [31:0] failure, input bit irq_on);
+    logic [31:0] data;
+    held_status = {16'd0, fail_bits, 5'd0, fail_bits != '0, 2'b10};
+    held_failure = failure;
+    taken_at_last_test = res_taken;
+    if (fail_bits != '0) tests_failed++;
+    $display("memory test %0d: MACRO_FAIL %02h, first failure %s", tests_run, fail_bits, failure_text(failure));
+    check_held_results();
+    bench_read(IRQ_STATUS_ADDRESS, 32'h4, 32'h4, data);
+    bench_write(IRQ_STATUS_ADDRESS, 32'h4, OKAY);
+    bench_read(IRQ_STATUS_ADDRESS, 32'h0, 32'h4, data);
+    if (irq_on && irq) fail("irq still high after TEST_DONE was cleared");
+  endtask
+
+  // Accesses while a test runs: what it refuses and what it leaves alone
+  task automatic checks_while_testing();
+    logic [31:0] data;
+    logic [31:0] weight_low;
+    logic [31:0] weight_high;
+    logic [1:0] response;
+    bit completed;
+    int row;
+
+    bench_read(STATUS_ADDRESS, 32'h8, '1, data);
+    bench_read(MBIST_STATUS_ADDRESS, 32'h1, '1, data);
+    bench_read(MBIST_FAILURE_ADDRESS, 32'h0, '1, data);
+    bench_read(MBIST_CONTROL_ADDRESS, 32'h0, '1, data);
+
+    row = random_below(WEIGHT_ROWS);
+    bench_read(WEIGHT_ADDRESS + 12'(8 * row), 32'h0, 32'h0, weight_low);
+    bench_read(WEIGHT_ADDRESS + 12'(8 * row + 4), 32'h0, 32'h0, weight_high);
+    bench_write(WEIGHT_ADDRESS + 12'(8 * row), weight_low ^ 32'h0FFF_0FFF, SLVERR);
+    bench_write(WEIGHT_ADDRESS + 12'(8 * row + 4), weight_high ^ 32'h0FFF_0FFF, SLVERR);
+    bench_read(WEIGHT_ADDRESS + 12'(8 * row), weight_low, '1, data);
+    bench_read(WEIGHT_ADDRESS + 12'(8 * row + 4), weight_high, '1, data);
+    bench_write(NEXT_MODE_ADDRESS, (next_mode == 15'h1201) ? 32'h0000_0110 : 32'h0000_1201, SLVERR);
+    bench_write(NEXT_GROUPS_ADDRESS, 32'(~next_groups), SLVERR);
+    bench_read(NEXT_MODE_ADDRESS, 32'(next_mode), '1, data);
+    bench_read(NEXT_GROUPS_ADDRESS, 32'(next_groups), '1, data);
+
+    bench_write(MBIST_CONTROL_ADDRESS, 32'h0, OKAY);
+    bench_write(IRQ_ENABLE_ADDRESS, 32'(irq_enable), OKAY);
+    start_write(1'b0, response, completed);
+    if (completed && response != SLVERR) fail($sformatf("START while testing answered %0d", response));
+    bench_read(MBIST_STATUS_ADDRESS, 32'h1, 32'h0000_0003, data);
+  endtask
+
+  // One test from an idle block, with irq or polling
+  task automatic memory_test(input bit checks, input bit irq_on);
+    logic [7:0] fail_bits;
+    logic [31:0] failure;
+    logic [31:0] data;
+    bit started;
+    bit ended;
+    logic [2:0] old_enable;
+
+    wait_idle(epoch);
+    old_enable = irq_enable;
+    bench_write(IRQ_ENABLE_ADDRESS, irq_on ? 32'h4 : 32'h0, OKAY);
+    bench_write(IRQ_STATUS_ADDRESS, 32'h7, OKAY);
+    check_held_results();
+    irq_rise_cycle = 0;
+    begin_test(fail_bits, failure, started);
+    if (!started) return;
+    if (checks) checks_while_testing();
+    wait_test_end(irq_on, epoch, ended);
+    if (!ended) return;
+    bench_read(STATUS_ADDRESS, 32'h1, '1, data);
+    check_result(fail_bits, failure, irq_on);
+    bench_write(IRQ_ENABLE_ADDRESS, 32'(old_enable), OKAY);
+  endtask
+
+  // Tests as +fault asks: one with the faults, after a fault-free one when
+  // they set in later
+  task automatic fault_tests(input bit checks);
+    int waited;
+    if (fault_from_ns > 0.0) begin
+      memory_test(checks, 1'b0);
+      waited = 0;
+      while ($realtime < fault_from_ns) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > TEST_TIMEOUT) fatal("fault onset not reached");
+      end
+    end
+    memory_test(checks, seed % 2 == 1);
+  endtask
+
+  // Records of a case up to its first RE; returns that RE's index
+  task automatic play_prelude(input case_t loaded, output int first_re);
+    logic [95:0] record;
+    first_re = -1;
+    for (int index = 0; index < loaded.stimulus_count; index++) begin
+      record = stimulus[loaded.stimulus_first + index];
+      case (record[95:92])
+        OP_RE: begin
+          first_re = index;
+          return;
+        end
+        OP_GAP: idle(int'(record[63:32]), epoch, -1);
+        OP_WRITE: play_write(record, epoch);
+        OP_READ: play_read(record, epoch);
+        OP_WAIT_IDLE: wait_idle(epoch);
+        default: fatal("the case's records before its first RE are not all writes, reads, gaps or waits");
+      endcase
+    end
+    fatal("the case has no RE");
+  endtask
+
+  // A START write meeting a transmission's first RE. The RE is set up to
+  // show on in_valid from the register file's take of the write plus the
+  // given offset; the offset that counts is the one seen at the pins. An RE
+  // taken up to the take opens the transmission, so the start is refused; a
+  // later RE waits for the test, which must pass. The case then runs on and
+  // its output is checked. A second START while the test runs, or one during
+  // the transmission's pass, must be refused.
+  task automatic meet_start(input case_t loaded, input int offset, input bit again, input bit in_pass, input bit final_case, output int seen_offset);
+    logic [7:0] fail_bits;
+    logic [31:0] failure;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] second_response;
+    bit completed;
+    bit second_completed;
+    bit decided;
+    int first_re;
+    int delay;
+    int take;
+    int owner_epoch;
+    string outcome;
+
+    seen_offset = 0;
+    owner_epoch = epoch;
+    play_prelude(loaded, first_re);
+    wait_idle(owner_epoch);
+    faults_armed = faults.size() > 0 && $realtime >= fault_from_ns;
+    if (res_taken != taken_at_last_test) forget_arrays();
+    simulate_test(fail_bits, failure, decided);
+    if (!decided) fatal("the fault set gives no single outcome from unknown array contents");
+    bench_write(IRQ_STATUS_ADDRESS, 32'h7, OKAY);
+
+    // The write goes out on a clk_axi edge, as when its latency was measured
+    delay = start_latency + offset;
+    steady_stream = 1'b1;
+    axi_acquire(BENCH);
+    axi_sync();
+    if (delay < 0 && (-delay) % 2 == 1) @(posedge clk_core);
+    start_offer_cycle = 0;
+    start_fall_cycle = 0;
+    start_rise_cycle = 0;
+    offer_cycle = 0;
+    offer_watch = 1'b1;
+    fork
+      begin
+        if (delay < 0) repeat (-delay) @(posedge clk_core);
+        start_window = 1'b1;
+        axi_write_now(MBIST_CONTROL_ADDRESS, 32'h1, 4'hF, 1'b0, response, completed);
+        start_window = 1'b0;
+        axi_release();
+        if (again && completed && response == OKAY) begin
+          repeat (100 + random_below(2000)) @(posedge clk_core);
+          start_write(1'b0, second_response, second_completed);
+          if (second_completed && second_response != SLVERR) fail($sformatf("START while testing answered %0d", second_response));
+        end
+      end
+      begin
+        if (delay > 0) repeat (delay) @(posedge clk_core);
+        send_re(stimulus[loaded.stimulus_first + first_re][79:32], owner_epoch, -1);
+      end
+    join
+    offer_watch = 1'b0;
+    steady_stream = 1'b0;
+    if (!completed) return;
+
+    repeat (REFUSED_READY_LOW + 2) @(posedge clk_core);
+    if (start_fall_cycle == 0 || start_offer_cycle == 0 || offer_cycle == 0) begin
+      fail($sformatf("START or RE not seen, or in_ready did not fall, at offset %0d", offset));
+      return;
+    end
+    take = start_fall_cycle - 1;
+    seen_offset = offer_cycle - take;
+    if (take - start_offer_cycle != start_latency) fail($sformatf("START taken %0d cycles after its offer, earlier %0d", take - start_offer_cycle, start_latency));
+    if (response != ((seen_offset <= 0) ? SLVERR : OKAY)) fail($sformatf("START with the first RE offered %0d cycles after its take answered %0d", seen_offset, response));
+    if (response == SLVERR) begin
+      if (transfer_cycle != offer_cycle) fail($sformatf("first RE offered %0d cycles after a START's take was taken %0d cycles after it", seen_offset, transfer_cycle - take));
+      if (start_rise_cycle - start_fall_cycle != REFUSED_READY_LOW) fail($sformatf("in_ready low for %0d cycles after a refused START, expected %0d", start_rise_cycle - start_fall_cycle, REFUSED_READY_LOW));
+      check_held_results();
+      bench_read(IRQ_STATUS_ADDRESS, 32'h0, 32'h4, data);
+    end else begin
+      tests_run++;
+      if (transfer_cycle != start_rise_cycle) fail($sformatf("first RE taken %0d cycles after in_ready rose at a test's end", transfer_cycle - start_rise_cycle));
+      if (start_rise_cycle - start_fall_cycle != TEST_READY_LOW) fail($sformatf("in_ready low for %0d cycles over a test, expected %0d", start_rise_cycle - start_fall_cycle, TEST_READY_LOW));
+      check_result(fail_bits, failure, 1'b0);
+    end
+    outcome = (response == SLVERR) ? "SLVERR" : "OKAY";
+    $display("START with the first RE offered %0d cycles after its take: %s, RE taken %0d cycles after the take", seen_offset, outcome, transfer_cycle - take);
+
+    fork
+      play_case(loaded, 1'b0, first_re + 1, final_case);
+      if (in_pass) begin
+        wait (final_output_due || owner_epoch != epoch);
+        repeat (1 + random_below(200)) @(posedge clk_core);
+        start_write(1'b0, second_response, second_completed);
+        if (second_completed && second_response != SLVERR) fail($sformatf("START during a pass answered %0d", second_response));
+        check_held_results();
+      end
+    join
+  endtask
+
+  // START writes meeting a transmission's first RE, from 5 cycles after the
+  // RE's transfer to 5 cycles before it is offered, then a pass and a test
+  // that meet a START
+  localparam int MEET_SPAN = 5;
+
+  task automatic run_memory_meet();
+    int seen_offset;
+    int accepted;
+    bit seen[2 * MEET_SPAN + 3];
+
+    load_case("short", short_case);
+    memory_test(1'b1, 1'b1);
+    accepted = 0;
+    foreach (seen[index]) seen[index] = 1'b0;
+    for (int offset = -MEET_SPAN; offset <= MEET_SPAN; offset++) begin
+      meet_start(short_case, offset, offset == 2, offset == MEET_SPAN, offset == MEET_SPAN, seen_offset);
+      if (seen_offset > 0) accepted++;
+      if (seen_offset >= -MEET_SPAN - 1 && seen_offset <= MEET_SPAN + 1) seen[seen_offset + MEET_SPAN + 1] = 1'b1;
+    end
+    for (int offset = -3; offset <= 3; offset++) begin
+      if (!seen[offset + MEET_SPAN + 1]) fail($sformatf("no START met a first RE offered %0d cycles after its take", offset));
+    end
+    if (tests_run != accepted + 1 || tests_failed != 0) fail($sformatf("%0d tests ran and %0d failed, expected %0d and 0", tests_run, tests_failed, accepted + 1));
+  endtask
+
+  // START writes meeting the first RE of the short case around the take,
+  // after the tests of a case run
+  task automatic meet_phase();
+    int seen_offset;
+    for (int offset = -1; offset <= 1; offset++) begin
+      meet_start(short_case, offset, 1'b0, offset == 1, offset == 1, seen_offset);
+    end
+  endtask
+
+  // Core resets at points through a test, each followed by the recovery of
+  // the reset runs, then an AXI reset during a test, which goes on, and a
+  // last test and the short case
+  task automatic run_memory_reset();
+    int points[6] = '{40, 1500, 9000, 17000, 22000, TEST_CYCLES - 2};
+    logic [7:0] fail_bits;
+    logic [31:0] failure;
+    logic [31:0] data;
+    bit started;
+    bit ended;
+
+    load_case("short", short_case);
+    foreach (points[index]) begin
+      wait_idle(epoch);
+      begin_test(fail_bits, failure, started);
+      if (!started) continue;
+      repeat (points[index] - (cycle - start_fall_cycle) + 1) @(posedge clk_core);
+      reset_and_recover(1'b0, CORE_RESET_CYCLES + random_below(4));
+      check_held_results();
+      bench_read(IRQ_STATUS_ADDRESS, 32'h0, 32'h4, data);
+    end
+
+    wait_idle(epoch);
+    begin_test(fail_bits, failure, started);
+    if (started) begin
+      repeat (5000) @(posedge clk_core);
+      axi_acquire(BENCH);
+      drive_reset_pins(1'b0, 1'b1, 2 * AXI_RESET_CYCLES);
+      axi_release();
+      bench_read(MBIST_STATUS_ADDRESS, 32'h1, '1, data);
+      wait_test_end(1'b0, epoch, ended);
+      if (ended) check_result(fail_bits, failure, 1'b0);
+    end
+
+    memory_test(1'b1, 1'b1);
+    play_case(short_case, 1'b0, 0, 1'b1);
+    if (tests_run != 8 || tests_failed != 0) fail($sformatf("%0d tests ran and %0d failed, expected 8 and 0", tests_run, tests_failed));
+  endtask
+
+  // test_mode raised in element 1 for some cycles, where every macro input
+  // goes back to the functional path. The writes of element 1 that it
+  // covers are lost, so every macro fails in element 2 at the first word
+  // that lost its write. The test goes on to its usual end and a new one
+  // passes.
+  localparam int TEST_MODE_FROM = 1024 + 2 * 100;
+  localparam int TEST_MODE_CYCLES = 40;
+  localparam int TEST_MODE_SLACK = 4;
+
+  task automatic run_memory_test_mode();
+    logic [7:0] fail_bits;
+    logic [31:0] failure;
+    logic [31:0] data;
+    bit started;
+    bit ended;
+    int first_lost;
+
+    if (faults.size() > 0) fatal("the test_mode run takes no faults");
+    load_case("short", short_case);
+    memory_test(1'b0, 1'b0);
+    wait_idle(epoch);
+    begin_test(fail_bits, failure, started);
+    if (!started) return;
+
+    // Test cycle 0 follows the start edge, which ends the cycle after the fall
+    repeat (TEST_MODE_FROM - (cycle - start_fall_cycle - 2)) @(posedge clk_core);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (TEST_MODE_CYCLES) @(negedge clk_core);
+    test_mode = 1'b0;
+    wait_test_end(1'b0, epoch, ended);
+    if (!ended) return;
+
+    first_lost = (TEST_MODE_FROM - 1024) / 2;
+    bench_read(MBIST_STATUS_ADDRESS, 32'h0000_FF06, '1, data);
+    bench_read(MBIST_FAILURE_ADDRESS, 32'h8002_0000, 32'hFFFF_FC00, data);
+    if (data[9:0] + TEST_MODE_SLACK < first_lost || data[9:0] > first_lost + TEST_MODE_SLACK) fail($sformatf("first failure after test_mode at address %0d, expected %0d to %0d", data[9:0], first_lost - TEST_MODE_SLACK, first_lost + TEST_MODE_SLACK));
+    $display("memory test with test_mode from test cycle %0d for %0d cycles: MBIST_STATUS %h, first failure at address %0d", TEST_MODE_FROM, TEST_MODE_CYCLES, 32'h0000_FF06, data[9:0]);
+    bench_write(IRQ_STATUS_ADDRESS, 32'h4, OKAY);
+    held_status = 32'h0000_FF06;
+    held_failure = data;
+    taken_at_last_test = -1;
+
+    memory_test(1'b0, 1'b1);
+    play_case(short_case, 1'b0, 0, 1'b1);
+    if (tests_failed != 0) fail("a test failed after test_mode fell");
+  endtask
+
+  // Memory-test phase of a case run: the tests that +fault asks for, before
+  // or after the case, with STARTs refused during the short case and its
+  // pass, and the short case after a test
+  task automatic memory_phase(input bit after);
+    logic [1:0] response;
+    bit completed;
+    int owner_epoch;
+    int taken;
+    logic [31:0] data;
+
+    owner_epoch = epoch;
+    load_case("short", short_case);
+    check_held_results();
+    bench_read(MBIST_CONTROL_ADDRESS, 32'h0, '1, data);
+    wait_idle(owner_epoch);
+    bench_write(MBIST_CONTROL_ADDRESS, 32'h0, OKAY);
+    check_held_results();
+    bench_write(IRQ_STATUS_ADDRESS, 32'h7, OKAY);
+
+    // Refused while the short case is open and while its pass runs
+    taken = res_taken;
+    fork
+      play_case(short_case, 1'b0, 0, 1'b0);
+      begin
+        wait (res_taken >= taken + 20 || owner_epoch != epoch);
+        start_write(1'b1, response, completed);
+        if (completed && response != SLVERR) fail($sformatf("START while a transmission is open answered %0d", response));
+        repeat (REFUSED_READY_LOW + 2) @(posedge clk_core);
+        if (start_fall_cycle == 0 || start_rise_cycle - start_fall_cycle != REFUSED_READY_LOW) fail($sformatf("in_ready low for %0d cycles after a refused START, expected %0d", start_rise_cycle - start_fall_cycle, REFUSED_READY_LOW));
+        check_held_results();
+        wait (final_output_due || owner_epoch != epoch);
+        repeat (1 + random_below(300)) @(posedge clk_core);
+        start_write(1'b1, response, completed);
+        if (completed && response != SLVERR) fail($sformatf("START during a pass answered %0d", response));
+        check_held_results();
+      end
+    join
+
+    fault_tests(1'b1);
+    if (after) play_case(short_case, 1'b0, 0, 1'b1);
+  endtask
+
+  // A core reset at a random point of a test, then the tests of the run
+  task automatic memory_reset_phase();
+    logic [7:0] fail_bits;
+    logic [31:0] failure;
+    logic [31:0] data;
+    bit started;
+
+    load_case("short", short_case);
+    wait_idle(epoch);
+    begin_test(fail_bits, failure, started);
+    if (!started) return;
+    repeat (100 + random_below(TEST_CYCLES - 200)) @(posedge clk_core);
+    reset_and_recover(1'b0, CORE_RESET_CYCLES);
+    check_held_results();
+    bench_read(IRQ_STATUS_ADDRESS, 32'h0, 32'h4, data);
+    fault_tests(1'b0);
+    play_case(short_case, 1'b0, 0, 1'b1);
+  endtask
+
+  task automatic run_memory_workload();
+    memory_test(1'b0, 1'b0);
+    case_name = "workload";
+    run_case();
+  endtask
+
+  task automatic run_memory_faults();
+    if (faults.size() == 0) fatal("no +fault given");
+    fault_tests(1'b1);
+    if (tests_failed == 0) fail("no test failed with the faults");
+  endtask
+
   // Runs
 
   task automatic run_case();
@@ -1383,6 +2331,9 @@ module ceq_tb;
     if (test_name == "workload") begin
       if (bursts == 0) fail("no output burst to measure");
       else $display("FIGURE out_re_per_kcycle %0d", lowest_rate);
+    end else if (test_name == "memory_workload") begin
+      $display("output REs per 1000 cycles inside a burst: lowest %0d", lowest_rate);
+      if (bursts == 0 || lowest_rate < 1000) fail("the workload after a test ran below 1000 REs per 1000 cycles");
     end
   endtask
 
@@ -1423,8 +2374,8 @@ module ceq_tb;
   // AXI resets while a case runs, whose output must still match
   task automatic axi_reset_during(input int cycles);
     logic [31:0] data;
-    logic [1:0] old_enable;
-    logic [1:0] new_enable;
+    logic [2:0] old_enable;
+    logic [2:0] new_enable;
     logic [1:0] response;
     bit completed;
     int kind;
@@ -1461,8 +2412,8 @@ module ceq_tb;
       axi_read(IRQ_ENABLE_ADDRESS, data, response, completed);
       if (!completed || response != OKAY) fail($sformatf("first access after an AXI reset answered %0d", response));
       else if (data != 32'(old_enable) && !(kind == 1 && data == 32'(new_enable))) fail($sformatf("IRQ_ENABLE reads %h after an AXI reset, was %h", data, old_enable));
-      irq_enable = data[1:0];
-      if (data[1:0] != old_enable) begin
+      irq_enable = data[2:0];
+      if (data[2:0] != old_enable) begin
         axi_write(IRQ_ENABLE_ADDRESS, 32'(old_enable), 4'hF, response, completed);
         if (!completed || response != OKAY) fail("IRQ_ENABLE restore after an AXI reset failed");
       end
@@ -1605,17 +2556,37 @@ module ceq_tb;
 
   initial begin
     wait (options_ready);
-    $display("run: test %s, case %s, period %0.3f ns, seed %0d, version %0d", test_name, case_name, period_ns, seed, version);
+    $display("run: test %s, case %s, period %0.3f ns, seed %0d, version %0d, ID version %0d", test_name, case_name, period_ns, seed, version, id_version);
     if (version < 1 || version > 2) fatal($sformatf("+version=%0d, the bench knows versions 1 and 2", version));
+    if (!$value$plusargs("mbist=%s", memory_mode)) memory_mode = "";
+    if (memory_mode != "" && memory_mode != "before" && memory_mode != "test_mode" && memory_mode != "after" && memory_mode != "meet" && memory_mode != "reset") begin
+      fatal($sformatf("+mbist=%s, the bench knows before, test_mode, after, meet and reset", memory_mode));
+    end
+    read_faults();
+    if (faults.size() > 0) $display("faults: %s, from %0.1f ns", fault_text, fault_from_ns);
     if (watchdog_cycles == 0) watchdog_cycles = 1000000;
+    forget_arrays();
     power_up();
+    if (memory_mode == "before") memory_phase(1'b0);
+    if (memory_mode == "test_mode") run_memory_test_mode();
+    if (memory_mode == "before" || memory_mode == "test_mode") bench_write(IRQ_STATUS_ADDRESS, 32'h7, OKAY);
     case (test_name)
       "reset_core": run_reset_mid_traffic(1'b0);
       "reset_both": run_reset_mid_traffic(1'b1);
       "reset_axi": run_reset_axi();
       "reset_sweep": run_reset_sweep();
+      "memory_meet": run_memory_meet();
+      "memory_reset": run_memory_reset();
+      "memory_test_mode": run_memory_test_mode();
+      "memory_workload": run_memory_workload();
+      "memory_faults": run_memory_faults();
       default: run_case();
     endcase
+    if (memory_mode == "after" || memory_mode == "meet") memory_phase(1'b1);
+    if (memory_mode == "meet") meet_phase();
+    if (memory_mode == "reset") memory_reset_phase();
+    if (faults.size() > 0 && tests_failed == 0) fail("the faults failed no test");
+    if (tests_run > 0) $display("memory tests: %0d started, %0d failed as expected", tests_run, tests_failed);
     $display("stream: %0d REs taken, %0d group closes tracked, %0d output bursts checked", res_taken, group_closes, bursts);
     if (in_flight_slverr + in_flight_normal + in_flight_dropped > 0) $display("accesses cut by resets: %0d SLVERR, %0d answered, %0d dropped", in_flight_slverr, in_flight_normal, in_flight_dropped);
     if (core_resets > 0) $display("after %0d core resets: in_ready high by cycle %0d, first access accepted by cycle %0d", core_resets, slowest_in_ready, slowest_axi_accept);
