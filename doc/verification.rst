@@ -71,16 +71,15 @@ MEET is the exception, since its write and its two REs overlap.
 Register versions
 -----------------
 
-The bench expects the register behaviour of ``ID`` version 1, and ``+version=2`` makes it expect version 2, the behaviour of a metal-only change to the register file.
-Version 2 differs in two ways.
-``ID`` reads 2 in [15:8].
-``IRQ_STATUS.MARKER_ERROR`` is set at most once per transmission, by the first malformed RE after reset or after the end of a transmission (the event that sets ``IRQ_STATUS.DONE``), even if software has cleared it since.
+The bench expects the marker rules of version 1, and ``+version=2`` makes it expect those of version 2, the behaviour of the metal-only rehearsal's change to the register file.
+``ID`` reads the release's version in [15:8], which the bench expects from ``+id_version`` (2 by default, the version of release 1.5; 3 for the rehearsal, 1 for releases 1.0 to 1.4), and the cases leave that field out of their ``ID`` reads.
+In version 2 ``IRQ_STATUS.MARKER_ERROR`` is set at most once per transmission, by the first malformed RE after reset or after the end of a transmission (the event that sets ``IRQ_STATUS.DONE``), even if software has cleared it since.
 A malformed RE in the same cycle as that end still sets it if none has set it in that transmission.
 No test shows that last rule, because the first RE of the next transmission is taken only after the end, and the malformed REs of the ending transmission show long before it.
 ``MARKER_ERRORS`` still counts every malformed RE, and the markers case expects the same counts from both versions, its meeting trials included.
 The model follows either version, and the generator builds every case for both.
 Where the two differ, only in what a READ or an IRQ record expects, the case holds the record once for each version, each behind a VERSION record.
-A bench run against a version 2 design needs ``+version=2`` on every entry of the run list, since the reset runs read ``ID`` too.
+A bench run against the rehearsal's design needs ``+version=2 +id_version=3`` on every entry of the run list, since the reset runs read ``ID`` too.
 
 Cases and runs
 ==============
@@ -121,6 +120,93 @@ A copy that does not count a malformed RE while ``marker_reported`` is set fails
 The workload ends with three transmissions of five to eight groups without a hop, whose weight rows interpolate through all four taps, so that passes read four valid taps.
 On the RTL of commit b8ee500 the workload run takes 80,054 cycles and measures 1,000 REs per 1,000 cycles inside its output bursts (sign-off run of the bench, coverage and mutants at that commit).
 
+Memory test
+===========
+
+The memory test is checked by the same bench, from the specification's algorithm, against SRAM models of the bench's own (``tb/models/``), which the sign-off command uses as each macro's model.
+Without a fault they behave as the kit's behavioural models do on the functional port, BIST multiplexer and unknown values included: the main bench's twelve runs pass with them on the RTL of release 1.4, and 200,000 random cycles of each macro type against the kit's model, with the BIST port toggling, showed no difference.
+
+Faults are chosen by plusargs, which each model matches against its own instance path (``bank[b]``, ``buffer[m]``, ``sums[m]``, the same in the RTL and in the netlist), so the bench never reaches into the design.
+``+fault=M:KIND:...`` puts a fault on macro ``M`` (numbered as in *sweetpea-ceq interface*, section Memory test), several separated by commas, and ``+fault_from_ns=T`` turns them on at time ``T``, after a first clean test, for a fault whose outcome rests on what the array held at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - fields after the kind
+     - fault
+   * - ``stuck``
+     - word, bit, value
+     - cell stuck at 0 or 1
+   * - ``transition``
+     - word, bit, ``rise`` or ``fall``
+     - cell that cannot make that transition
+   * - ``coupling``
+     - aggressor word and bit, victim word and bit, transition, ``invert`` or value
+     - a transition written into the aggressor inverts or sets the victim in another word
+   * - ``decoder``
+     - word, other word
+     - both addresses reach one word
+   * - ``address``, ``data``, ``mask``, ``output``
+     - bit, value
+     - ``A_ADDR``, ``A_DIN``, ``A_BM`` or ``A_DOUT`` bit held at the value, as a stuck net in front of the pin (behind it for ``A_DOUT``)
+   * - ``enable``
+     - ``men``, ``wen`` or ``ren``, value
+     - an enable pin held at the value
+
+For every run the bench works out from the algorithm which macros must fail and the first failure (element, word and lowest failing macro), tracking which bits are known, and stops with an error where a fault's outcome would rest on unknown contents, rather than guessing.
+It checks ``MBIST_STATUS`` and ``MBIST_FAILURE`` exactly, the test time of 26,629 cycles from the edge that starts it, ``in_ready`` low for 2 cycles after a refused start and from the start to the end of a test, ``irq`` with ``IRQ_STATUS.TEST_DONE``, the refusals while testing, and after each test the short case bit-exact.
+
+.. list-table:: Main bench, a test phase in every run
+   :header-rows: 1
+
+   * - run
+     - phase and fault
+   * - ``nbiot_group8``
+     - ``test_mode`` raised during a test
+   * - ``hop``
+     - test before the case, history bank 0 word 255 bit 40 stuck at 1 (bits [47:32])
+   * - ``settings``
+     - test after the case, delay buffer 1 word 1,023 bit 63 unable to rise
+   * - ``registers``
+     - test after the case, combiner 0 coupling from word 470 into word 500
+   * - ``markers``
+     - starts meeting first REs, history bank 1 word 230 bit 15 stuck at 0
+   * - ``weights``
+     - test before the case, combiner 1 words 511 and 500 on one word
+   * - ``reset_core``
+     - core reset in mid-test, delay buffer 0 word 1,008 bit 31 stuck at 0
+   * - the other four reset runs
+     - tests after the case: banks 1 and 3 word 255 bit 47 stuck at 1; bank 2 word 220 bit 45 unable to rise; combiners 0 and 1 word 511 bit 63 stuck at 1; delay buffer 0 words 1,020 and 1,023 on one word with a coupling fault in delay buffer 1
+
+Every phase also starts a test while the short case's transmission is open and while its pass runs, and each must answer SLVERR with nothing changed.
+The main bench's faults sit at words that no case uses (the cases use delay-buffer words up to 1,007, combiner words up to 449 and history words up to 151), so its functional checks stand beside them.
+
+.. list-table:: Memory-test bench (``tb/ceq_mbist_tb.sv``, twelve runs)
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``memory_meet``
+     - a start written in each cycle from 5 before to 5 after the transfer of a transmission's first RE, each then a refused start or a clean test, and the transmission bit-exact
+   * - ``memory_reset``
+     - six core resets at points through a test and an AXI reset during one, each followed by a passing test and a bit-exact case
+   * - ``memory_test_mode``
+     - ``test_mode`` raised in element 1: every macro fails (MACRO_FAIL 0xFF) and the first failure is in element 2, then a test passes again
+   * - ``memory_workload``
+     - a test, then the workload bit-exact at 1,000 REs per 1,000 cycles
+   * - ``memory_faults``, eight runs
+     - delay buffer 1 ``A_ADDR[3]`` stuck at 1; combiner 0 ``A_DIN[17]`` stuck at 0; combiner 1 ``A_WEN`` held low; delay buffer 0 mask bit 7 stuck enabled and bit 50 stuck disabled; delay buffer 1 mask bit 45 stuck enabled; delay buffer 1 mask bit 12 stuck disabled; history bank 1 ``A_ADDR[4]`` stuck at 1; history bank 2 ``A_DOUT[44]`` stuck at 1
+
+Every fault class of the work list is on at least one macro, and every macro carries at least one fault; each run's fail bits name only the macros with a fault.
+The RTL also carries two assertions in each collar: no functional access while the collar's select is set, and every macro input on its functional value while ``test_mode`` is 1.
+The ``memory_test_mode`` run makes the second one act, and every run the first.
+The sign-off command runs the memory-test bench only inside its coverage and mutant checks, and not at a release, so the main bench's phases are the ones that bind there.
+
+The memory-test bench found two faults in the first RTL of the test, both fixed in commit 8266918: ``in_ready`` stayed low one cycle too long after a refused start and after a test, and the controller's clock gate closed before the broadcast's active bit fell, so the collar selects never returned to functional after a test.
+From an all-ones start of the RTL the collar assertions fire before the reset has acted; the gate-level runs of the sign-off command hold no assertions.
+The shorts between two data nets of one macro that always carry one value are not covered, since every bit of a word carries the same value in both backgrounds.
+
 Mutant survivors
 ================
 
@@ -129,6 +215,8 @@ The command proved one more mutant of the first draw and three of the second equ
 The bench of release 1.1 gives the same draw and the same verdicts on that RTL, and so does the bench of commit 7184f1c with the meeting trials of the markers case (sign-off run of the design, bench and mutants at that commit).
 The release runs r14, r15 and r16 drew the same 30 and 20 mutants and caught the same, with the same five survivors.
 Each of the five survivors changes nothing that the ports can show, by the reasoning below, so no test of the bench can catch it.
+On the RTL of release 1.5 (commit 8266918) the draw moves with the new modules: the bench catches 29 of 30 over all modules and 16 of 20 in control logic, the memory-test bench included (sign-off run of the design, bench and mutants at commit 70c2c23).
+The control survivors are the first four below, renumbered 93, 102, 103 and 106, and the new one of the first draw is in the collar (29, below).
 The last one still breaks a rule of the specification, and the delay-buffer read check catches it (see *Delay-buffer reads*).
 
 .. list-table::
@@ -149,6 +237,9 @@ The last one still breaks a rule of the specification, and the delay-buffer read
    * - 102
      - pass control's ``build_bank`` follows ``group_bank`` except at a close
      - The group bank changes only at a close, and at that edge the mutant keeps the value that the design loads. The builder samples the build bank at the next edge, with ``build_start``, and otherwise only as a build ends, when its port is idle.
+   * - 29 (release 1.5)
+     - a collar's ``mismatch`` register loses its reset
+     - The collar's clock gate opens during a core reset, and the register then loads ``read_capture && ...`` with ``read_capture`` in reset, which is 0, at the first edge. The controller reads the collars' mismatches only while a test runs, which takes edges after the reset.
    * - 107
      - delay buffer 0's macro enabled in every cycle (``read_hit`` stuck at 1 in its enable)
      - The mutant only adds reads. A skipped RE's word is read again at the same address with no write between, since a write ends the hold, so the output is the same word. A read in an idle cycle changes the macro's output while no RE is in the capture stage. Only the power shows it, and the command does not set it aside, since it also changes reads that are in use.
@@ -259,6 +350,7 @@ The bench runs count line and branch coverage of the RTL, and nothing in the RTL
 On the RTL of commit b8ee500 the bench covers all 782 lines and 299 of the 302 branches (99.0%), against 90% for each.
 On the RTL of commit 7e87fe3 the bench of release 1.2 covers all 793 lines and 307 of the 310 branches (99.0%), with the same three branches left out (sign-off run of the design, bench and coverage on that RTL).
 The bench of commit 7184f1c, with the meeting trials, covers the same lines and branches (sign-off run of the design, bench and coverage at that commit).
+On the RTL of release 1.5 (commit 8266918), with the memory test, the benches cover all 985 lines and 388 of the 389 branches (99.7%), the main bench alone as much (sign-off run of the design, bench and coverage at commit 06ae9d4); only pass control's idle walk state without a start is left, since the reset synchronizer's ``test_mode`` branch is reached by the ``test_mode`` phase and the AXI slave's held request by the test's delayed acknowledge.
 The last ``else`` of the merged-weight loop in pass control, which the three-tap bench of run r05 could not reach, is covered now, since with four taps a tap can lie between the oldest valid tap and the newest, and so is ``close_older`` at its largest value, which the workload's long segments reach.
 
 .. list-table::
