@@ -157,6 +157,15 @@ endif
 	echo "synth $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $@
 
+# Power during a memory test on the final layout, after make signoff: the
+# sign-off command's power check on the test's window (its functional limit
+# does not bind here), and the IR drop and current density scaled from it
+.PHONY: test-power
+test-power:
+	signoff run signoff/ceq_test_power.toml --only power --out build/signoff-test-power > $(REPORT_DIR)/test_power_signoff.log 2>&1 || true
+	python3 scripts/test_power.py --test build/signoff-test-power/report.json --signoff build/signoff/ceq/report.json \
+	  --current $(REPORT_DIR)/current_density.txt --run $(RUN_NAME) --output $(REPORT_DIR)/test_power.txt
+
 # Memory test's cells at synthesis, with the hierarchy kept
 .PHONY: test-cells
 test-cells:

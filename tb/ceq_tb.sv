@@ -1885,6 +1885,7 @@ module `CEQ_BENCH_TOP;
     started = 1'b1;
     held_status = 32'h1;
     held_failure = '0;
+    if (tests_run == 0) $display("FIGURE memory_test_start_ns %0d", int'($realtime));
     tests_run++;
   endtask
 
@@ -1901,6 +1902,7 @@ module `CEQ_BENCH_TOP;
       if (waited > TEST_TIMEOUT) fatal($sformatf("memory test not ended %0d cycles after its start", TEST_TIMEOUT));
     end
     ended = 1'b1;
+    if (tests_run == 1) $display("FIGURE memory_test_end_ns %0d", int'($realtime));
     if (start_rise_cycle - start_fall_cycle != TEST_READY_LOW) fail($sformatf("in_ready low for %0d cycles over a test, expected %0d", start_rise_cycle - start_fall_cycle, TEST_READY_LOW));
     repeat (IRQ_CYCLES + 1) @(posedge clk_core);
     if (irq_on && (irq_rise_cycle <= start_rise_cycle || irq_rise_cycle > start_rise_cycle + IRQ_CYCLES)) begin
