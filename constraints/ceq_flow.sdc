@@ -13,6 +13,13 @@ set_input_delay {*}$core_clock 0.0 [get_ports test_mode]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
+# test_mode also holds the memory test's selects at functional, in front of
+# every SRAM input. Those paths cross the die and have no timing in either
+# sign-off mode, where test_mode is a constant, so repair gets a whole cycle
+# for them rather than the reset pins' bound.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical *.memory.macro] -filter "direction == input && name !~ A_CLK && name !~ A_DLY && name !~ A_BIST*"]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mode] -to $sram_inputs
+
 # Read path margin
 # Each stage from the SRAM reads to out_data must keep 0.5 ns of setup slack
 # after routing, where repair aims at 0.1 ns. The time interpolator's products
