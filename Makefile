@@ -28,7 +28,7 @@ GRT_SETTINGS := MIN_CLOCK_LAYER METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUST
 ROUTE_SETTINGS := ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
 ECO_SETTINGS := ECO_ROUNDS PIN_BUFFER SRAM_LEAD_MIN SRAM_LEAD_MAX SRAM_LEAD_GUARD ECO_DRIVE_REACH CLOCK_TRIM_SPREAD CLOCK_TRIM_ROUNDS CLOCK_TRIM_STEP CLOCK_TRIM_STUB SRAM_CLOCK_BUFFER SRAM_CLOCK_FAST_BUFFER SRAM_CLOCK_SLOW_BUFFER SRAM_CLOCK_SLEW HOLD_CELLS HOLD_MARGIN SETUP_MARGIN MAX_FANOUT FANOUT_BUFFER \
   METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS \
-  ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN CLOCK_RULE CLOCK_RULE_SPACING CLOCK_RULE_LEAVES SI_CLOCK_SHARE
+  ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN CLOCK_RULE CLOCK_RULE_SPACING CLOCK_RULE_LEAVES SI_CLOCK_SHARE TYP_STDCELL_LIB TYP_SRAM_LIBS
 FINAL_SETTINGS := FILL_CELLS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR MAX_REGISTER_LOADS
 GDS_SETTINGS := KLAYOUT_TECH LAYER_MAP STDCELL_GDS SRAM_GDS
 FILL_SETTINGS := FILL_RULES FILL_METAL_SPACE FILL_SPACE FILL_SQUARE_SPACE FILL_EDGE FILL_CLOCK_HALO FILL_CRITICAL_HALO FILL_READ_HALO FILL_CROSS_HALO \
@@ -206,18 +206,21 @@ $(STAMPS)/grt.$(HASH_GRT): | $(STAMPS)/timing.$(HASH_TIMING)
 $(STAMPS)/route.$(HASH_ROUTE): | $(STAMPS)/grt.$(HASH_GRT)
 	$(call openroad_stage,flow/detail_route.tcl,$(BUILD)/5_grt.odb,$(BUILD)/5_route.odb,route,$(HASH_ROUTE))
 
-# The ECO runs ECO_ROUNDS times, each round on the last one's extracted layout
+# The ECO runs ECO_ROUNDS times, each round on the last one's extracted
+# layout. The routed database is extracted again for the first round, since
+# the route stage writes no typical corner.
 $(STAMPS)/eco.$(HASH_ECO): | $(STAMPS)/route.$(HASH_ROUTE)
 	@mkdir -p $(LOGS) $(REPORT_DIR) $(STAMPS)
 	rm -f $(STAMPS)/eco.*
-	start=$$SECONDS; input=$(BUILD)/5_route; \
+	start=$$SECONDS; input=$(BUILD)/5_route; spef=$(BUILD)/5_eco0; \
+	$(call openroad_step,flow/extract_stage.tcl,$$input.odb,,eco0_extract,SPEF_PREFIX=$$spef); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  if [ $$round -eq $(ECO_ROUNDS) ]; then output=$(BUILD)/5_eco; log=eco; else output=$(BUILD)/5_eco$$round; log=eco$$round; fi; \
-	  $(call openroad_step,flow/eco.tcl,$$input.odb,$$output.odb,$$log,ECO_ROUND=$$round ECO_SPEF=$$input); \
+	  $(call openroad_step,flow/eco.tcl,$$input.odb,$$output.odb,$$log,ECO_ROUND=$$round ECO_SPEF=$$spef); \
 	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
 	    $(call openroad_step,flow/extract_stage.tcl,$$output.odb,,$${log}_extract,SPEF_PREFIX=$$output); \
 	  fi; \
-	  input=$$output; \
+	  input=$$output; spef=$$output; \
 	done; \
 	echo "eco $$((SECONDS - start)) s" >> $(REPORT_DIR)/runtime.txt
 	touch $(STAMPS)/eco.$(HASH_ECO)

@@ -889,9 +889,17 @@ The leaf nets take the rule too, since global routing kept every layer under 44%
 Repair under the bound
 ----------------------
 
-The ECO repairs setup and hold at the slow and fast corners under the bound, on each round's extraction with its coupling doubled for late paths and left out for early ones and the clock nets' share applied, after it has balanced the clocks on the nominal extraction.
+The ECO repairs setup and hold at the slow, typical and fast corners under the bound, on each round's extraction with its coupling doubled for late paths and left out for early ones and the clock nets' share applied, after it has balanced the clocks on the nominal extraction.
 Repair against the bound covers the nominal timing too, since the bound's late paths are never faster and its early paths never slower than the nominal ones.
+The typical corner joins the session for this repair alone, with an extraction of its own at the rules' nominal values (``flow/extract_stage.tcl``), because hold under the bound can be closest to its limit there: in run r18, which repaired at the slow and fast corners only, one scan input of the time interpolator read +0.007 ns slow, -0.002 ns typical and 0.000 ns fast.
+
 The repair margins stay those of the nominal repair (0.1 ns setup, 0.05 ns hold), since the bound already holds every neighbour at its worst.
+The hold margin also has to cover what the ECO cannot see.
+In run r18 the rerouting after the last round's repair took the worst hold from +0.050 to +0.035 ns at the fast corner and from +0.052 to +0.049 ns at the slow one, and the fill, which is judged after the ECO, moved hold under the bound by 0.000 to +0.001 ns, so 0.05 ns covers both with room to spare.
+
+The flow SDC gives the clock pins of the time interpolator's products and of the H copies a setup uncertainty of 0.7 ns for repair, and the timer takes a pin's uncertainty in place of its clock's for hold as well.
+Those 373 registers were therefore repaired with no hold uncertainty, and in run r18 they ended exactly at the margin in the flow's session, which is 0.000 ns under the sign-off SDCs' 0.05 ns.
+The ECO sets the clocks' 0.05 ns of hold uncertainty back on those pins before its repair.
 
 Scan
 ====

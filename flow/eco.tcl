@@ -1,7 +1,32 @@
 # Timing and electrical ECO on the routed database
 
 set ::clock_tree_built 1
-source flow/open.tcl
+
+# Session with three corners
+# The repair under the crosstalk bound times the typical corner as well. The
+# wire estimates take only the corners that exist when the session sets its
+# wire models, and with a corner added later setup repair stopped on an
+# assertion in them, so this session is set up here as flow/open.tcl does,
+# with the typical corner beside the slow and fast ones.
+set_thread_count $::env(THREADS)
+define_corners slow fast typ
+foreach corner {slow fast typ} stdcell_lib [list $::env(SLOW_STDCELL_LIB) $::env(FAST_STDCELL_LIB) $::env(TYP_STDCELL_LIB)] \
+  sram_libs [list $::env(SLOW_SRAM_LIBS) $::env(FAST_SRAM_LIBS) $::env(TYP_SRAM_LIBS)] {
+  read_liberty -corner $corner $stdcell_lib
+  foreach lib $sram_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(FLOW_SDC)
+foreach {layer resistance capacitance} $::env(LAYER_RC) {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
 source flow/report.tcl
 source flow/fanout.tcl
 set block [ord::get_db_block]
@@ -9,9 +34,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Parasitics extracted after routing. Extraction in this session would drop
 # the router's patches from the database that we write, so the make rule
-# extracts between the two rounds of this script in a session of its own.
+# extracts before each round of this script in a session of its own.
 read_spef -corner slow $::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF)_fast.spef
+read_spef -corner typ $::env(ECO_SPEF)_typ.spef
 
 # Cells as they stand, to find what the repair changes
 set before {}
@@ -510,15 +536,25 @@ foreach net [$block getNets] {
   }
 }
 close $names
-foreach corner {slow fast} {
+
+# Hold uncertainty of the read-path registers
+# The flow SDC gives their clock pins a setup uncertainty of their own, and a
+# pin's uncertainty replaces its clock's for hold as well, so these 373
+# registers were repaired with no hold uncertainty. In run r18 that left
+# them at exactly the margin in this session and at 0.000 ns fast in the
+# sign-off SDC. We set the clocks' 0.05 ns back on them.
+set read_path_registers [get_cells {u_time_interpolator.product_* h_i_copy* h_q_copy*}]
+set_clock_uncertainty -hold 0.05 [get_pins -of_objects $read_path_registers -filter "name == CLK"]
+
+foreach corner {slow fast typ} {
   set prefix $::env(ECO_SPEF)_$corner
   exec python3 scripts/clock_coupling.py --spef $prefix.spef --late ${prefix}_late.spef --nets $clock_names \
     --share $::env(SI_CLOCK_SHARE) --out-late ${prefix}_bound_late.spef --out-early ${prefix}_bound_early.spef
   read_spef -corner $corner -max ${prefix}_bound_late.spef
   read_spef -corner $corner -min -coupling_reduction_factor 0 ${prefix}_bound_early.spef
 }
-utl::info FLW 122 [format "under the crosstalk bound: setup %.3f ns at the slow corner, hold %.3f ns slow and %.3f ns fast" \
-  [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+utl::info FLW 122 [format "under the crosstalk bound: setup %.3f ns at the slow corner, hold %.3f ns slow, %.3f ns typical and %.3f ns fast" \
+  [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner typ -min] [worst_slack -corner fast -min]]
 
 # Repair with routed parasitics
 # repair_design is left out here. The nets that it splits get no parasitics
@@ -529,8 +565,8 @@ unset_dont_use $::env(HOLD_CELLS)
 split_macro_fanout $::env(MAX_FANOUT) $::env(FANOUT_BUFFER)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning
-utl::info FLW 123 [format "after repair under the bound: setup %.3f ns at the slow corner, hold %.3f ns slow and %.3f ns fast" \
-  [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+utl::info FLW 123 [format "after repair under the bound: setup %.3f ns at the slow corner, hold %.3f ns slow, %.3f ns typical and %.3f ns fast" \
+  [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner typ -min] [worst_slack -corner fast -min]]
 
 # Gates that diodes did not relieve
 # The route's diodes join a net wherever the router reaches it, which need

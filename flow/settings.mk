@@ -10,6 +10,9 @@ SLOW_STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SLOW_SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 FAST_SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+# The typical corner is read only by the ECO's repair under the crosstalk bound
+TYP_STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 THREADS := 8
 FLOW_SDC := constraints/ceq_flow.sdc
 # Layer, kohm/um and pF/um of each routing layer for the wire estimates
@@ -181,6 +184,11 @@ CLOCK_RULE_LEAVES := 1
 
 # Timing repair on the tree
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# The ECO repairs hold under the crosstalk bound with the same margin. In
+# run r18 the rerouting after its last repair took the worst hold from
+# +0.050 to +0.035 ns at the fast corner and from +0.052 to +0.049 ns at
+# the slow one, and the fill moved hold under the bound by 0.000 to
+# +0.001 ns, so 0.05 ns covers both.
 HOLD_MARGIN := 0.05
 
 # Global route
