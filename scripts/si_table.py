@@ -5,7 +5,8 @@ and under the bound with the fill as grounded metal.
 Reads the figure files that scripts/fill_bound.tcl wrote ("corner mode
 figure value" lines). A target is judged on the sign-off run's own figure
 (report.json) plus the difference between the bound with the fill and the
-nominal timing of the same layout, both from the flow's extraction. Every
+nominal timing of the same layout, both from the flow's extraction, and the
+flow's own figure under the bound with the fill must meet it as well. Every
 judged figure must be present in all four inputs: a missing one fails.
 """
 
@@ -46,7 +47,7 @@ def main():
     print("# early paths without coupling, and a share of each clock net's capacitance taken as")
     print("# coupling, from the flow's extraction of the final database; scripts/fill_bound.tcl.")
     print("# A target is judged on the sign-off figure plus the effect of the bound with the fill")
-    print("# as grounded metal.")
+    print("# as grounded metal, and the flow's own figure under the bound with the fill must meet it too.")
     print(f"{'corner':6s} {'mode':6s} {'figure':9s} {'nominal':>8s} {'bound':>8s} {'+fill':>8s} {'effect':>8s} "
           f"{'sign-off':>8s} {'judged':>8s}  target")
     passed = failed = 0
@@ -63,11 +64,12 @@ def main():
             continue
         effect = bound_fill[key] - nominal[key]
         value = signed[figure] + effect
-        ok = value >= TARGETS[key]
+        ok = value >= TARGETS[key] and bound_fill[key] >= TARGETS[key]
         print(f"{corner:6s} {mode:6s} {name:9s} {nominal[key]:8.3f} {bound[key]:8.3f} {bound_fill[key]:8.3f} "
               f"{effect:+8.3f} {signed[figure]:8.3f} {value:8.3f}  >= {TARGETS[key]}: {'PASS' if ok else 'FAIL'}")
         if not ok:
-            print(f"FAIL {corner} {mode} {name}: {value:.3f} ns under the bound with the fill, {TARGETS[key]} wanted")
+            print(f"FAIL {corner} {mode} {name}: {value:.3f} ns judged and {bound_fill[key]:.3f} ns in the flow's reading "
+                  f"under the bound with the fill, {TARGETS[key]} wanted")
         passed += ok
         failed += not ok
     print(f"{passed} passed, {failed} failed")
