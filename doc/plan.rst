@@ -663,6 +663,12 @@ Centred below the pair, as first planned, it closed the gap, and the first trial
 Runs r02 to r05 were routed with that island.
 
 The tap adder and the equalizer fill the sub-bands east of the island, the combiner sits between the combiner macros, and the register file under the north pins.
+
+From release 1.5 the memory test's cells are placed beside what they serve.
+Left to itself, the placer pulled the corner macros' collar flops up to 500 um from their pins toward the controller, and the controller 500 um west of the register file (trial r19a).
+After the first global placement the flow therefore moves each corner macro's collar flops into a band 40 um deep along its pin edge, beyond its 20 um keep-out, puts the history banks' collar flops with their bank's read path, and packs the controller's flops into a 160 um square at the centre of the register file's flops, each row filled to half (``flow/test_places.tcl``).
+They stay locked while the second global placement places the rest round them, which puts each collar's selects and compare between its flops and its macro's pins.
+The outline is derived from the synthesized area with the test's cells, at the same 54%.
 The stream enters on the west edge and leaves on the east edge.
 The AXI, interrupt, clock, reset and scan pins are on the north edge between the two north macros, in a fixed order from west to east: the AXI channels and ``irq`` in front of the register file, then the clocks, where both trees start, the resets and the test pins (*sweetpea-ceq integration notes*, section Outline and pins).
 
