@@ -477,6 +477,7 @@ Every register of the block falls in one of three classes, unit by unit, named a
   They take the core reset, so that a copy starts from its source's state.
 - *Control* registers hold state, counters, flags, settings and addresses.
 
+The history's capture valid, which takes test reads as well from release 1.5, no longer equals the delay buffer's and keeps a register of its own, which synthesis names after the clock-gate enable that it drives (``u_history.capture_gate.enable``).
 The registers of the memory test, in the controller ``u_mbist`` and in the collar inside each SRAM wrapper (listed under the unit that holds the wrapper), are all put with the datapath registers, so that the load limit binds them and the flow copies them like data.
 
 The flow clones every datapath and select register still over 24 loads after global placement, choosing each clone's loads by location and weighting the loads with little slack, and lists every clone against its source.
@@ -506,7 +507,7 @@ The spare flops of the ECO clusters belong to no unit and no class.
    * - ``u_history``
      - ``bank_estimate``, the collars' ``select_copy``, ``data_copy``, ``test_select``, ``test_read``, ``test_mismatch``, ``test_enable``, ``test_write``, ``test_address``, ``expect_low``, ``expect_high``, ``expect_macro_low``, ``expect_macro_high``, ``expect_capture_low``, ``expect_capture_high``, ``read_macro``, ``read_capture``, ``upper``
      - ``read_e0_copy0``, ``read_e0_copy1``
-     - none
+     - ``enable``
    * - ``u_delay_buffer``
      - ``capture``, ``y_data``, the collars' ``select_copy``, ``data_copy``, ``test_select``, ``test_read``, ``test_mismatch``, ``test_enable``, ``test_write``, ``test_address``, ``expect_low``, ``expect_high``, ``expect_macro_low``, ``expect_macro_high``, ``expect_capture_low``, ``expect_capture_high``, ``read_macro``, ``read_capture``, ``test_mask_low``, ``test_mask_high``
      - ``pick_copy0``, ``pick_copy1``

@@ -46,7 +46,7 @@ set register_classes {
       test_address expect_low expect_high expect_macro_low expect_macro_high expect_capture_low
       expect_capture_high read_macro read_capture upper}
     select {read_e0_copy0 read_e0_copy1}
-    control {}
+    control {enable}
   }
   u_delay_buffer {
     datapath {capture y_data

@@ -61,9 +61,10 @@ def main():
         item(False, f"sources: missing {missing}")
         return close()
 
-    # The SRAM models take their plain functional form with FUNCTIONAL
+    # The SRAM models take their plain functional form with FUNCTIONAL. The
+    # collars' assertions are for Verilator, and iverilog cannot compile them.
     binary = work / "fourstate.vvp"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "fourstate_tb", "-o", str(binary),
+    command = ["iverilog", "-g2012", "-gno-assertions", "-DFUNCTIONAL", "-s", "fourstate_tb", "-o", str(binary),
                "tb/fourstate_tb.sv"] + files + models
     result = subprocess.run(command, capture_output=True, text=True)
     (work / "compile.log").write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
