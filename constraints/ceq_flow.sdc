@@ -7,28 +7,19 @@ source constraints/ceq_clocks.sdc
 source constraints/ceq_func_ports.sdc
 source constraints/ceq_resets.sdc
 
-# test_mode switches the reset bypass and is static in every mode, so
+# test_mode only switches the reset bypass and is static in every mode, so
 # we bound it like a reset pin and drop its hold check.
 # test_mode also holds the memory test's selects at functional, in front of
 # every SRAM input. Those paths cross the die and have no timing in either
 # sign-off mode, where test_mode is a constant, so repair gets a whole cycle
-# for them. The reset pins' bound, with the reset tree's margin below, goes
-# only to the registers, since the router's antenna diodes on the long nets
-# would count as its endpoints too.
+# for them. The reset pins' bound goes only to the registers, since the
+# router's antenna diodes on the long nets would count as its endpoints too.
 set sram_inputs [get_pins -of_objects [get_cells -hierarchical *.memory.macro] -filter "direction == input && name !~ A_CLK && name !~ A_DLY && name !~ A_BIST*"]
 set_input_delay {*}$core_clock 0.0 [get_ports test_mode]
 set flops [get_cells [all_registers] -filter "ref_name !~ RM_IHPSG13_*"]
-set_max_delay 4.5 -ignore_clock_latency -from [get_ports test_mode] -to $flops
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports test_mode] -to $flops
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mode] -to $sram_inputs
 set_false_path -hold -from [get_ports test_mode]
-
-# Reset tree margin
-# In shift the reset pins' 5 ns bound covers the whole reset tree through the
-# synchronizers' bypass. Under the crosstalk bound that tree lost 0.45 ns in
-# run r19, where the memory test's flops had made it deeper, and the ECO's
-# repair on the routed nets could not win it back. Repair before routing
-# therefore builds it against a bound 0.5 ns tighter, for repair only.
-set_max_delay 4.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 
 # Read path margin
 # Each stage from the SRAM reads to out_data must keep 0.5 ns of setup slack

@@ -259,4 +259,4 @@ ECO_FANIN_DEPTH := 4
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r19b
+RUN_NAME := r19
