@@ -581,7 +581,10 @@ si-bound: fill
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
 	[ $$status = 0 ] || { grep -l ERROR $(SI_BOUND_DIR)/*.log; exit 1; }
-	for name in nominal bound bound_fill; do cat $(SI_BOUND_DIR)/$${name}_*_*.txt > $(SI_BOUND_DIR)/$$name.figures; done
+# Each run's own files, since bound_*_*.txt would take bound_fill's too
+	for name in nominal bound bound_fill; do \
+	  cat $(foreach corner,slow typ fast,$(SI_BOUND_DIR)/$${name}_$(corner)_*.txt) > $(SI_BOUND_DIR)/$$name.figures; \
+	done
 	python3 scripts/coupling_share.py --spef $(SI_BOUND_DIR)/base_typ.spef --nets $(SI_BOUND_DIR)/nets.txt --run $(RUN_NAME) \
 	  > $(REPORT_DIR)/coupling_share.txt
 	cat $(REPORT_DIR)/coupling_share.txt

@@ -704,7 +704,7 @@ A register or gate clock pin over 250 um from its driver gets a leaf buffer besi
 The SRAM clock pins are taken off the tree while it is built and then hung on an earlier node through a chain of buffers, so that they are clocked 0.3 to 0.5 ns ahead of the mean register arrival at the slow corner.
 Routing moves each lead by up to about 0.35 ns, so the ECO on the routed database measures the leads again on extracted parasitics and, for a lead outside the window less 0.04 ns, aims at 0.4 ns.
 A lead that is too short first gets larger chain buffers, whose effect the timer measures exactly since the wires stay, and then loses stages, and a lead that is too long first gets back the smaller size on buffers that an earlier round enlarged and then gains stages, each as many as the chain's own stage delays say.
-The ECO runs twice, the second time on the first one's extracted layout and without the 0.04 ns band, because a removed stage leaves its wire to the stages that stay and so removes less delay than its own (delay buffer 0 came to 0.280 ns in run r12 where 0.388 ns was expected).
+The ECO runs in rounds, each on the last one's extracted layout, because a removed stage leaves its wire to the stages that stay and so removes less delay than its own (delay buffer 0 came to 0.280 ns in run r12 where 0.388 ns was expected).
 It always keeps the buffer by the pin, whose short wire holds the pin's slew.
 The global router takes the clock nets on Metal4 and Metal5, whose resistance the tree was built for, at twice the least spacing (section Crosstalk); the detailed router still puts about a third of their length on Metal3 and a seventh on Metal2 (run r18, ``make clock-spacing``).
 The tree builder takes ``sg13g2_buf_8`` for roots, trunks and balancing chains, with a buffer every 200 um, and ``sg13g2_buf_4`` for sink clusters, register drivers and the trim, since eight registers and a 50 um cluster are 30 to 45 fF and the root buffer would otherwise land at every leaf branch point (release 1.0 had 381 ``buf_16`` in its tree).
@@ -898,11 +898,52 @@ Repair under the bound
 
 The ECO repairs setup and hold at the slow, typical and fast corners under the bound, on each round's extraction with its coupling doubled for late paths and left out for early ones and the clock nets' share applied, after it has balanced the clocks on the nominal extraction.
 Repair against the bound covers the nominal timing too, since the bound's late paths are never faster and its early paths never slower than the nominal ones.
-The typical corner joins the session for this repair alone, with an extraction of its own at the rules' nominal values (``flow/extract_stage.tcl``), because hold under the bound can be closest to its limit there: in run r18, which repaired at the slow and fast corners only, one scan input of the time interpolator read +0.007 ns slow, -0.002 ns typical and 0.000 ns fast.
+The ECO's session holds the typical corner beside the slow and fast ones, with an extraction of its own at the rules' nominal values (``flow/extract_stage.tcl``), because hold under the bound can be closest to its limit there: in run r18, which repaired at the slow and fast corners only, one scan input of the time interpolator read +0.007 ns slow, -0.002 ns typical and 0.000 ns fast.
 
 The repair margins stay those of the nominal repair (0.1 ns setup, 0.05 ns hold), since the bound already holds every neighbour at its worst.
-The hold margin also has to cover what the ECO cannot see.
-In run r18 the rerouting after the last round's repair took the worst hold from +0.050 to +0.035 ns at the fast corner and from +0.052 to +0.049 ns at the slow one, and the fill, which is judged after the ECO, moved hold under the bound by 0.000 to +0.001 ns, so 0.05 ns covers both with room to spare.
+The hold margin also has to cover what the ECO cannot see, which is the rerouting after its last repair and the fill, judged after the ECO.
+A clock net that the last round's trim adds is timed on estimates, without the bound's doubled coupling and clock share, until it is routed and extracted for ``make si-bound``.
+
+.. list-table:: Worst hold under the bound after the last round's repair and on the final layout, flow timing
+   :header-rows: 1
+
+   * - build on run r18's routed database
+     - corner
+     - after the repair
+     - final layout
+     - with the fill
+   * - run r18, three rounds
+     - fast
+     - +0.050 ns
+     - +0.035 ns
+     - not measured
+   * - trial r18h, three rounds
+     - fast
+     - +0.050 ns
+     - +0.018 ns
+     - +0.011 ns
+   * - trial r18h, three rounds
+     - typical
+     - +0.050 ns
+     - +0.038 ns
+     - +0.039 ns
+   * - trial r18i, four rounds
+     - fast
+     - +0.050 ns
+     - +0.021 ns
+     - +0.017 ns
+   * - trial r18i, four rounds
+     - typical
+     - +0.052 ns
+     - +0.048 ns
+     - +0.041 ns
+
+The r18 row leaves out the read-path registers, which the flow SDC timed without hold uncertainty (below) and which read 0.000 ns on that final layout.
+The largest loss, 0.032 ns from rerouting and 0.007 ns more from the fill, is 0.039 ns, so 0.05 ns covers it.
+
+No round checks the rerouting of the last one.
+In trial r18h, with three rounds, the third round's SRAM chain stage and trim buffer beside the net into history bank 0's ``A_DIN[31]`` took that net from 47 to 64 fF, and the pin's slew at the slow corner came to 0.612 ns against the 0.595 ns that sign-off allows.
+In trial r18i a fourth round's pin check buffered that pin, while the round changed 119 nets where the third had changed 200 (*Trials r18h and r18i: hold under the crosstalk bound at every corner*). Run r19, the release run of 1.5, still ran three rounds, and its sign-off ``electrical`` check passed; four rounds are the setting after it.
 
 The flow SDC gives the clock pins of the time interpolator's products and of the H copies a setup uncertainty of 0.7 ns for repair, and the timer takes a pin's uncertainty in place of its clock's for hold as well.
 Those 373 registers were therefore repaired with no hold uncertainty, and in run r18 they ended exactly at the margin in the flow's session, which is 0.000 ns under the sign-off SDCs' 0.05 ns.

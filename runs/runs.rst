@@ -452,3 +452,25 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,900
      - 59.6%
      - :doc:`r18_release` (section Metal-only rehearsal)
+   * - r18h, trial of the repair under the bound at the typical corner, on a copy of run r18's build
+     - 3cd2522 (RTL), flow of its record, three ECO rounds
+     - ECO, GDS, fill, sign-off timing checks, crosstalk bound
+     - +1.137, +0.544 in ``shift`` (sign-off); +0.046 and +0.014 under the crosstalk bound with the fill
+     - 0 (sign-off)
+     - +0.115 at the fast corner (sign-off), +0.011 under the crosstalk bound with the fill (flow timing); sign-off ``electrical`` failed on one SRAM pin's slew
+     - not run again (global route is run r18's)
+     - 0 router markers
+     - 36,947
+     - 59.6%
+     - :doc:`r18h_typical_hold`
+   * - r18i, the same with four ECO rounds
+     - 3cd2522 (RTL), flow of its record
+     - ECO, GDS, fill, sign-off timing checks, crosstalk bound, own checks ``latency``, ``loads``, ``clocks`` and ``fill``
+     - +1.136, +0.552 in ``shift`` (sign-off); +0.178 and +0.091 under the crosstalk bound with the fill
+     - 0 (sign-off)
+     - +0.093 at the fast corner (sign-off), +0.017 under the crosstalk bound with the fill (flow timing), +0.027 judged
+     - not run again (global route is run r18's)
+     - 0 router markers
+     - 36,965
+     - 59.6%
+     - :doc:`r18h_typical_hold`
