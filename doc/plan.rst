@@ -1080,8 +1080,8 @@ The broadcast is registered at the controller and again in each collar, so the w
 In functional use the clock gates keep the controller and the collars still, and every collar flop rests at 0.
 During a test every macro is accessed on every cycle, which draws about 52 mW in the SRAMs (*sweetpea-ceq integration notes*, section Memory test, gives the figure of a bench run of the test).
 
-At synthesis the controller and the eight collars take 2,645 cells and 38,601 um2, against a budget of 3,000 cells and 50,000 um2 (``make test-cells``, which synthesizes the block with the flow's recipe and the hierarchy kept); the start logic in the register file and the capture enables in the units are not in that count.
-The flat synthesis grows from 27,818 cells and 1,499,260 um2 with the macros (release 1.4) to 29,843 cells and 1,534,668 um2.
+At synthesis the controller and the eight collars take 2,719 cells and 40,727 um2 (controller 435 cells, a history collar 289, a delay-buffer collar 246, a combiner collar 318), against a budget of 3,000 cells and 50,000 um2 (``make test-cells`` in run r19, which synthesizes the block with the flow's recipe and the hierarchy kept); the start logic in the register file and the capture enables in the units are not in that count.
+The flat synthesis grows from 27,810 cells (release 1.4) to 29,975 (run r19), by the sign-off command's count.
 
 RTL freeze
 ==========

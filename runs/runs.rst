@@ -474,3 +474,36 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 36,965
      - 59.6%
      - :doc:`r18h_typical_hold`
+   * - r19a, trial of the memory test's RTL in the working checkout
+     - 5147873 to 3281eec
+     - global route, then detailed route, ECO started on the RTL of 8266918 and stopped
+     - -0.468 (global route), -0.238 (routed, flow SDC)
+     - -47.8 (global route)
+     - +0.029 (-0.016), routed
+     - 0
+     - 0 router markers
+     - 38,551 (global route)
+     - 59.3% (global route)
+     - :doc:`r19_release` (section Trials)
+   * - r19, release 1.5
+     - 095daee
+     - sign-off with ``--record``, crosstalk bound, own checks, release sign-off
+     - +1.502, +0.094 in ``shift`` (sign-off); +0.001 and -0.452 under the crosstalk bound with the fill (flow timing)
+     - 0 (sign-off)
+     - +0.092 at the fast corner (sign-off), +0.033 under the crosstalk bound with the fill
+     - 0
+     - 0 on the filled GDS (kit deck with extra rules), 0 router markers
+     - 40,395
+     - 60.5%
+     - :doc:`r19_release`
+   * - r19b, reset tree margin of 0.5 ns for repair
+     - 178c7d0
+     - global route, stopped by the router (GRT-0183)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - :doc:`r19_release` (section Shift setup)
