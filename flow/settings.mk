@@ -220,14 +220,15 @@ FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g
 # Space from a metal filler shape to the layer's drawn shapes (the kit's
 # least is 0.42): Metal1 and Metal2 need the fill nearest to their wiring to
 # reach the kit's 35%, Metal2 at the least since run r18's clock rule and
-# repair left it at 34.88% with 0.5; the layers above have room to keep it
-# further away
-FILL_METAL_SPACE := Metal1:0.5 Metal2:0.42 Metal3:1.2 Metal4:1.5 Metal5:1.5 TopMetal1:3.0
+# repair left it at 34.88% with 0.5. Metal3 to Metal5 had room to keep it
+# further away until run r19, whose larger keep-outs left all three under
+# 35%, so they take 0.6 now.
+FILL_METAL_SPACE := Metal1:0.5 Metal2:0.42 Metal3:0.6 Metal4:0.6 Metal5:0.6 TopMetal1:3.0
 # Space between filler shapes, and between the largest of each layer: the
 # layers with more room than they need stand them further apart, which
 # keeps them under the kit's maxima and adds less capacitance to the wires
 FILL_SPACE := 0.6
-FILL_SQUARE_SPACE := Metal1:0.6 Metal2:0.6 Metal3:0.6 Metal4:1.2 Metal5:3.0 TopMetal1:5.0
+FILL_SQUARE_SPACE := Metal1:0.6 Metal2:0.6 Metal3:0.6 Metal4:0.6 Metal5:1.2 TopMetal1:5.0
 # Filler shapes keep this far inside the die edge
 FILL_EDGE := 2.0
 # Critical nets: a driver's setup slack within this of its mode's worst
@@ -236,9 +237,11 @@ FILL_SLACK_WINDOW := 0.5
 # clock and critical wires on the layers above and below. Critical wires
 # take 1 um: the repair under the crosstalk bound brought 1,957 nets into
 # the slack window where there had been 604, and at 2 um their halos took
-# Metal2 under the kit's 35%.
-FILL_CLOCK_HALO := 2.0
-FILL_CRITICAL_HALO := 1.0
+# Metal2 under the kit's 35%. In run r19 the memory test's wiring and 2,204
+# critical nets left Metal2 under 35% again, so critical wires take 0.5 um
+# and clock wires, already at twice the least spacing, 1 um.
+FILL_CLOCK_HALO := 1.0
+FILL_CRITICAL_HALO := 0.5
 FILL_READ_HALO := 1.0
 FILL_CROSS_HALO := 0.5
 
