@@ -281,6 +281,10 @@ The test detects, on every word and bit of all eight SRAMs:
 * stuck nets and hold cells between the block's logic and every address, enable, write, data and mask-enable input of each SRAM, since the test drives the SRAMs through their functional inputs;
 * faults on each SRAM's read data up to the capture registers that the block uses, bits [47:32] of the history banks included.
 
+During a test every SRAM is accessed in nearly every cycle.
+On the main bench's clean test at the typical corner the block drew 42.41 mW (SRAMs 28.89 mW, clock network 4.92 mW, flops 6.20 mW, other logic 2.41 mW), 1.48 times the 28.76 mW of the functional workload, for the 0.266 ms of the test (``make test-power``, run r19, ``runs/r19_test_power.txt``).
+Scaled from the sign-off run's functional figures by that ratio, and so not analysed at the test's own current map, the static IR drop is about 0.10% on each rail (1.2 mV) and the worst current density about 0.24 of the kit's limit, both well inside their budgets.
+
 It does not cover the SRAMs' BIST ports, which are tied off and unused, retention or data-dependent leakage over time, or the logic behind the capture registers, which the scan chains cover.
 Every bit of a word carries one value in both backgrounds, so a short between two data nets of one SRAM that always carry the same value is not found.
 

@@ -1078,7 +1078,7 @@ The controller and collar flops are scan flops in the existing chains, and ``tes
 The test runs in mode ``func`` at 100 MHz with the same uncertainties, and no timing exception is added.
 The broadcast is registered at the controller and again in each collar, so the wires of up to 1 mm from the controller at the north centre to the corner macros have a whole cycle.
 In functional use the clock gates keep the controller and the collars still, and every collar flop rests at 0.
-During a test every macro is accessed on every cycle, which draws about 52 mW in the SRAMs (*sweetpea-ceq integration notes*, section Memory test, gives the figure of a bench run of the test).
+During a test every macro is accessed in nearly every cycle. The first plan put that at about 52 mW in the SRAMs from the datasheets' typical power per MHz; the sign-off command's power check on a bench run of the test, at the typical corner with the kit's Liberty, gives 28.89 mW in the SRAMs and 42.41 mW for the block (run r19, *sweetpea-ceq integration notes*, section Memory test).
 
 At synthesis the controller and the eight collars take 2,719 cells and 40,727 um2 (controller 435 cells, a history collar 289, a delay-buffer collar 246, a combiner collar 318), against a budget of 3,000 cells and 50,000 um2 (``make test-cells`` in run r19, which synthesizes the block with the flow's recipe and the hierarchy kept); the start logic in the register file and the capture enables in the units are not in that count.
 The flat synthesis grows from 27,810 cells (release 1.4) to 29,975 (run r19), by the sign-off command's count.
