@@ -239,10 +239,12 @@ FILL_SLACK_WINDOW := 0.5
 # the slack window where there had been 604, and at 2 um their halos took
 # Metal2 under the kit's 35%. In run r19 the memory test's wiring and 2,204
 # critical nets left Metal2 under 35% again, so critical wires take 0.5 um
-# and clock wires, already at twice the least spacing, 1 um.
+# and clock wires, already at twice the least spacing, 1 um. With those,
+# Metal2 still missed 35% over the die and 25% in the north-east window, so
+# the read-path wires, 317 mm of them, take 0.5 um too.
 FILL_CLOCK_HALO := 1.0
 FILL_CRITICAL_HALO := 0.5
-FILL_READ_HALO := 1.0
+FILL_READ_HALO := 0.5
 FILL_CROSS_HALO := 0.5
 
 # Extraction
