@@ -507,3 +507,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - not reached
      - not reached
      - :doc:`r19_release` (section Shift setup)
+   * - r19c, r19b with the repaired netlist routed again whole
+     - 99512a8 (branch of its own)
+     - detailed route, stopped before the ECO
+     - -1.305 (routed, flow SDC with the reset tree margin)
+     - -3.1
+     - +0.113 (+0.006)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - :doc:`r19_release` (section Shift setup)
