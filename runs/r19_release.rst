@@ -118,7 +118,7 @@ Three attempts were made at it:
 
 - The ECO's repair under the bound in each of run r19's three rounds. It left the path where it was: the routed nets' rebuffering failed on them (``makeBufferedNet failed``), and sizing gained nothing.
 - Run r19b, whose repair before routing built the reset tree against a bound 0.5 ns tighter (flow SDC, commit 178c7d0). Its placement repair met that bound, but the global router stopped with a heap underflow in its incremental maze routing after the repair (GRT-0183), so the run reached no layout.
-- Trial r19c, the same margin with the repaired netlist routed again whole rather than incrementally (a branch of its own, not in release 1.5). Before routing, repair met the tighter bound: the worst reset pin read +0.10 ns against 4.5 ns after placement repair and +0.03 ns after the timing stage, an arrival of 4.14 to 4.26 ns. After detailed routing the same tree arrived at 4.83 ns, where run r19's had 4.80 to 4.89 ns, so the margin won nothing once the tree's long nets were routed, and the trial was stopped before its ECO.
+- Trial r19c, the same margin with the repaired netlist routed again whole rather than incrementally (a change to the global route stage that was kept out of main). Before routing, repair met the tighter bound: the worst reset pin read +0.10 ns against 4.5 ns after placement repair and +0.03 ns after the timing stage, an arrival of 4.14 to 4.26 ns. After detailed routing the same tree arrived at 4.83 ns, where run r19's had 4.80 to 4.89 ns, so the margin won nothing once the tree's long nets were routed, and the trial was stopped before its ECO.
 
 The three attempts show that the tree's routed wire, not its buffering before routing, sets the path: a tighter bound gave a faster tree in placement and none after routing.
 The targets stay missed in release 1.5, listed in the README.

@@ -508,7 +508,7 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - not reached
      - :doc:`r19_release` (section Shift setup)
    * - r19c, r19b with the repaired netlist routed again whole
-     - 99512a8 (branch of its own)
+     - 178c7d0, with the repaired netlist routed whole (a change kept out of main)
      - detailed route, stopped before the ECO
      - -1.305 (routed, flow SDC with the reset tree margin)
      - -3.1
