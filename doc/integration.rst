@@ -298,12 +298,10 @@ GatPoly is not filled: the cells and SRAMs give 21.1% of the die against the kit
 No filler shape comes within 2 um of the die edge.
 The fill keeps clear of the clock trees, the critical paths and the delay-buffer read paths, and Activ filler lies only outside the cells (*sweetpea-ceq design plan*, section Fill).
 
-The block's density by layer, over the die and at its least and greatest 800 by 800 um window, with the windows every 400 um from the die's lower left corner and one more row and column on its top and right edges, as the kit's density deck places them (``make density-windows``, run r18; a window is named by its lower left corner, in um):
-
-.. literalinclude:: ../runs/r18_density_windows.txt
-
-The kit's density rules were judged on the filled GDS by the sign-off command (``signoff/ceq_density.toml``, run r18): every rule passes except TM2.c, the global TopMetal2 minimum of 25%, at 0.00%, which is the chip's to meet with its own TopMetal2.
-For the chip's own sums, the block's area counts at the densities above on Metal1 to TopMetal1 and at 0% on TopMetal2.
+The kit's density rules were judged on the filled GDS by the sign-off command (``signoff/ceq_density.toml``, run r19): every rule passes except M2Fil.h, the Metal2 minimum of 25% in an 800 by 800 um window, in the window whose lower left corner is at (1200, 800) um, and TM2.c, the global TopMetal2 minimum of 25%, at 0.00%, which is the chip's to meet with its own TopMetal2.
+The chip's Metal2 over the block's north-east quarter therefore stands short of 25% unless the chip's own Metal2 or fill there makes it up; the block's LEF blocks Metal2 over the die, so that must come from a waiver or a refill of the block (*Run r19: release 1.5, the memory test*, section Fill and density).
+Run r19's density by layer and window was not measured with ``make density-windows``; release 1.4's table, for its smaller outline, is in ``runs/r18_density_windows.txt``.
+For the chip's own sums, the block's area counts at 0% on TopMetal2.
 
 The sign-off parasitics and the SPEF of the hand-off views leave the fill out: both extractions read the database, which holds no filler shapes.
 With every metal filler shape taken as grounded metal, the worst the floating fill can be, the block's figures moved by the amounts in ``runs/r18_fill_bound.txt``: setup by -0.005 ns (func) and -0.031 ns (shift) at the slow corner, hold up at every corner, the ``clk_core`` insertion delay by 0.011 to 0.020 ns and the skew by 0.010 ns, the clock-pin slew by +1.0 ps, and the power by +0.108 mW, every target still met.

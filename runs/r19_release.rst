@@ -23,9 +23,11 @@ Verdict
 
 The sign-off command ended **SIGNOFF PASS**: 30 checks pass, and ``frozen``, ``levels``, ``faults`` and ``record`` had nothing to judge (``--record`` renewed ``runs/signoff.csv``).
 Its DRC read the filled GDS with the kit's main deck and its extra rules and passed; its LVS passed (12 of 12 items); its bench, coverage, mutants and gate-level checks ran the main bench, and the coverage and mutant checks the memory-test bench as well.
-``signoff run signoff/ceq.toml --release`` on the same build, from a checkout of commit 0ecd11b beside the locked limits, took 777 s and ended **SIGNOFF PASS**: 31 checks pass, ``lock`` and ``record`` (19 of 19 figures) among them; its DRC ran the main deck on the filled GDS, as the command does for a release of over 10,000 cells, and passed in 648 s, and its LVS passed.
-Of the project's own checks, ten of eleven passed; the crosstalk table failed on setup in mode ``shift`` (section Shift setup), which also misses its nominal target of +0.1 ns by 6 ps.
-Release 1.5 is signed off by the sign-off command with those two targets listed as missed.
+``signoff run signoff/ceq.toml --release`` on the same build, from a checkout of commit 82ceb01 beside the locked limits, took RELEASE2_SECONDS s and ended RELEASE2_VERDICT.
+A release run on the first fill, from commit 0ecd11b, had ended SIGNOFF PASS with 31 checks in 777 s (``record`` 19 of 19 figures; DRC with the main deck on that fill's GDS in 648 s).
+Of the project's own checks, ten of eleven passed; the crosstalk table failed on setup in mode ``shift`` (section Shift setup), which also misses its nominal target of +0.1 ns by 6 ps, and on ``func`` setup in the flow's own reading (section Crosstalk).
+The density configuration failed on Metal2 in one 800 um window (section Fill and density).
+Release 1.5 is signed off by the sign-off command with those targets listed as missed.
 
 Memory test
 ===========
@@ -102,8 +104,8 @@ Crosstalk
 
 .. literalinclude:: r19_si_bound.txt
 
-Hold under the bound holds at every corner in the flow's reading too (R39): +0.033 ns fast, +0.034 ns typical and +0.043 ns slow, where run r18 read 0.000 and -0.002 ns.
-Setup in ``func`` holds, +0.328 ns judged and +0.001 ns in the flow's reading.
+Hold under the bound holds at every corner in the flow's reading too (R39): +0.035 ns fast, +0.037 ns typical and +0.051 ns slow with the fill, where run r18 read 0.000 and -0.002 ns.
+Setup in ``func`` holds as judged, +0.314 ns, but reads -0.013 ns in the flow's own timing with the fill at its bound; on the first fill it read +0.001 ns, and the read-path wires' smaller halo of the last fill brought filler nearer the read paths (section Fill and density).
 
 Shift setup
 ===========
@@ -127,7 +129,7 @@ A reset tree built like a clock tree, balanced and routed on the upper layers wi
 Own checks
 ==========
 
-``make own-checks`` on the build: OWN_SUMMARY.
+``make own-checks`` on the build: ten of eleven pass, ``scan_shift``, ``fourstate``, ``reads``, ``latency``, ``loads``, ``clocks``, ``topmetal2``, ``fill``, ``current`` and ``views``; the crosstalk table fails on setup (``func`` in the flow's reading, ``shift`` both ways).
 ``make own-checks-bad`` saw BAD_SUMMARY.
 The load check found every one of the 3,065 datapath registers at 24 loads or fewer, the memory test's among them, with 86 clones of 81 sources:
 
@@ -142,10 +144,31 @@ During a clean memory test of the main bench, from the test's start to its end, 
 
 .. literalinclude:: r19_test_power.txt
 
-Density
-=======
+Fill and density
+================
 
-DENSITY_TEXT
+The density configuration ran on each of the three fills.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill
+     - Metal2 to Metal5 filler, % of the die
+     - rules that failed, TM2.c aside
+   * - commit 095daee
+     - 15.58, 12.20, 11.17, 20.42
+     - M2.j, M3.j, M4.j, M5.j (global 35%), M2Fil.h, M4Fil.h (25% in an 800 um window)
+   * - commit 8e49118: Metal3 to Metal5 at 0.6 um, critical halo 0.5 um, clock halo 1 um
+     - 16.00, 13.88, 18.01, 31.64
+     - M2.j, M2Fil.h
+   * - commit 26eaa97: read-path halo 0.5 um as well
+     - 16.56, 14.03, 18.29, 31.79
+     - M2Fil.h, in the window at (1200, 800)
+
+Metal2 is the tight layer: its filler stays 0.42 um from its wiring, the kit's least, and the keep-outs round 2,177 critical nets of mode ``func``, 7,177 read-path nets and 1,203 clock nets take much of the rest.
+The window that fails covers the north-east quarter above the island, the register file, the memory test's controller and the combiner's channel.
+``make density-windows`` was not run for run r19, so the window's figure is not known here.
+A Metal2 filler closer to the read paths cost the ``func`` setup under the crosstalk bound its last 0.014 ns in the flow's reading (section Crosstalk), so the two targets pull against each other on this layout.
 
 Hand-off views and their checksums
 ==================================
