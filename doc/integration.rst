@@ -103,7 +103,7 @@ TopMetal2 belongs to the chip, and the block draws nothing on it.
 The chip is expected to run TopMetal2 stripes east-west across the block at a pitch of 200 um for each net, VDD at y = 100 um and every 200 um above and VSS 100 um higher, and to drop vias wherever a stripe crosses a strap of its own net.
 The block's static drop is judged with its supply fed only at those crossings, 147 for VDD and 126 for VSS in all.
 In run r19 it was 0.070% (0.84 mV) at worst, against the budget of 3% on each rail; the fill floats and carries no supply current.
-The power on the workload run was 28.76 mW at the typical corner without the fill and FILL_POWER mW with the fill at its bound (28.74 mW in release 1.4, 29.03 mW in releases 1.2.1 to 1.3.1, before the clock nets' spacing, 28.96 mW in release 1.2, 28.93 mW in release 1.1 and 32.7 mW in release 1.0).
+The power on the workload run was 28.76 mW at the typical corner without the fill and 28.91 mW with the fill at its bound (28.74 mW in release 1.4, 29.03 mW in releases 1.2.1 to 1.3.1, before the clock nets' spacing, 28.96 mW in release 1.2, 28.93 mW in release 1.1 and 32.7 mW in release 1.0).
 
 Current density
 ---------------
@@ -304,7 +304,7 @@ Run r19's density by layer and window was not measured with ``make density-windo
 For the chip's own sums, the block's area counts at 0% on TopMetal2.
 
 The sign-off parasitics and the SPEF of the hand-off views leave the fill out: both extractions read the database, which holds no filler shapes.
-With every metal filler shape taken as grounded metal, the worst the floating fill can be, the block's figures moved by the amounts in ``runs/r18_fill_bound.txt``: setup by -0.005 ns (func) and -0.031 ns (shift) at the slow corner, hold up at every corner, the ``clk_core`` insertion delay by 0.011 to 0.020 ns and the skew by 0.010 ns, the clock-pin slew by +1.0 ps, and the power by +0.108 mW, every target still met.
+With every metal filler shape taken as grounded metal, the worst the floating fill can be, the block's figures moved by the amounts in ``runs/r19_fill_bound.txt``: setup by -0.033 ns (func) and -0.055 ns (shift) at the slow corner, which takes ``shift`` to +0.039 ns against its target of +0.1 ns, hold up at every corner, the clock-pin slew by +0.7 ps, and the power by +0.152 mW to 28.91 mW; every other target is still met.
 The crosstalk bound's table (section Crosstalk) holds the fill at its bound too.
 A chip that times the block from the hand-off views can take those amounts as the fill's bound.
 

@@ -139,7 +139,7 @@ The load check found every one of the 3,065 datapath registers at 24 loads or fe
 Power
 =====
 
-The sign-off power on the workload run is 28.76 mW at the typical corner (SRAMs 15.12 mW, clock network 4.07 mW), FILL_POWER mW with the fill at its bound.
+The sign-off power on the workload run is 28.76 mW at the typical corner (SRAMs 15.12 mW, clock network 4.07 mW), 28.91 mW with the fill at its bound (``runs/r19_fill_bound.txt``).
 During a clean memory test of the main bench, from the test's start to its end, the block draws 42.41 mW (``make test-power``, the sign-off command's power check on that window); the IR drop and current density that it implies are scaled from the functional run, not analysed:
 
 .. literalinclude:: r19_test_power.txt

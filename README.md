@@ -4,70 +4,71 @@ sweetpea-ceq is the repetition channel-estimation and combining block of an NB-I
 It sits between the resource-element demapper (west) and the LLR demapper (east), estimates the channel from the reference REs of each group of repeated subframes, equalizes every data RE and adds the results over all repetitions of a transmission.
 It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V, 125 C), built with four taps and eight SRAMs, configured over AXI4-Lite.
 
-![Routed layout of run r18, each history bank and its read path in a colour of its own, the spare cells and ID straps in black](runs/r18_routed.png)
+![Routed layout of run r19, the memory test's collars in red and its controller in black over the faint cells](runs/r19_routed_test.png)
 
-Release 1.4 keeps release 1.3.1's function, RTL, targets, outline, pins, placement, fill and ECO readiness, and adds a bound on crosstalk: every timing target is judged with late paths seeing every coupling capacitor doubled and early paths none, with the fill at its bound too (*sweetpea-ceq design plan*, section Crosstalk).
-To meet it, every clock net is routed on a non-default rule of twice the least spacing, and the ECO repairs setup and hold under the bound.
-The hand-off gains a scan chain description and Liberty views in mode `shift`, and the fast corner's SPEF is extracted at the factor that the flow always meant to use (*sweetpea-ceq design review*, R28 to R31).
-Release 1.4 is commit 2fa8921, the commit on which its release sign-off ran.
-Run r18 built it in a clean checkout with an empty build folder and ran the whole sign-off, which ended SIGNOFF PASS with 30 checks passing on the filled GDS, and every one of the project's own checks passed in the same run, the crosstalk table among them (`runs/r18_release.rst`).
-`signoff run signoff/ceq.toml --release` on the same build took 595 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.4.
-The record run's DRC ran the kit's main deck and its extra rules, 862 rules, and the release run the main deck's 590, as the sign-off command does for a release of over 10,000 cells, both on the filled GDS and with no marker counted.
+Release 1.5 adds a memory test of the eight SRAMs inside the block, run by the chip over AXI4-Lite with no pin of its own (*sweetpea-ceq interface*, section Memory test; *sweetpea-ceq design plan*, section Memory test).
+The test drives every SRAM through its functional inputs, behind a 2:1 select in a collar in each SRAM wrapper, runs March C- over a solid and a physical checkerboard background and a mask element on the delay buffers, and reports a fail bit for each macro and the first failure; it takes 26,629 cycles.
+The RTL changed after the freeze for review row R30, and the new RTL is frozen at commit 8266918 (*sweetpea-ceq design review*, R30 to R38).
+The outline was derived again at 54% with the test's cells, the ECO repairs hold under the crosstalk bound at the typical corner too (R39), and the register version in ``ID`` is 2.
+Release 1.5 is commit 82ceb01, the commit on which its release sign-off ran.
+Run r19 built it in a clean checkout with an empty build folder and ran the whole sign-off, which ended SIGNOFF PASS with 30 checks passing on the filled GDS (`runs/r19_release.rst`).
+`signoff run signoff/ceq.toml --release` on the same build took 777 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.5 by the sign-off command.
+Three of the project's targets are **missed** and listed below: setup in mode `shift` is +0.094 ns against +0.1 ns, and under the crosstalk bound it is -0.401 ns judged (-0.486 ns in the flow's reading) against 0, both on the reset tree's recovery path in `shift`, which the memory test's flops made deeper (`runs/r19_release.rst`, section Shift setup); `func` setup under the bound is +0.314 ns judged but -0.013 ns in the flow's own reading, since the fill came closer to the read paths; and the kit's Metal2 minimum of 25% in an 800 um window (M2Fil.h) fails in the north-east window, while every global density rule but TopMetal2's passes.
 The filled GDS is the hand-off GDS; the sign-off command's DRC and LVS read it, and the kit's density rules run in a configuration of their own, `signoff/ceq_density.toml`, since its TopMetal2 rules are the chip's.
-The release configuration `signoff/ceq.toml` is the plain block's, without the density rules.
-RTL freeze is declared at commit b8ee500, the four-tap RTL; releases 1.1 and 1.2 changed it afterwards, each for a reason that its commit names, and releases 1.2.1 to 1.4 leave it unchanged.
-Release 1.3.1 (commit 0d91235, run r17) is superseded by release 1.4: its timing held no allowance for crosstalk, and under the bound it missed setup and hold by up to 0.98 ns (*sweetpea-ceq design review*, R28).
-Every figure below comes from run r18; the run column names the script or configuration that gave it.
+Release 1.4 (commit 2fa8921, run r18) is superseded by release 1.5, which has the same function with the memory test added.
+Every figure below comes from run r19; the run column names the script or configuration that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates | setup slack +1.140 ns (func), +0.526 ns (shift), extracted; +1.135 ns and +0.495 ns with the fill at its bound | r18, `make fill-bound` |
-| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r18 |
-| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.335 ns, +0.193 ns and +0.110 ns; +0.347, +0.199 and +0.113 ns with the fill at its bound | r18, `make fill-bound` |
-| crosstalk | under the bound with the fill at its bound, setup at least 0 in func and shift at the slow corner, hold at least 0 at every corner | setup +0.064 ns (func) and +0.099 ns (shift), hold +0.037 ns (slow), +0.018 ns (typical) and +0.013 ns (fast) | r18, `make si-bound` |
-| clock nets | every clock net above the leaf level on a non-default rule of at least twice the least spacing | all 476 nets above the leaves and all 572 leaf nets at twice the least spacing; routed clock wire within 0.42 um of another net: 0.32% of Metal2, none on Metal3 to Metal5 | r18, `scripts/check_clocks.tcl`, `make clock-spacing` |
-| throughput | at least 1,000 REs per 1,000 cycles inside an output burst | 1,000 | r18, bench workload run |
-| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r18, `scripts/check_latency.tcl` |
-| stage slack on that path after routing | at least 0.5 ns | 1.109 ns at the worst of seven stages (stage 1), with the sign-off parasitics; 1.104 ns with the fill at its bound | r18, `scripts/check_latency.tcl`, `make fill-bound` |
-| register loads | at most 24 per datapath register | 24 at most over all 2,647 datapath registers of the plan's register-class table, with the clones listed against their sources in `runs/r18_clones.txt`; three control registers over 24 loads drive buffer trees (`runs/r18_control_trees.txt`) | r18, `scripts/check_loads.tcl` |
-| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | 0.336 to 0.457 ns, all eight; 0.342 to 0.463 ns with the fill at its bound, 0.338 to 0.459 ns under the crosstalk bound (0.342 to 0.462 ns with the fill) | r18, `scripts/check_clocks.tcl`, `make fill-bound`, `make si-bound` |
-| `clk_core` register skew | at most 0.25 ns at the slow corner, insertion delay at most 2.807 ns | 0.175 ns, insertion delay 1.957 to 2.132 ns (mean 2.032 ns), the 23 spare flops among the registers; 0.184 ns and 1.970 to 2.154 ns with the fill at its bound; 0.182 ns and 1.977 to 2.159 ns under the crosstalk bound with the fill | r18, `scripts/check_clocks.tcl`, `make fill-bound`, `make si-bound` |
-| `clk_axi` mean | within 0.1 ns of `clk_core`'s | 2.054 ns, 0.022 ns after `clk_core`'s; 0.013 ns after with the fill at its bound | r18, `scripts/check_clocks.tcl`, `make fill-bound` |
-| clock pins | slew at most 150 ps at the typical corner | 91 ps at worst; 92 ps with the fill at its bound | r18, `make fill-bound` |
-| cells | about 30,000 placed | 36,900 routed with clock trees, 940 hold buffers of the repair under the crosstalk bound, pin buffers, 117 spare cells and 676 tie cells (36,107 without both) | r18 |
-| spare cells | at most 1% of the standard-cell area | 117 cells and 24 tie cells of their own in eleven clusters, 2,324 um2, 0.47% | r18 |
-| outline | rectangle 1.6:1, long side east-west | core 2109.60 x 1319.22 um (1.599), die 2129.76 x 1341.90 um, 2,857,925 um2 against at most 2,891,000, as in release 1.1 | r18 |
-| utilization | 54% at the floorplan, macros counted, 54.0 to 55.0% with spares | 54.61% at the floorplan, 54.69% with the spares, 59.59% routed | r18 |
-| pins | stream in west, stream out east, the rest north | held by `scripts/check_floorplan.tcl`, north pins in the order of *sweetpea-ceq integration notes*, the pin table unchanged since run r11 | r18 |
-| routing layers | signals Metal1 to Metal5, grid TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | r18 |
-| static IR drop | at most 3% per rail | 0.058% (0.69 mV) on VDD and 0.064% (0.76 mV) on VSS, fed at the chip's TopMetal2 crossings | r18 |
-| current density | at most the kit's limit on every segment and via of both rails | worst 0.149 of the limit (VDD Metal1), via arrays and TopMetal1 far below; every current could grow 6.7 times; largest TopMetal2 crossing 0.37 mA against 10 mA per TopVia2 cut | r18, `scripts/check_current_density.py` |
-| power | at most 29.2 mW at the typical corner on the workload run | 28.74 mW (SRAMs 15.12, clock network 4.16, flops 5.46, other logic 4.00, of which leakage 0.01); 28.848 mW with the fill at its bound | r18, `make fill-bound` |
-| DRC and LVS | the kit's decks, no waiver, with the fill | clean on the filled GDS, with the kit's main deck and extra rules | r18 |
-| density | the kit's density rules on the filled block, TopMetal2's aside | every rule passes; over the die Activ 37.83%, GatPoly 21.14%, Metal1 to Metal5 37.10, 35.35, 36.42, 35.58 and 35.89%, TopMetal1 28.65%; least 800 um window 26.06% (Metal2); TopMetal2 0.00%, the chip's (TM2.c open in `signoff/pending`) | r18, `signoff/ceq_density.toml` |
-| hand-off LEF | antenna figures on every signal pin, clock pins marked, every layer blocked | every signal pin with its figures, `clk_core` and `clk_axi` `USE CLOCK`, Metal1 to TopMetal1 blocked over the die | r18, `make check-views` |
-| scan hand-off | chains, shift settings and shift-mode timing views for the chip's test | eight chains (435, 449, 427, 445, 444, 442 and 434 flops on `clk_core`, 78 on `clk_axi`) in `views/ceq_scan_chains.txt`, held to the netlist by the scan shift check; `views/ceq_shift_slow.lib` and `views/ceq_shift_fast.lib`; no ATPG run | r18, `scripts/check_scan_shift.py` |
+| memory test | every word and bit of the eight SRAMs by March C- with both backgrounds and the mask element; every injected fault flagged on its own macro, no fault-free macro flagged; the specification's test time | all eight macros tested; every fault class of the work list flagged on its macro with the right first failure, on every macro, in the main bench's twelve runs and the memory-test bench's twelve; 26,629 cycles from the start to DONE | r19, bench and memory-test bench (*sweetpea-ceq verification*, section Memory test) |
+| memory test cells | at most 3,000 cells and 50,000 um2 at synthesis | 2,719 cells and 40,727 um2 (controller 435 cells, collars 246 to 318 each) | r19, `make test-cells` |
+| core clock | 100 MHz at slow corner, 0.3 ns setup uncertainty, 5% derates; func at least +0.8 ns and shift at least +0.1 ns with the fill at its bound | setup slack +1.502 ns (func), **+0.094 ns (shift), missed**; +1.469 ns and +0.039 ns with the fill at its bound | r19, `make fill-bound` |
+| AXI clock | 50 MHz, synchronous to the core clock | met in the same run | r19 |
+| hold | 50 ps uncertainty, met at slow, typical and fast corners | +0.250 ns, +0.155 ns and +0.092 ns; +0.299, +0.180 and +0.097 ns with the fill at its bound | r19, `make fill-bound` |
+| crosstalk | under the bound with the fill at its bound, setup at least 0 in func and shift at the slow corner, hold at least 0 at every corner, judged and in the flow's own reading | setup +0.314 ns judged and **-0.013 ns in the flow's reading (func), missed**, **-0.401 ns and -0.486 ns (shift), missed**; hold +0.081 and +0.051 ns (slow), +0.056 and +0.037 ns (typical), +0.048 and +0.035 ns (fast) | r19, `make si-bound` |
+| clock nets | every clock net on a non-default rule of at least twice the least spacing | all 519 nets above the leaves and all 684 leaf nets at twice the least spacing | r19, `scripts/check_clocks.tcl`, `make clock-spacing` |
+| throughput | at least 1,000 REs per 1,000 cycles inside an output burst | 1,000, and 1,000 after a memory test | r19, bench workload runs |
+| delay-buffer read to east output register | at most 9 cycles | 8 cycles from the address launch | r19, `scripts/check_latency.tcl` |
+| stage slack on that path after routing | at least 0.5 ns | 1.203 ns at the worst of seven stages (stage 4), with the sign-off parasitics | r19, `scripts/check_latency.tcl` |
+| register loads | at most 24 per datapath and test register | 24 at most over all 3,065 datapath registers of the plan's register-class table, the memory test's among them, with 86 clones of 81 sources in `runs/r19_clones.txt` | r19, `scripts/check_loads.tcl` |
+| SRAM clock lead | 0.3 to 0.5 ns ahead of the register mean, slow corner | 0.399 to 0.472 ns, all eight | r19, `scripts/check_clocks.tcl` |
+| `clk_core` register skew | at most 0.25 ns at the slow corner, insertion delay at most 2.807 ns | 0.192 ns, insertion delay 2.099 to 2.291 ns (mean 2.194 ns) | r19, `scripts/check_clocks.tcl` |
+| `clk_axi` mean | within 0.1 ns of `clk_core`'s | 2.169 ns, 0.025 ns before `clk_core`'s | r19, `scripts/check_clocks.tcl` |
+| clock pins | slew at most 150 ps at the typical corner | 102 ps at worst | r19 |
+| cells | about 30,000 placed | 40,395 routed with clock trees, hold buffers of the repair under the crosstalk bound, the memory test, 117 spare cells and 677 tie cells; synthesis 29,975 | r19 |
+| spare cells | at most 1% of the standard-cell area | 117 cells and 24 tie cells of their own in eleven clusters, 2,324 um2, 0.43% | r19 |
+| outline | rectangle 1.6:1, long side east-west, die at most 3,000,000 um2 | core 2135.04 x 1334.34 um (1.600), die 2155.20 x 1357.02 um, 2,924,650 um2 | r19 |
+| utilization | 54% at the floorplan, macros counted, 54.0 to 55.0% with spares | 54.67% at the floorplan, 54.75% with the spares, 60.52% routed | r19 |
+| pins | stream in west, stream out east, the rest north, in their order | held by `scripts/check_floorplan.tcl`, in the order of *sweetpea-ceq integration notes*, at the places of `runs/r19_pins.rst` | r19 |
+| routing layers | signals Metal1 to Metal5, grid TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | r19 |
+| static IR drop | at most 3% per rail | 0.070% (0.84 mV) at worst, fed at the chip's TopMetal2 crossings | r19 |
+| current density | at most the kit's limit on every segment and via of both rails | worst 0.161 of the limit (VSS Metal1); every current could grow 6.2 times | r19, `scripts/check_current_density.py` |
+| power | at most 29.2 mW at the typical corner on the workload run | 28.76 mW (SRAMs 15.12, clock network 4.07, flops 5.41, other logic 4.15, of which leakage 0.01); 28.91 mW with the fill at its bound; 42.41 mW during a memory test (SRAMs 28.89 mW), with IR drop and current density scaled from it to 0.103% and 0.237 of the limit | r19, `make fill-bound`, `make test-power` |
+| DRC and LVS | the kit's decks, no waiver, with the fill | clean on the filled GDS, with the kit's main deck and extra rules | r19 |
+| density | the kit's density rules on the filled block, TopMetal2's aside | **missed on M2Fil.h**, the Metal2 minimum of 25% in the 800 um window at (1200, 800); every other rule passes, the global minima of 35% on Metal1 to Metal5 among them (Metal2 filler 16.56% of the die); TopMetal2 0.00%, the chip's (TM2.c open in `signoff/pending`) | r19, `signoff/ceq_density.toml` |
+| scan hand-off | chains, shift settings and shift-mode timing views for the chip's test | eight chains (491, 506, 492, 503, 501, 510 and 489 flops on `clk_core`, 79 on `clk_axi`) in `views/ceq_scan_chains.txt`, held to the netlist by the scan shift check; `views/ceq_shift_slow.lib` and `views/ceq_shift_fast.lib`; no ATPG run | r19, `scripts/check_scan_shift.py` |
 
 The sign-off SDCs set no slew limit of their own on clock paths, so the clock-pin slew is judged by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner.
-The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees, the read paths held beside their banks and the spare cells add to it, and no logic was cut or added to move it; synthesis gives 27,810 cells (run r18, the sign-off command's count).
+The routed cell count is above the specification's estimate of about 30,000: the clones, the repair buffers, the clock trees, the read paths held beside their banks, the memory test and the spare cells add to it, and no logic was cut or added to move it.
 
 ## What is open
 
-- The neighbours' acceptance: the block's job ends when the resource-element demapper (west) and the LLR demapper (east) accept its pin order and latency (*sweetpea-ceq integration notes*); neither acceptance is on record yet.
+- Setup in mode `shift` misses its targets: +0.094 ns against +0.1 ns, and -0.367 ns judged (-0.452 ns in the flow's reading) under the crosstalk bound against 0. The path is the reset tree's recovery check through the synchronizers' bypass, under the reset pins' 5 ns bound; the memory test's flops made the tree deeper, and the ECO's repair on the routed nets could not shorten it. A repair margin of 0.5 ns on the reset tree before routing stopped the global router (GRT-0183) in run r19b; trial r19c, with the repaired netlist routed again whole, met the tighter bound before routing and arrived at 4.83 ns after it, no faster than run r19 (`runs/r19_release.rst`, section Shift setup).
+- `func` setup under the crosstalk bound with the fill is +0.314 ns judged but -0.013 ns in the flow's own reading. The first fill of run r19 left +0.001 ns there, and the read-path wires' halo of 0.5 um that Metal2 density needed brought filler nearer the read paths.
+- The kit's Metal2 minimum of 25% in an 800 um window (M2Fil.h) fails in the north-east window at (1200, 800), over the register file, the controller and the combiner's channel; three fills were tried in run r19 (`runs/r19_release.rst`, section Fill and density), and the density configuration ends FAIL on it and TM2.c.
+- The neighbours' acceptance: the block's job ends when the resource-element demapper (west) and the LLR demapper (east) accept its pin order and latency (*sweetpea-ceq integration notes*); neither acceptance is on record, and the pins moved with the new outline of release 1.5.
 - TM2.c, the kit's global TopMetal2 density rule, fails at 0.00% on the block alone: TopMetal2 is the chip's layer, and the row stands in `signoff/pending` for the chip to meet.
-- The SRAMs have no production test: their BIST ports are tied off inside the block, and only functional traffic reaches them; a memory BIST is a design change outside this release (*sweetpea-ceq integration notes*, section Scan).
-- No ATPG has been run and the stuck-at coverage is not measured, since no ATPG tool is installed.
-- Crosstalk is bounded, not analysed: glitches and aggressors faster than their victims are left out, and the kit's extraction rules give no coupling beyond the least spacing, so the clock nets' coupling is an assumed share (0.387, their share at the least spacing in run r17). The closest targets under the bound are hold at the fast (+0.013 ns) and typical (+0.018 ns) corners, and the flow repairs hold only at the slow and fast corners.
+- No ATPG has been run and the stuck-at coverage is not measured, since no ATPG tool is installed. The memory test covers the SRAMs and the logic in front of their inputs, but shorts between two data nets of one SRAM that always carry one value are not found, and the memory-test bench runs only inside the sign-off command's coverage and mutant checks, not at a release.
+- Crosstalk is bounded, not analysed: glitches and aggressors faster than their victims are left out, and the clock nets' coupling is an assumed share (0.387).
 - The sign-off command holds nets with a non-default rule to the LEF's spacing, not to the rule's; `make clock-spacing` measures the clock wires' spacing, without vias, cell pins or the power grid.
-- About a third of the clock wire lies on Metal3 and a seventh on Metal2, although the global router is given Metal4 and Metal5 for clock nets.
-- Signal nets are not judged for current density: the kit gives no RMS or peak limit (*sweetpea-ceq design plan*, section Current density).
+- The ECO's last round is checked by nothing before sign-off; a fourth round, which buffered an SRAM pin left over its slew limit in trial r18i, is not in release 1.5.
+- Signal nets are not judged for current density: the kit gives no RMS or peak limit; the memory test's IR drop and current density are scaled from the functional run, not analysed.
 - The fill's bound comes from the flow's extraction, with the fill taken as ground, not from the sign-off command's with floating fill.
-- Metal2 stands at 35.35% and Metal4 at 35.58% of the die against the kit's least of 35%, and Activ filler goes only outside the cells.
 - The fill check trusts the keep-out wires that the fill stage wrote, and an ECO's refill can move filler shapes beyond the wires that it touches.
 - Three control registers drive buffer trees over 24 loads, and the estimate builder's sign bits are cloned rather than rewritten in the RTL.
 - The fix of the congestion reports' file names (R22) has not been seen to act; the ECO's SRAM lead correction lands up to 0.06 ns from its estimate.
 - Spare flops are held in place only by their FIRM status; the LEF's antenna figures are checked for presence and sign, not value; a stricter antenna deck than the kit's has not been run.
-- The worst `shift` path is the reset tree's recovery check; the locked `cells = 60000` is twice the specification's estimate of about 30,000.
+- The locked `cells = 60000` is twice the specification's estimate of about 30,000.
 - Some own-check scripts repeat the same PASS and FAIL lines.
 
 ## Using the repository
@@ -77,7 +78,9 @@ The tools are the installed Yosys, OpenROAD, KLayout (with its Python module und
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench on the RTL with coverage and mutants through `signoff`, the delay-buffer read check, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model tests, the bench and the memory-test bench on the RTL with coverage and mutants through `signoff`, the delay-buffer read check, the memory test's cells at synthesis, and the flow through global placement with its checks and `signoff run --early` |
+| `make test-cells` | the memory test's controller and collars synthesized with the hierarchy kept, against their budget of 3,000 cells and 50,000 um2 |
+| `make test-power` | the power during a memory test on the final layout, and the IR drop and current density scaled from it; after `make signoff` |
 | `make cases` | writes the bench cases in `tests/cases/` again from the model |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and repair |
 | `make early` | `signoff run --early` on the placed database |
@@ -108,7 +111,7 @@ The tools are the installed Yosys, OpenROAD, KLayout (with its Python module und
 |---|---|
 | `rtl/` | SystemVerilog of `ceq`, one module per file |
 | `model/` | the bit-exact Python model, its tests and the case generator |
-| `tb/` | the self-checking testbench, the top of the delay-buffer read check and the scan and four-state benches |
+| `tb/` | the self-checking testbench, its second top for the memory-test runs, the SRAM models with their fault hooks, the top of the delay-buffer read check and the scan and four-state benches |
 | `tests/cases/` | generated bench cases and the bad inputs of the project's own checks |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
