@@ -23,7 +23,7 @@ Verdict
 
 The sign-off command ended **SIGNOFF PASS**: 30 checks pass, and ``frozen``, ``levels``, ``faults`` and ``record`` had nothing to judge (``--record`` renewed ``runs/signoff.csv``).
 Its DRC read the filled GDS with the kit's main deck and its extra rules and passed; its LVS passed (12 of 12 items); its bench, coverage, mutants and gate-level checks ran the main bench, and the coverage and mutant checks the memory-test bench as well.
-``signoff run signoff/ceq.toml --release`` on the same build, from a checkout of commit 82ceb01 beside the locked limits, took RELEASE2_SECONDS s and ended RELEASE2_VERDICT.
+``signoff run signoff/ceq.toml --release`` on the same build, from a checkout of commit 82ceb01 beside the locked limits, took 593 s and ended **SIGNOFF PASS**: 31 checks pass, ``lock`` and ``record`` (19 of 19 figures) among them; its DRC ran the main deck's rules on the filled GDS, as the command does for a release of over 10,000 cells, and passed in 491 s, and its LVS passed.
 A release run on the first fill, from commit 0ecd11b, had ended SIGNOFF PASS with 31 checks in 777 s (``record`` 19 of 19 figures; DRC with the main deck on that fill's GDS in 648 s).
 Of the project's own checks, ten of eleven passed; the crosstalk table failed on setup in mode ``shift`` (section Shift setup), which also misses its nominal target of +0.1 ns by 6 ps, and on ``func`` setup in the flow's own reading (section Crosstalk).
 The density configuration failed on Metal2 in one 800 um window (section Fill and density).

@@ -12,7 +12,7 @@ The RTL changed after the freeze for review row R30, and the new RTL is frozen a
 The outline was derived again at 54% with the test's cells, the ECO repairs hold under the crosstalk bound at the typical corner too (R39), and the register version in ``ID`` is 2.
 Release 1.5 is commit 82ceb01, the commit on which its release sign-off ran.
 Run r19 built it in a clean checkout with an empty build folder and ran the whole sign-off, which ended SIGNOFF PASS with 30 checks passing on the filled GDS (`runs/r19_release.rst`).
-`signoff run signoff/ceq.toml --release` on the same build took 777 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.5 by the sign-off command.
+`signoff run signoff/ceq.toml --release` on the same build took 593 s and ended SIGNOFF PASS with 31 checks, so the block is **signed off** at release 1.5 by the sign-off command.
 Three of the project's targets are **missed** and listed below: setup in mode `shift` is +0.094 ns against +0.1 ns, and under the crosstalk bound it is -0.401 ns judged (-0.486 ns in the flow's reading) against 0, both on the reset tree's recovery path in `shift`, which the memory test's flops made deeper (`runs/r19_release.rst`, section Shift setup); `func` setup under the bound is +0.314 ns judged but -0.013 ns in the flow's own reading, since the fill came closer to the read paths; and the kit's Metal2 minimum of 25% in an 800 um window (M2Fil.h) fails in the north-east window, while every global density rule but TopMetal2's passes.
 The filled GDS is the hand-off GDS; the sign-off command's DRC and LVS read it, and the kit's density rules run in a configuration of their own, `signoff/ceq_density.toml`, since its TopMetal2 rules are the chip's.
 Release 1.4 (commit 2fa8921, run r18) is superseded by release 1.5, which has the same function with the memory test added.
