@@ -130,7 +130,7 @@ Own checks
 ==========
 
 ``make own-checks`` on the build: ten of eleven pass, ``scan_shift``, ``fourstate``, ``reads``, ``latency``, ``loads``, ``clocks``, ``topmetal2``, ``fill``, ``current`` and ``views``; the crosstalk table fails on setup (``func`` in the flow's reading, ``shift`` both ways).
-``make own-checks-bad`` saw BAD_SUMMARY.
+``make own-checks-bad`` saw all twenty-six bad inputs fail, each on the item that it spoils, the memory test's cell count among them.
 The load check found every one of the 3,065 datapath registers at 24 loads or fewer, the memory test's among them, with 86 clones of 81 sources:
 
 .. literalinclude:: r19_clones.txt
