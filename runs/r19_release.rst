@@ -175,8 +175,15 @@ Hand-off views and their checksums
 
 .. literalinclude:: r19_view_checksums.txt
 
+Metal-only rehearsal
+====================
+
+``make eco-signoff ECO=rehearsal ECO_SIGNOFF_FLAGS=--record`` on the r19 base (the change of ``eco/rehearsal``: ``ID`` version 3, one ``MARKER_ERROR`` report per transmission, on spare cells and tie cells) ended **SIGNOFF FAIL** with 28 checks passing and ``coverage`` and ``mutants`` failing.
+``frozen`` passed with no change to the base layers, ports, pins, pin order, outline or clock tree; DRC on the ECO's refilled GDS with the main deck and its extra rules and LVS passed; the bench and the gate-level runs of the changed design passed with ``+version=2 +id_version=3``; and the clock check found every clock net still on the rule (519 above the leaves, 684 leaf nets).
+The two failing checks ran the memory-test bench, whose runs the ECO configuration takes from ``signoff/ceq_common.toml`` without the changed design's plusargs, so its ``memory_reset`` run expected ``ID`` version 2 and read 3 (``ID read after a core reset returned ce010304``).
+The ECO configuration has to hand its plusargs to the second bench as well; that was not done, and the rehearsal was not run again.
+
 What was not run
 ================
 
-REHEARSAL_TEXT
 The stricter antenna deck and an ATPG run were not made, as in release 1.4.

@@ -518,3 +518,14 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - not counted
      - not counted
      - :doc:`r19_release` (section Shift setup)
+   * - r19r, metal-only rehearsal on the 1.5 base
+     - 4c6c28f
+     - ECO, GDS, fill, views, ECO sign-off with ``--record``, clock check on the ECO database
+     - sign-off ``slack`` passed
+     - 0 (sign-off)
+     - sign-off ``slack`` passed
+     - 0
+     - 0 on the refilled GDS (kit deck with extra rules); ``frozen`` with no change; ``coverage`` and ``mutants`` failed on the memory-test bench's plusargs
+     - 40,395 base
+     - 60.5%
+     - :doc:`r19_release` (section Metal-only rehearsal)

@@ -17,17 +17,19 @@ ceq,synth_cells,29975
 ceq,timed_endpoints,23492
 ceq,wire_length_um,2.91967e+06
 ceq_eco,bench_cycles,80054
+ceq_eco,bench_memory_test_end_ns,267085
+ceq_eco,bench_memory_test_start_ns,805
 ceq_eco,bench_out_re_per_kcycle,1000
-ceq_eco,cell_area_um2,547009
-ceq_eco,core_area_um2,2.78303e+06
-ceq_eco,die_area_um2,2.85792e+06
-ceq_eco,excepted_endpoints,3446
+ceq_eco,cell_area_um2,612638
+ceq_eco,core_area_um2,2.84887e+06
+ceq_eco,die_area_um2,2.92465e+06
+ceq_eco,excepted_endpoints,4058
 ceq_eco,exceptions,5
-ceq_eco,hold_slack_ns,0.110059
+ceq_eco,hold_slack_ns,0.091247
 ceq_eco,max_delays_ns,5
 ceq_eco,period_ns,10
-ceq_eco,power_mw,28.7387
-ceq_eco,setup_slack_ns,0.526361
-ceq_eco,synth_cells,27920
-ceq_eco,timed_endpoints,20789
-ceq_eco,wire_length_um,2.38931e+06
+ceq_eco,power_mw,28.7564
+ceq_eco,setup_slack_ns,0.095198
+ceq_eco,synth_cells,30253
+ceq_eco,timed_endpoints,23494
+ceq_eco,wire_length_um,2.92013e+06

@@ -61,6 +61,7 @@ The routed cell count is above the specification's estimate of about 30,000: the
 - No ATPG has been run and the stuck-at coverage is not measured, since no ATPG tool is installed. The memory test covers the SRAMs and the logic in front of their inputs, but shorts between two data nets of one SRAM that always carry one value are not found, and the memory-test bench runs only inside the sign-off command's coverage and mutant checks, not at a release.
 - Crosstalk is bounded, not analysed: glitches and aggressors faster than their victims are left out, and the clock nets' coupling is an assumed share (0.387).
 - The sign-off command holds nets with a non-default rule to the LEF's spacing, not to the rule's; `make clock-spacing` measures the clock wires' spacing, without vias, cell pins or the power grid.
+- The metal-only rehearsal on the release 1.5 base ended SIGNOFF FAIL on ``coverage`` and ``mutants`` alone: the memory-test bench runs without the changed design's plusargs (``+id_version=3``), which the ECO configuration does not hand to it; ``frozen``, DRC, LVS, the bench and the clock rule passed (`runs/r19_release.rst`, section Metal-only rehearsal).
 - The ECO's last round is checked by nothing before sign-off; a fourth round, which buffered an SRAM pin left over its slew limit in trial r18i, is not in release 1.5.
 - Signal nets are not judged for current density: the kit gives no RMS or peak limit; the memory test's IR drop and current density are scaled from the functional run, not analysed.
 - The fill's bound comes from the flow's extraction, with the fill taken as ground, not from the sign-off command's with floating fill.
