@@ -519,7 +519,7 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - not counted
      - :doc:`r19_release` (section Shift setup)
    * - r19r, metal-only rehearsal on the 1.5 base
-     - 4c6c28f
+     - 82ceb01
      - ECO, GDS, fill, views, ECO sign-off with ``--record``, clock check on the ECO database
      - sign-off ``slack`` passed
      - 0 (sign-off)
