@@ -162,9 +162,10 @@ endif
 # does not bind here), and the IR drop and current density scaled from it
 .PHONY: test-power
 test-power:
-	signoff run signoff/ceq_test_power.toml --only power --out build/signoff-test-power > $(REPORT_DIR)/test_power_signoff.log 2>&1 || true
-	python3 scripts/test_power.py --test build/signoff-test-power/report.json --signoff build/signoff/ceq/report.json \
-	  --current $(REPORT_DIR)/current_density.txt --run $(RUN_NAME) --output $(REPORT_DIR)/test_power.txt
+	signoff run signoff/ceq_test_power.toml -D build=ceq_eco -D design=$(ECO_BUILD)/design.json --only power \
+	  --out build/signoff-test-power > $(HANDOFF_REPORTS)/test_power_signoff.log 2>&1 || true
+	python3 scripts/test_power.py --test build/signoff-test-power/report.json --signoff $(HANDOFF_SIGNOFF)/report.json \
+	  --current $(HANDOFF_REPORTS)/current_density.txt --run $(RUN_NAME) --output $(HANDOFF_REPORTS)/test_power.txt
 
 # Memory test's cells at synthesis, with the hierarchy kept
 .PHONY: test-cells
@@ -305,11 +306,12 @@ $(STAMPS)/views.$(HASH_VIEWS): | $(STAMPS)/fill.$(HASH_FILL)
 
 # Metal-only ECO
 # A change is a folder of eco/ that holds change.tcl, the connections that it
-# makes on spare and tie cells, rtl.patch, the RTL change that it stands
-# for, and settings.mk with the bench plusargs of the changed design. The
-# ECO build starts from the final database of build/ceq, and the RTL patch
-# is applied to a copy for its synthesis and sign-off.
-ECO ?= rehearsal
+# makes on spare and tie cells, rtl.patch, the RTL and bench change that it
+# stands for, and settings.mk with the bench plusargs of the changed design.
+# The ECO build starts from the final database of build/ceq, and the patch
+# is applied to copies for its synthesis and sign-off. The block is handed
+# off as the ECO build of axi_handshake, on the frozen design of rtl/.
+ECO ?= axi_handshake
 ECO_DIR := eco/$(ECO)
 include $(ECO_DIR)/settings.mk
 ECO_BUILD := build/ceq_eco
@@ -318,12 +320,21 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_THREADS ?= $(THREADS)
 ECO_PATCHED := $(patsubst b/%,%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(ECO_DIR)/rtl.patch))
+# The memory-test bench includes the main bench from its own folder
+ECO_BENCH_COPIES := tb/ceq_mbist_tb.sv
 ECO_SYNTH_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_BUILD)/$(file),$(file)))
 ECO_METAL_SETTINGS := SPARE_PATTERN ECO_FANIN_DEPTH ECO_THREADS METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER \
   ROUTE_ITERATIONS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
 export SPARE_PATTERN ECO_FANIN_DEPTH
 
-HASH_ECO_RTL := $(call stage_hash,$(ECO_PATCHED) $(ECO_DIR)/rtl.patch $(ECO_DIR)/settings.mk $(DESIGN_JSON) flow/eco_design.py,$(ECO))
+# Hand-off build, read by the crosstalk and fill bounds, the own checks and
+# the reports
+HANDOFF := $(ECO_BUILD)
+HANDOFF_REPORTS := $(ECO_REPORTS)
+HANDOFF_SIGNOFF := build/signoff/ceq_eco
+HANDOFF_VIEWS := $(ECO_BUILD)/views
+
+HASH_ECO_RTL := $(call stage_hash,$(ECO_PATCHED) $(ECO_BENCH_COPIES) $(ECO_DIR)/rtl.patch $(ECO_DIR)/settings.mk $(DESIGN_JSON) flow/eco_design.py,$(ECO))
 HASH_ECO_SYNTH := $(call stage_hash,flow/synth.tcl,$(HASH_ECO_RTL) $(call values,$(SYNTH_SETTINGS)))
 HASH_ECO_METAL := $(call stage_hash,$(SESSION_FILES) flow/eco_metal.tcl flow/eco_change.tcl flow/report.tcl flow/extract.tcl $(ECO_DIR)/change.tcl,$(HASH_FINAL) $(call values,$(ECO_METAL_SETTINGS)))
 HASH_ECO_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_ECO_METAL) $(call values,$(GDS_SETTINGS)))
@@ -350,7 +361,7 @@ eco-views: $(ECO_STAMPS)/views.$(HASH_ECO_VIEWS)
 $(ECO_STAMPS)/rtl.$(HASH_ECO_RTL):
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS)
 	rm -f $(ECO_STAMPS)/rtl.*
-	for file in $(ECO_PATCHED); do mkdir -p $(ECO_BUILD)/$$(dirname $$file); cp $$file $(ECO_BUILD)/$$file; done
+	for file in $(ECO_PATCHED) $(ECO_BENCH_COPIES); do mkdir -p $(ECO_BUILD)/$$(dirname $$file); cp $$file $(ECO_BUILD)/$$file; done
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/rtl.patch
 	python3 flow/eco_design.py --design $(DESIGN_JSON) --build $(ECO_BUILD) --patched $(ECO_PATCHED) \
 	  --plusargs "$(ECO_PLUSARGS)" --output $(ECO_BUILD)/design.json
@@ -472,21 +483,24 @@ model-test:
 cases:
 	python3 model/make_cases.py tests/cases
 
-bench-signoff:
-	signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j 8
+bench-signoff: eco-rtl
+	signoff run signoff/ceq_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j 8
 
 ci: model-test bench-signoff check-reads test-cells ci-flow
 
-# Sign-off: the whole build from synthesis to GDS and views, the sign-off
-# command in full, the crosstalk bound, which reads the sign-off figures,
-# then the project's own checks. Every part runs, and the target fails if
-# any fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off: the frozen design's build from synthesis to GDS and views, the
+# ECO on it, the sign-off command in full on both, the crosstalk bound,
+# which reads the hand-off's sign-off figures, then the project's own checks
+# on the hand-off. Every part runs, and the target fails if any fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) gds fill views
+	$(MAKE) eco-synth eco-views
 	status=0; \
 	signoff run signoff/ceq.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ceq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) si-bound || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
@@ -501,25 +515,25 @@ include scripts/own_checks.mk
 # the clock and latency checks on both, each in a session of its own. Power
 # takes the sign-off run's workload activity, so this runs after make
 # signoff. The table holds the figures with the fill to the targets.
-FILL_BOUND_DIR := $(BUILD)/fill_bound
-FILL_ACTIVITY ?= build/signoff/ceq/activity/activity.tcl
-FILL_SIGNOFF ?= build/signoff/ceq/report.json
+FILL_BOUND_DIR := $(HANDOFF)/fill_bound
+FILL_ACTIVITY ?= $(HANDOFF_SIGNOFF)/activity/activity.tcl
+FILL_SIGNOFF ?= $(HANDOFF_SIGNOFF)/report.json
 FILL_BOUND_THREADS ?= 2
 .PHONY: fill-bound
-fill-bound: fill
+fill-bound: eco-fill
 	@mkdir -p $(FILL_BOUND_DIR)
 	rm -f $(FILL_BOUND_DIR)/*.txt
 	test -s $(FILL_ACTIVITY) || { echo "$(FILL_ACTIVITY) is missing: run make signoff first"; exit 1; }
 	test -s $(FILL_SIGNOFF) || { echo "$(FILL_SIGNOFF) is missing: run make signoff first"; exit 1; }
 	for variant in base fill; do \
-	  shapes=""; [ $$variant = base ] || shapes=$(BUILD)/6_fill_shapes.txt; \
-	  THREADS=$(THREADS) STAGE_INPUT=$(BUILD)/6_final.odb FILL_SHAPES=$$shapes SPEF_PREFIX=$(FILL_BOUND_DIR)/$$variant \
+	  shapes=""; [ $$variant = base ] || shapes=$(HANDOFF)/6_fill_shapes.txt; \
+	  THREADS=$(THREADS) STAGE_INPUT=$(HANDOFF)/6_final.odb FILL_SHAPES=$$shapes SPEF_PREFIX=$(FILL_BOUND_DIR)/$$variant \
 	    openroad -no_splash -exit flow/fill_parasitics.tcl > $(FILL_BOUND_DIR)/$${variant}_extract.log 2>&1 \
 	    || { tail -20 $(FILL_BOUND_DIR)/$${variant}_extract.log; exit 1; }; \
 	done
 	pids=""; \
 	for variant in base fill; do for corner in slow typ fast; do for mode in func shift; do \
-	  FILL_DB=$(BUILD)/6_final.odb FILL_SPEF=$(FILL_BOUND_DIR)/$${variant}_$$corner.spef FILL_CORNER=$$corner FILL_MODE=$$mode \
+	  FILL_DB=$(HANDOFF)/6_final.odb FILL_SPEF=$(FILL_BOUND_DIR)/$${variant}_$$corner.spef FILL_CORNER=$$corner FILL_MODE=$$mode \
 	    FILL_ACTIVITY=$(FILL_ACTIVITY) FILL_OUT=$(FILL_BOUND_DIR)/$${variant}_$${corner}_$$mode.txt CHECK_THREADS=$(FILL_BOUND_THREADS) \
 	    openroad -no_splash -exit scripts/fill_bound.tcl > $(FILL_BOUND_DIR)/$${variant}_$${corner}_$$mode.log 2>&1 & \
 	  pids="$$pids $$!"; \
@@ -529,13 +543,13 @@ fill-bound: fill
 	for variant in base fill; do cat $(FILL_BOUND_DIR)/$${variant}_*_*.txt > $(FILL_BOUND_DIR)/$$variant.figures; done
 	status=0; \
 	python3 scripts/fill_table.py --base $(FILL_BOUND_DIR)/base.figures --fill $(FILL_BOUND_DIR)/fill.figures \
-	  --signoff $(FILL_SIGNOFF) --run $(RUN_NAME) > $(REPORT_DIR)/fill_bound.txt || status=1; \
+	  --signoff $(FILL_SIGNOFF) --run $(RUN_NAME) > $(HANDOFF_REPORTS)/fill_bound.txt || status=1; \
 	for variant in base fill; do \
 	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="clocks latency" OWN_SPEF=$(FILL_BOUND_DIR)/$${variant}_slow.spef \
 	    OWN_WORK=$(FILL_BOUND_DIR)/checks_$$variant > $(FILL_BOUND_DIR)/checks_$$variant.log 2>&1 || status=1; \
 	  tail -3 $(FILL_BOUND_DIR)/checks_$$variant.log; \
 	done; \
-	cat $(REPORT_DIR)/fill_bound.txt; \
+	cat $(HANDOFF_REPORTS)/fill_bound.txt; \
 	exit $$status
 
 # Crosstalk bound: the final database extracted without and with the fill
@@ -546,16 +560,16 @@ fill-bound: fill
 # coupling in the nets' capacitance (scripts/coupling_share.py). The table
 # judges the sign-off figures plus the bound's effect, so this runs after
 # make signoff.
-SI_BOUND_DIR := $(BUILD)/si_bound
+SI_BOUND_DIR := $(HANDOFF)/si_bound
 SI_BOUND_THREADS ?= 2
 .PHONY: si-bound
-si-bound: fill
+si-bound: eco-fill
 	@mkdir -p $(SI_BOUND_DIR)
 	rm -f $(SI_BOUND_DIR)/*.txt $(SI_BOUND_DIR)/*.figures
 	test -s $(FILL_SIGNOFF) || { echo "$(FILL_SIGNOFF) is missing: run make signoff first"; exit 1; }
 	for variant in base fill; do \
-	  shapes=""; [ $$variant = base ] || shapes=$(BUILD)/6_fill_shapes.txt; \
-	  THREADS=$(THREADS) STAGE_INPUT=$(BUILD)/6_final.odb FILL_SHAPES=$$shapes SPEF_PREFIX=$(SI_BOUND_DIR)/$$variant SPEF_LATE=1 \
+	  shapes=""; [ $$variant = base ] || shapes=$(HANDOFF)/6_fill_shapes.txt; \
+	  THREADS=$(THREADS) STAGE_INPUT=$(HANDOFF)/6_final.odb FILL_SHAPES=$$shapes SPEF_PREFIX=$(SI_BOUND_DIR)/$$variant SPEF_LATE=1 \
 	    openroad -no_splash -exit flow/fill_parasitics.tcl > $(SI_BOUND_DIR)/$${variant}_extract.log 2>&1 \
 	    || { tail -20 $(SI_BOUND_DIR)/$${variant}_extract.log; exit 1; }; \
 	  for corner in slow typ fast; do \
@@ -570,7 +584,7 @@ si-bound: fill
 	  name=$${run%%:*}; rest=$${run#*:}; variant=$${rest%%:*}; coupling=$${rest#*:}; pids=""; \
 	  for corner in slow typ fast; do for mode in func shift; do \
 	    nets=""; [ $$name.$$corner.$$mode != nominal.slow.func ] || nets=$(SI_BOUND_DIR)/nets.txt; \
-	    FILL_DB=$(BUILD)/6_final.odb FILL_SPEF=$(SI_BOUND_DIR)/$${variant}_$$corner.spef FILL_NETS=$$nets \
+	    FILL_DB=$(HANDOFF)/6_final.odb FILL_SPEF=$(SI_BOUND_DIR)/$${variant}_$$corner.spef FILL_NETS=$$nets \
 	      FILL_SPEF_LATE=$(SI_BOUND_DIR)/$${variant}_$${corner}_bound_late.spef \
 	      FILL_SPEF_EARLY=$(SI_BOUND_DIR)/$${variant}_$${corner}_bound_early.spef FILL_COUPLING=$$coupling \
 	      FILL_CORNER=$$corner FILL_MODE=$$mode FILL_ACTIVITY= FILL_OUT=$(SI_BOUND_DIR)/$${name}_$${corner}_$$mode.txt \
@@ -586,21 +600,22 @@ si-bound: fill
 	  cat $(foreach corner,slow typ fast,$(SI_BOUND_DIR)/$${name}_$(corner)_*.txt) > $(SI_BOUND_DIR)/$$name.figures; \
 	done
 	python3 scripts/coupling_share.py --spef $(SI_BOUND_DIR)/base_typ.spef --nets $(SI_BOUND_DIR)/nets.txt --run $(RUN_NAME) \
-	  > $(REPORT_DIR)/coupling_share.txt
-	cat $(REPORT_DIR)/coupling_share.txt
+	  > $(HANDOFF_REPORTS)/coupling_share.txt
+	cat $(HANDOFF_REPORTS)/coupling_share.txt
 	status=0; \
-	$(call own_si,$(REPORT_DIR)/si_bound.txt) > /dev/null || status=1; \
+	$(call own_si,$(HANDOFF_REPORTS)/si_bound.txt) > /dev/null || status=1; \
 	for variant in base fill; do \
 	  $(MAKE) --no-print-directory own-checks OWN_CHECKS=clocks OWN_SPEF=$(SI_BOUND_DIR)/$${variant}_slow.spef \
 	    OWN_SPEF_LATE=$(SI_BOUND_DIR)/$${variant}_slow_bound_late.spef OWN_SPEF_EARLY=$(SI_BOUND_DIR)/$${variant}_slow_bound_early.spef \
 	    OWN_WORK=$(SI_BOUND_DIR)/checks_$$variant > $(SI_BOUND_DIR)/checks_$$variant.log 2>&1 || status=1; \
 	  tail -3 $(SI_BOUND_DIR)/checks_$$variant.log; \
 	done; \
-	cat $(REPORT_DIR)/si_bound.txt; \
+	cat $(HANDOFF_REPORTS)/si_bound.txt; \
 	exit $$status
 
 # The kit's density rules on the filled GDS, by the sign-off command in a
-# configuration of its own, for the base build and for the ECO's
+# configuration of its own, for the frozen design's build and for the
+# hand-off's
 DENSITY_OUT ?= build/signoff-density
 ECO_DENSITY_OUT ?= build/signoff-density-eco
 .PHONY: density eco-density eco-fill-compare density-windows
@@ -618,11 +633,11 @@ eco-fill-compare: eco-fill
 
 # Density by layer over the die and at the least and greatest 800 um
 # window, for the integration notes (a report: the rules are judged above)
-DENSITY_GDS ?= $(BUILD)/6_fill.gds
+DENSITY_GDS ?= $(HANDOFF)/6_fill.gds
 density-windows:
 	$(KLAYOUT_PYTHON) scripts/density_windows.py --gds $(DENSITY_GDS) --run $(RUN_NAME) --threads $(THREADS) \
-	  > $(REPORT_DIR)/density_windows.txt
-	cat $(REPORT_DIR)/density_windows.txt
+	  > $(HANDOFF_REPORTS)/density_windows.txt
+	cat $(HANDOFF_REPORTS)/density_windows.txt
 
 # Supply feed points of the sign-off configurations from the power grid
 .PHONY: power-sources
@@ -631,7 +646,7 @@ power-sources: pdn
 	  openroad -no_splash -exit scripts/power_sources.tcl
 
 # Hand-off reports and committed views
-HANDOFF_DB ?= $(BUILD)/6_final.odb
+HANDOFF_DB ?= $(HANDOFF)/6_final.odb
 COMMITTED_VIEWS ?= views
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib $(TOP)_scan_chains.txt
 
@@ -639,55 +654,55 @@ VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_shift_slow.lib $
 
 # Routed spacing of the clock wires to other nets, against the clock rule
 clock-spacing:
-	openroad -no_splash -python -exit scripts/clock_spacing.py $(BUILD)/6_final.odb $(RUN_NAME) > $(REPORT_DIR)/clock_spacing.txt
-	cat $(REPORT_DIR)/clock_spacing.txt
+	openroad -no_splash -python -exit scripts/clock_spacing.py $(HANDOFF)/6_final.odb $(RUN_NAME) > $(HANDOFF_REPORTS)/clock_spacing.txt
+	cat $(HANDOFF_REPORTS)/clock_spacing.txt
 
-# The sign-off command holds the committed copies to the ones in $(VIEW_DIR).
+# The sign-off command holds the committed copies to the ones in $(HANDOFF_VIEWS).
 # A LEF is compared line for line, header included, so the run named in
 # RUN_NAME must be the same when the views are rebuilt for sign-off.
 views-commit:
 	@for view in $(VIEW_FILES); do \
-	  test -s $(VIEW_DIR)/$$view || { echo "$(VIEW_DIR)/$$view is missing"; exit 1; }; \
+	  test -s $(HANDOFF_VIEWS)/$$view || { echo "$(HANDOFF_VIEWS)/$$view is missing"; exit 1; }; \
 	done
 	mkdir -p $(COMMITTED_VIEWS)
-	cp $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
+	cp $(addprefix $(HANDOFF_VIEWS)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
 	head -qn 1 $(addprefix $(COMMITTED_VIEWS)/,$(VIEW_FILES))
 
 clone-report:
-	HANDOFF_DB=$(HANDOFF_DB) CLONE_REPORT=$(REPORT_DIR)/clone_report.txt openroad -no_splash -exit scripts/clone_report.tcl
+	HANDOFF_DB=$(HANDOFF_DB) CLONE_REPORT=$(HANDOFF_REPORTS)/clone_report.txt openroad -no_splash -exit scripts/clone_report.tcl
 
 # Buffer trees of the control registers over the load limit, with the
 # sign-off parasitics of the slow corner
 control-trees:
-	$(call OWN_SESSION,$(HANDOFF_DB),control_trees) CONTROL_TREES=$(REPORT_DIR)/control_trees.txt \
+	$(call OWN_SESSION,$(HANDOFF_DB),control_trees) CONTROL_TREES=$(HANDOFF_REPORTS)/control_trees.txt \
 	  openroad -no_splash -exit scripts/control_trees.tcl
 
 pin-table:
-	HANDOFF_DB=$(HANDOFF_DB) PIN_TABLE=$(REPORT_DIR)/pin_table.rst openroad -no_splash -exit scripts/pin_table.tcl
+	HANDOFF_DB=$(HANDOFF_DB) PIN_TABLE=$(HANDOFF_REPORTS)/pin_table.rst openroad -no_splash -exit scripts/pin_table.tcl
 
 # The worst setup paths in the flow's timing session and in the sign-off
 # command's, side by side (scripts/compare_paths.tcl), with the Liberty
 # files that the sign-off run's func session at the slow corner read
-COMPARE_SIGNOFF ?= build/signoff/ceq
+COMPARE_SIGNOFF ?= $(HANDOFF_SIGNOFF)
 SIGNOFF_STA_SCRIPT := $(COMPARE_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tcl
 compare-paths:
 	test -s $(SIGNOFF_STA_SCRIPT) || { echo "$(SIGNOFF_STA_SCRIPT) is missing"; exit 1; }
 	libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(SIGNOFF_STA_SCRIPT) | tr -d '"'); \
 	test -n "$$libs" || { echo "no Liberty list in $(SIGNOFF_STA_SCRIPT)"; exit 1; }; \
-	COMPARE_WORK=$(BUILD)/compare_paths COMPARE_DB=$(HANDOFF_DB) COMPARE_FLOW_SPEF=$(BUILD)/6_final \
+	COMPARE_WORK=$(HANDOFF)/compare_paths COMPARE_DB=$(HANDOFF_DB) COMPARE_FLOW_SPEF=$(HANDOFF)/6_final \
 	  COMPARE_SIGNOFF_SPEF=$(COMPARE_SIGNOFF)/parasitics/slow_1p08V_125C.spef COMPARE_SIGNOFF_LIBS="$$libs" \
-	  COMPARE_THREADS=$(OWN_THREADS) COMPARE_REPORT=$(REPORT_DIR)/compare_paths.txt \
+	  COMPARE_THREADS=$(OWN_THREADS) COMPARE_REPORT=$(HANDOFF_REPORTS)/compare_paths.txt \
 	  openroad -no_splash -exit scripts/compare_paths.tcl
 
 # SHA-256 of every hand-off view, for the release record. The GDS holds no
 # time stamp and the SPEF a fixed *DATE line, so a rebuild of the same
 # layout gives the same sums.
 view-checksums:
-	@test -n "$$(ls $(VIEW_DIR))" || { echo "$(VIEW_DIR) is empty"; exit 1; }
+	@test -n "$$(ls $(HANDOFF_VIEWS))" || { echo "$(HANDOFF_VIEWS) is empty"; exit 1; }
 	{ echo "# SHA-256 of the hand-off views of run $(RUN_NAME), written by make view-checksums"; \
-	  cd $(VIEW_DIR) && sha256sum -- *; } > $(REPORT_DIR)/view_checksums.txt
-	cat $(REPORT_DIR)/view_checksums.txt
+	  cd $(HANDOFF_VIEWS) && sha256sum -- *; } > $(HANDOFF_REPORTS)/view_checksums.txt
+	cat $(HANDOFF_REPORTS)/view_checksums.txt
 
 view-table:
 	python3 scripts/view_table.py --sdc constraints/ceq_func.sdc \
-	  --lib slow=$(VIEW_DIR)/$(TOP)_slow.lib --lib fast=$(VIEW_DIR)/$(TOP)_fast.lib --output $(REPORT_DIR)/view_table.rst
+	  --lib slow=$(HANDOFF_VIEWS)/$(TOP)_slow.lib --lib fast=$(HANDOFF_VIEWS)/$(TOP)_fast.lib --output $(HANDOFF_REPORTS)/view_table.rst

@@ -1086,8 +1086,11 @@ The flat synthesis grows from 27,810 cells (release 1.4) to 29,975 (run r19), by
 RTL freeze
 ==========
 
-The RTL is frozen at commit 6d4170b, which changes the AXI slave for review row R40 and sets the ``ID`` version to 3; coverage and mutants were measured again from it (*sweetpea-ceq verification*, sections Mutant survivors and Coverage).
-Before release 1.6 it was frozen at commit 8266918, which adds the memory test (section Memory test) for review row R30; its first commit, 7a67b48, had two faults that the memory-test bench found, both in the test's start and end.
+The RTL in ``rtl/`` is frozen at commit 8266918, which adds the memory test (section Memory test) for review row R30; its first commit, 7a67b48, had two faults that the memory-test bench found, both in the test's start and end.
+That RTL is release 1.5's, and ``make`` builds release 1.5's layout from it.
+The AXI slave's fix for review row R40, with the ``ID`` version 3, is the metal-only change ``eco/axi_handshake`` on that layout (section ECO readiness).
+Its patch to the slave, the register file and the bench is applied to copies in the ECO build and never to ``rtl/`` or ``tb/``, and the block is handed off as the ECO build.
+Coverage and mutants of the handed-off design are measured on those copies (*sweetpea-ceq verification*, sections Mutant survivors and Coverage).
 Before release 1.5 the RTL was frozen at commit b8ee500, the build with four taps.
 The first freeze, at commit bde9d47 with three taps, was lifted for two reasons.
 The tap count had been chosen from placed counts that held one tie cell for every tied pin (see *Tap count*).

@@ -72,7 +72,7 @@ Register versions
 -----------------
 
 The bench expects the marker rules of version 1, and ``+version=2`` makes it expect those of version 2, the behaviour of the metal-only rehearsal's change to the register file.
-``ID`` reads the release's version in [15:8], which the bench expects from ``+id_version`` (3 by default, the version of release 1.6; 2 for release 1.5, 1 for releases 1.0 to 1.4, and 3 for the rehearsal on the release 1.5 base), and the cases leave that field out of their ``ID`` reads.
+``ID`` reads the release's version in [15:8], which the bench expects from ``+id_version`` and the cases leave out of their ``ID`` reads. The bench in ``tb/`` expects 2 by default, the version of the frozen RTL of release 1.5, and the copy patched by ``eco/axi_handshake`` expects 3, the version of the handed-off design (1 for releases 1.0 to 1.4, and 3 for the rehearsal on the release 1.5 base).
 In version 2 ``IRQ_STATUS.MARKER_ERROR`` is set at most once per transmission, by the first malformed RE after reset or after the end of a transmission (the event that sets ``IRQ_STATUS.DONE``), even if software has cleared it since.
 A malformed RE in the same cycle as that end still sets it if none has set it in that transmission.
 No test shows that last rule, because the first RE of the next transmission is taken only after the end, and the malformed REs of the ending transmission show long before it.
@@ -122,6 +122,7 @@ On the RTL of commit b8ee500 the workload run takes 80,054 cycles and measures 1
 
 The two ``reset_axi`` runs set the AXI reset nine times while their case plays, and the case's output must still match.
 After the case they withdraw accesses before their handshake, as *sweetpea-ceq interface*, section Requests that meet, describes.
+The withdrawals come with the patch of ``eco/axi_handshake``, so only the ECO configuration's bench runs them; the bench in ``tb/`` is the frozen release 1.5 design's.
 The slave raises its ready at one ``clk_axi`` edge, the AXI reset falls in the first or the second ``clk_core`` cycle before the next edge, and the master then drops its valids and puts another access on its lines.
 A withdrawn ``NEXT_GROUPS`` write must leave ``IRQ_ENABLE``, or row 13 of the weight table, as it was when the lines carry a write of it, and ``NEXT_GROUPS`` itself must read its old value.
 A withdrawn ``ID`` read must bring no response, and the next access must be served; the slave of commit dddae09 passes that part too, since a read changes no register.
@@ -224,7 +225,7 @@ The release runs r14, r15 and r16 drew the same 30 and 20 mutants and caught the
 Each of the five survivors changes nothing that the ports can show, by the reasoning below, so no test of the bench can catch it.
 On the RTL of release 1.5 (commit 8266918) the draw moves with the new modules: the bench catches 29 of 30 over all modules and 16 of 20 in control logic, the memory-test bench included (sign-off run of the design, bench and mutants at commit 70c2c23).
 The control survivors are the first four below, renumbered 93, 102, 103 and 106, and the new one of the first draw is in the collar (29, below).
-On the RTL of release 1.6 (commit 6d4170b, the AXI slave of review row R40) the draw and the verdicts are the same, 29 of 30 and 16 of 20 with the same five survivors (sign-off run of the design, bench and mutants at commit fcfd263).
+On the handed-off design, the RTL and bench with the patch of ``eco/axi_handshake`` (the AXI slave of review row R40), the draw and the verdicts are the same, 29 of 30 and 16 of 20 with the same five survivors (``make bench-signoff``, the ECO configuration's design, bench, coverage and mutants, run r22).
 The last one still breaks a rule of the specification, and the delay-buffer read check catches it (see *Delay-buffer reads*).
 
 .. list-table::
@@ -359,7 +360,7 @@ On the RTL of commit b8ee500 the bench covers all 782 lines and 299 of the 302 b
 On the RTL of commit 7e87fe3 the bench of release 1.2 covers all 793 lines and 307 of the 310 branches (99.0%), with the same three branches left out (sign-off run of the design, bench and coverage on that RTL).
 The bench of commit 7184f1c, with the meeting trials, covers the same lines and branches (sign-off run of the design, bench and coverage at that commit).
 On the RTL of release 1.5 (commit 8266918), with the memory test, the benches cover all 985 lines and 388 of the 389 branches (99.7%), the main bench alone as much (sign-off run of the design, bench and coverage at commit 06ae9d4); only pass control's idle walk state without a start is left, since the reset synchronizer's ``test_mode`` branch is reached by the ``test_mode`` phase and the AXI slave's held request by the test's delayed acknowledge.
-On the RTL of release 1.6 (commit 6d4170b) the benches cover all 986 lines and 390 of the 391 branches (99.7%), with the same branch left out; the slave's branch for a ready whose valid has dropped is reached by the ``reset_axi`` runs (sign-off run of the design, bench and coverage at commit fcfd263).
+On the handed-off design, with the patch of ``eco/axi_handshake``, the benches cover all 986 lines and 390 of the 391 branches (99.7%), with the same branch left out; the slave's branch for a ready whose valid has dropped is reached by the ``reset_axi`` runs (``make bench-signoff``, run r22).
 The last ``else`` of the merged-weight loop in pass control, which the three-tap bench of run r05 could not reach, is covered now, since with four taps a tap can lie between the oldest valid tap and the newest, and so is ``close_older`` at its largest value, which the workload's long segments reach.
 
 .. list-table::

@@ -264,4 +264,4 @@ ECO_FANIN_DEPTH := 4
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r20
+RUN_NAME := r22

@@ -73,25 +73,19 @@ module ceq_axi_slave (
       core_active <= core_reset_early_n && core_reset_n;
       irq <= |(irq_status & irq_enable);
 
-      // A transfer takes place only at an edge where ready and valid are both
-      // high. A master drops its valid before the handshake only as it enters
-      // its reset, which reaches this slave two edges later; the slave then
-      // drops its ready and takes nothing.
       if (s_axi_arready) begin
         s_axi_arready <= 1'b0;
-        request <= s_axi_arvalid;
+        request <= 1'b1;
       end else if (s_axi_awready) begin
         // Every register is written as a whole word, so a partial strobe is
         // refused here and never reaches the register file.
         s_axi_awready <= 1'b0;
         s_axi_wready <= 1'b0;
-        if (s_axi_awvalid && s_axi_wvalid) begin
-          if (&s_axi_wstrb) begin
-            request <= 1'b1;
-          end else begin
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= SLVERR;
-          end
+        if (&s_axi_wstrb) begin
+          request <= 1'b1;
+        end else begin
+          s_axi_bvalid <= 1'b1;
+          s_axi_bresp <= SLVERR;
         end
       end else if (request) begin
         // A core reset seen here wins over an acknowledge in the same cycle.
@@ -136,9 +130,8 @@ module ceq_axi_slave (
     .gated_clk (capture_clock)
   );
 
-  // The capture registers load at every edge where either channel's ready is
-  // high and are read only while a request raised at that edge is up, so
-  // they need no reset.
+  // The capture registers load at the handshake edge of either channel and
+  // are read only while the request is up, so they need no reset.
   always_ff @(posedge capture_clock) begin
     request_write <= s_axi_awready;
     request_address <= s_axi_awready ? s_axi_awaddr : s_axi_araddr;

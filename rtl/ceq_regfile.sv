@@ -64,7 +64,7 @@ module ceq_regfile
   localparam logic [9:0] MBIST_FAILURE_ADDRESS = 10'h00B;
 
   localparam logic [15:0] ID_CODE = 16'hCE01;
-  localparam logic [7:0] ID_VERSION = 8'd3;
+  localparam logic [7:0] ID_VERSION = 8'd2;
 
   // A reset row puts 1.0 on the tap of the group's own estimate.
   localparam logic [ROW_BITS-1:0] RESET_ROW = ROW_BITS'(1024) << ((TAPS - 2) * WEIGHT_BITS);

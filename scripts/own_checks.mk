@@ -1,19 +1,21 @@
 # Own checks, for what signoff does not measure
 
 # Inputs
-# The checks read the final layout. OWN_DB=$(BUILD)/4_dpl.odb runs them on
-# the placed database, with placement parasitics and ideal clocks.
-OWN_DB ?= $(BUILD)/6_final.odb
-OWN_GDS ?= $(BUILD)/6_fill.gds
-OWN_KEEPOUT ?= $(BUILD)/6_fill_keepout.txt
+# The checks read the hand-off layout. OWN_DB=$(BUILD)/4_dpl.odb runs them
+# on the placed database, with placement parasitics and ideal clocks.
+OWN_DB ?= $(HANDOFF)/6_final.odb
+OWN_GDS ?= $(HANDOFF)/6_fill.gds
+OWN_KEEPOUT ?= $(HANDOFF)/6_fill_keepout.txt
+OWN_DESIGN ?= $(ECO_BUILD)/design.json
+OWN_AXI_SLAVE ?= $(ECO_BUILD)/rtl/ceq_axi_slave.sv
 OWN_CLONES ?= $(REPORT_DIR)/clones.txt
-OWN_SPEF ?= build/signoff/ceq/parasitics/slow_1p08V_125C.spef
+OWN_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 OWN_SDC ?= constraints/ceq_func.sdc
 OWN_WORK ?= build/checks
 OWN_THREADS ?= 4
-OWN_IR ?= build/signoff/ceq/ir
-OWN_IR_DB ?= build/signoff/ceq/layout/final.odb
-OWN_SIGNOFF_REPORT ?= build/signoff/ceq/report.json
+OWN_IR ?= $(HANDOFF_SIGNOFF)/ir
+OWN_IR_DB ?= $(HANDOFF_SIGNOFF)/layout/final.odb
+OWN_SIGNOFF_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 OWN_SPEF_LATE ?=
@@ -23,7 +25,7 @@ OWN_SESSION = CHECK_DB=$(1) CHECK_WORK=$(OWN_WORK)/$(2) CHECK_SDC=$(OWN_SDC) CHE
 
 # One command for each check, with its database or input as the argument
 own_scan_shift = python3 scripts/check_scan_shift.py --db $(1) --work $(OWN_WORK)/scan_shift$(2) --chains $(or $(3),$(OWN_SCAN_CHAINS)) $(4)
-own_fourstate = python3 scripts/check_fourstate.py --work $(OWN_WORK)/fourstate$(2) $(1)
+own_fourstate = python3 scripts/check_fourstate.py --design $(OWN_DESIGN) --work $(OWN_WORK)/fourstate$(2) $(1)
 own_reads = python3 scripts/check_reads.py --work $(OWN_WORK)/reads$(2) $(1)
 own_latency = $(call OWN_SESSION,$(1),latency$(2)) openroad -no_splash -exit scripts/check_latency.tcl
 own_loads = $(call OWN_SESSION,$(1),loads$(2)) $(3) openroad -no_splash -exit scripts/check_loads.tcl
@@ -35,12 +37,12 @@ own_current = CURRENT_DIR=$(1) CURRENT_DB=$(OWN_IR_DB) CURRENT_SIGNOFF_REPORT=$(
   CURRENT_REPORT=$(2) openroad -no_splash -python -exit scripts/check_current_density.py
 own_si = python3 scripts/si_table.py --nominal $(or $(2),$(SI_BOUND_DIR)/nominal.figures) --bound $(SI_BOUND_DIR)/bound.figures \
   --bound-fill $(or $(3),$(SI_BOUND_DIR)/bound_fill.figures) --signoff $(FILL_SIGNOFF) --run $(RUN_NAME) | tee $(1)
-own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_DIR=$(1) $(3) \
+own_views = CHECK_WORK=$(OWN_WORK)/views$(2) CHECK_THREADS=$(OWN_THREADS) VIEW_DIR=$(1) VIEW_TABLE=$(HANDOFF_REPORTS)/view_timing.txt $(3) \
   openroad -no_splash -exit scripts/check_views.tcl
 
 # The views check reads only the hand-off views, and writes its slack table
-# to $(REPORT_DIR)/view_timing.txt.
-OWN_VIEWS ?= $(VIEW_DIR)
+# to $(HANDOFF_REPORTS)/view_timing.txt.
+OWN_VIEWS ?= $(HANDOFF_VIEWS)
 OWN_SCAN_CHAINS ?= $(OWN_VIEWS)/$(TOP)_scan_chains.txt
 
 OWN_CHECKS := scan_shift fourstate reads latency loads clocks topmetal2 fill current views si
@@ -61,9 +63,9 @@ own-checks:
 	    clocks) command='$(call own_clocks,$(OWN_DB))' ;; \
 	    topmetal2) command='$(call own_topmetal2,$(OWN_GDS))' ;; \
 	    fill) command='$(call own_fill,$(OWN_GDS))' ;; \
-	    current) command='$(call own_current,$(OWN_IR),$(REPORT_DIR)/current_density.txt)' ;; \
+	    current) command='$(call own_current,$(OWN_IR),$(HANDOFF_REPORTS)/current_density.txt)' ;; \
 	    views) command='$(call own_views,$(OWN_VIEWS))' ;; \
-	    si) command='$(call own_si,$(REPORT_DIR)/si_bound.txt)' ;; \
+	    si) command='$(call own_si,$(HANDOFF_REPORTS)/si_bound.txt)' ;; \
 	  esac; \
 	  echo "== $$check"; \
 	  ok=1; \
@@ -108,7 +110,7 @@ own-checks-bad:
 	@mkdir -p $(OWN_BAD)
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/scan.odb openroad -no_splash -exit tests/cases/bad_scan/edit.tcl > $(OWN_BAD)/scan_edit.log
 	python3 tests/cases/bad_scan_chains/edit.py $(OWN_SCAN_CHAINS) $(OWN_BAD)/scan_chains_description.txt
-	python3 tests/cases/bad_fourstate/edit.py $(OWN_BAD)/ceq_axi_slave.sv
+	python3 tests/cases/bad_fourstate/edit.py $(OWN_BAD)/ceq_axi_slave.sv $(OWN_AXI_SLAVE)
 	python3 tests/cases/bad_reads/edit.py $(OWN_BAD)/ceq_delay_buffer.sv
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/latency.odb openroad -no_splash -exit tests/cases/bad_latency/edit.tcl > $(OWN_BAD)/latency_edit.log
 	STAGE_INPUT=$(OWN_DB) STAGE_OUTPUT=$(OWN_BAD)/loads.odb openroad -no_splash -exit tests/cases/bad_loads/edit.tcl > $(OWN_BAD)/loads_edit.log
@@ -135,7 +137,7 @@ own-checks-bad:
 	}; \
 	expect scan_shift '$(call own_scan_shift,$(OWN_BAD)/scan.odb,_bad)' 'FAIL chain 3:'; \
 	expect scan_chains '$(call own_scan_shift,$(OWN_DB),_chains_bad,$(OWN_BAD)/scan_chains_description.txt,--no-simulation)' 'FAIL chain 3 description:'; \
-	expect fourstate '$(call own_fourstate,--replace rtl/ceq_axi_slave.sv=$(OWN_BAD)/ceq_axi_slave.sv,_bad)' 'FAIL s_axi_bvalid:'; \
+	expect fourstate '$(call own_fourstate,--replace $(OWN_AXI_SLAVE)=$(OWN_BAD)/ceq_axi_slave.sv,_bad)' 'FAIL s_axi_bvalid:'; \
 	expect reads '$(call own_reads,--replace rtl/ceq_delay_buffer.sv=$(OWN_BAD)/ceq_delay_buffer.sv,_bad)' 'delay buffer 0 reads word'; \
 	expect latency '$(call own_latency,$(OWN_BAD)/latency.odb,_bad)' 'FAIL delay_buffer_latency:'; \
 	expect loads '$(call own_loads,$(OWN_BAD)/loads.odb,_bad)' 'FAIL datapath_loads:'; \

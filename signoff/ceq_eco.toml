@@ -1,8 +1,9 @@
 include = ["signoff/ceq.limits.toml", "signoff/ceq_common.toml"]
 design = "build/ceq_eco/design.json"
 
-# The design file names the patched RTL and gives the bench the changed
-# design's plusargs. Both are written by make eco-rtl.
+# The hand-off: the frozen design's final database with a metal-only
+# change. The design file names the patched RTL and bench and gives the
+# bench the changed design's plusargs. Both are written by make eco-rtl.
 [files]
 synth = "build/ceq_eco/1_synth.v"
 odb = "build/ceq_eco/6_final.odb"
@@ -10,8 +11,55 @@ odb = "build/ceq_eco/6_final.odb"
 # in the top cell. The kit's density rules run in ceq_density.toml.
 gds = "build/ceq_eco/6_fill.gds"
 
-# A metal-only change on the base release's final database
 [frozen]
 start = "build/ceq/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO reconnects spare and tie cells and reroutes their nets, so only the metal and via layers may change"
+
+# Memory test, from a copy beside the patched main bench that it includes:
+# the meeting, reset, test_mode and workload runs, and one run for
+# each fault on the macro nets and write masks. A fault that rests on what a
+# macro held at power-up sets in after a first, clean test.
+[[extra_bench]]
+top = "ceq_mbist_tb"
+files = ["build/ceq_eco/tb/ceq_mbist_tb.sv"]
+inc = ["build/ceq_eco/tb"]
+plusargs = [
+  "+test=memory_meet +seed=21",
+  "+test=memory_reset +seed=22",
+  "+test=memory_test_mode +seed=23",
+  "+test=memory_workload +seed=24",
+  "+test=memory_faults +seed=25 +fault=5:address:3:1",
+  "+test=memory_faults +seed=26 +fault=6:data:17:0",
+  "+test=memory_faults +seed=27 +fault=7:enable:wen:0 +fault_from_ns=300000",
+  "+test=memory_faults +seed=28 +fault=4:mask:7:1,4:mask:50:0 +fault_from_ns=300000",
+  "+test=memory_faults +seed=29 +fault=5:mask:45:1",
+  "+test=memory_faults +seed=30 +fault=5:mask:12:0 +fault_from_ns=300000",
+  "+test=memory_faults +seed=31 +fault=1:address:4:1",
+  "+test=memory_faults +seed=32 +fault=2:output:44:1"
+]
+
+# Hand-off views, committed by make views-commit
+[[rebuilt]]
+committed = "views/ceq.lef"
+built = "build/ceq_eco/views/ceq.lef"
+
+[[rebuilt]]
+committed = "views/ceq_slow.lib"
+built = "build/ceq_eco/views/ceq_slow.lib"
+
+[[rebuilt]]
+committed = "views/ceq_fast.lib"
+built = "build/ceq_eco/views/ceq_fast.lib"
+
+[[rebuilt]]
+committed = "views/ceq_shift_slow.lib"
+built = "build/ceq_eco/views/ceq_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/ceq_shift_fast.lib"
+built = "build/ceq_eco/views/ceq_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/ceq_scan_chains.txt"
+built = "build/ceq_eco/views/ceq_scan_chains.txt"

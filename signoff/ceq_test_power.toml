@@ -5,15 +5,20 @@
 # test before it, and counts only the test, from the bench's figure at the
 # start to the one at its end:
 #
-#   signoff run signoff/ceq_test_power.toml --only power --out build/signoff-test-power
+#   signoff run signoff/ceq_test_power.toml -D build=ceq_eco -D design=build/ceq_eco/design.json \
+#     --only power --out build/signoff-test-power
 include = ["signoff/ceq.limits.toml", "signoff/ceq_common.toml"]
 name = "ceq_test_power"
+design = "$design"
+
+[vars]
+build = "ceq"
 design = "design.json"
 
 [files]
-synth = "build/ceq/1_synth.v"
-odb = "build/ceq/6_final.odb"
-gds = "build/ceq/6_fill.gds"
+synth = "build/$build/1_synth.v"
+odb = "build/$build/6_final.odb"
+gds = "build/$build/6_fill.gds"
 
 [power]
 workload = "+case=short +mbist=before"

@@ -34,7 +34,7 @@ module `CEQ_BENCH_TOP;
   localparam int WEIGHT_ROWS = 15;
   localparam logic [15:0] ID_CODE = 16'hCE01;
   localparam logic [31:0] ID_MASK = 32'hFFFF_FF00;
-  localparam int ID_VERSION = 3;
+  localparam int ID_VERSION = 2;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -68,11 +68,6 @@ module `CEQ_BENCH_TOP;
   // Reset runs
   localparam int MID_TRAFFIC_RESETS = 10;
   localparam int AXI_RESETS = 9;
-
-  // Accesses withdrawn by the AXI reset
-  localparam logic [31:0] WITHDRAWN_GROUPS = 32'h0000_001A;
-  localparam int WITHDRAWN_ROW = 13;
-  localparam int WITHDRAWN_QUIET_EDGES = 8;
 
   // Owners of the AXI master
   localparam int PLAYER = 1;
@@ -309,7 +304,6 @@ module `CEQ_BENCH_TOP;
   int slowest_axi_accept = 0;
   int slowest_in_ready = 0;
   int offered_after_axi_reset = 0;
-  int withdrawn_writes = 0;
   int core_resets = 0;
   int res_taken = 0;
   int group_closes = 0;
@@ -2429,165 +2423,6 @@ module `CEQ_BENCH_TOP;
     end
   endtask
 
-  // Access offered on a quiet block from a clk_axi edge. At edge A, the
-  // first at which the slave's ready is seen high, the AXI reset is set to
-  // fall in the first or the second clk_core cycle before edge B. As it
-  // falls the master drops its valids and its lines take another address
-  // and data. Edge B then has ready high and valid low, so no transfer takes
-  // place, and no response may follow the reset.
-  task automatic withdraw_access(input bit write, input bit late, input logic [11:0] line_address,
-                                 input logic [31:0] line_data);
-    int waited;
-    bit raised;
-    bit quiet;
-
-    axi_sync();
-    if (write) begin
-      s_axi_awaddr_next = NEXT_GROUPS_ADDRESS;
-      s_axi_wdata_next = WITHDRAWN_GROUPS;
-      s_axi_wstrb_next = 4'hF;
-      s_axi_awvalid_next = 1'b1;
-      s_axi_wvalid_next = 1'b1;
-      s_axi_bready_next = 1'b1;
-    end else begin
-      s_axi_araddr_next = ID_ADDRESS;
-      s_axi_arvalid_next = 1'b1;
-      s_axi_rready_next = 1'b1;
-    end
-
-    // Edge A
-    waited = 0;
-    do begin
-      @(posedge clk_axi);
-      #(period_ns * 0.05);
-      raised = write ? (s_axi_awready && s_axi_wready) : s_axi_arready;
-      waited++;
-    end while (!raised && waited <= READY_CYCLES);
-    if (!raised) begin
-      fail($sformatf("%s offered on a quiet block not readied within %0d clk_axi cycles", write ? "NEXT_GROUPS write" : "ID read", READY_CYCLES));
-      axi_idle_outputs();
-      return;
-    end
-
-    fork
-      begin
-        if (late) @(posedge clk_core);
-        drive_reset_pins(1'b0, 1'b1, 2 * AXI_RESET_CYCLES);
-      end
-      begin
-        wait (rst_axi_n == 1'b0);
-        axi_idle_outputs();
-        s_axi_awaddr_next = line_address;
-        s_axi_araddr_next = line_address;
-        s_axi_wdata_next = line_data;
-        s_axi_wstrb_next = 4'hF;
-
-        // A late fall may come after the last falling clk_core edge before
-        // edge B, so the ports take the lines at once.
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
-        s_axi_arvalid = 1'b0;
-        s_axi_bready = 1'b0;
-        s_axi_rready = 1'b0;
-        s_axi_awaddr = line_address;
-        s_axi_araddr = line_address;
-        s_axi_wdata = line_data;
-        s_axi_wstrb = 4'hF;
-
-        // Edge B
-        @(posedge clk_axi);
-        if (write ? !(s_axi_awready && s_axi_wready) : !s_axi_arready) begin
-          fail($sformatf("ready raised for the %s fell before the next clk_axi edge, so its withdrawal went untested", write ? "NEXT_GROUPS write" : "ID read"));
-        end
-      end
-    join
-
-    quiet = 1'b1;
-    repeat (WITHDRAWN_QUIET_EDGES) begin
-      @(posedge clk_axi);
-      if (quiet && (s_axi_bvalid || s_axi_rvalid)) begin
-        fail($sformatf("%s response after the AXI reset withdrew the %s", s_axi_bvalid ? "write" : "read", write ? "NEXT_GROUPS write" : "ID read"));
-        quiet = 1'b0;
-      end
-    end
-  endtask
-
-  task automatic withdrawn_read(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    bit completed;
-    axi_read(address, data, response, completed);
-    if (!completed || response != OKAY) fail($sformatf("read of %s after a withdrawn access answered %0d", register_name(address), response));
-  endtask
-
-  task automatic withdrawn_write(input logic [11:0] address, input logic [31:0] data);
-    logic [1:0] response;
-    bit completed;
-    axi_write(address, data, 4'hF, response, completed);
-    if (!completed || response != OKAY) fail($sformatf("write of %h to %s after a withdrawn access answered %0d", data, register_name(address), response));
-  endtask
-
-  // Offered NEXT_GROUPS write, never performed
-  task automatic check_withdrawn_groups(input logic [31:0] old_groups);
-    logic [31:0] data;
-    withdrawn_writes++;
-    withdrawn_read(NEXT_GROUPS_ADDRESS, data);
-    if (data == old_groups) return;
-    fail($sformatf("NEXT_GROUPS reads %h after the AXI reset withdrew its write of %h, was %h", data, WITHDRAWN_GROUPS, old_groups));
-    withdrawn_write(NEXT_GROUPS_ADDRESS, old_groups);
-  endtask
-
-  // Withdrawn read and writes, the reset falling early and late
-  task automatic withdrawn_accesses();
-    logic [31:0] data;
-    logic [31:0] enable;
-    logic [31:0] groups;
-    logic [31:0] weight_low;
-    logic [31:0] weight_high;
-    logic [31:0] low_after;
-    logic [31:0] high_after;
-    logic [31:0] line_data;
-    logic [11:0] row_address;
-
-    wait_idle(epoch);
-    axi_acquire(BENCH);
-    row_address = WEIGHT_ADDRESS + 12'(8 * WITHDRAWN_ROW);
-    for (int late = 0; late < 2; late++) begin
-      withdraw_access(1'b0, late != 0, STATUS_ADDRESS, '0);
-      withdrawn_read(ID_ADDRESS, data);
-      if ((data & ID_MASK) != id_value) fail($sformatf("ID reads %h after the AXI reset withdrew a read of it", data));
-
-      // IRQ_ENABLE on the lines
-      withdrawn_read(IRQ_ENABLE_ADDRESS, enable);
-      withdrawn_read(NEXT_GROUPS_ADDRESS, groups);
-      line_data = enable ^ 32'h1;
-      withdraw_access(1'b1, late != 0, IRQ_ENABLE_ADDRESS, line_data);
-      withdrawn_read(IRQ_ENABLE_ADDRESS, data);
-      if (data != enable) begin
-        fail($sformatf("IRQ_ENABLE reads %h, was %h, after the AXI reset withdrew a write while the lines carried %h for it", data, enable, line_data));
-        withdrawn_write(IRQ_ENABLE_ADDRESS, enable);
-      end
-      check_withdrawn_groups(groups);
-
-      // WEIGHT_HI(13) on the lines
-      withdrawn_read(row_address, weight_low);
-      withdrawn_read(row_address + 12'd4, weight_high);
-      line_data = random_word();
-      if (line_data[11:0] == weight_high[11:0]) line_data[11:0] = ~weight_high[11:0];
-      withdraw_access(1'b1, late != 0, row_address + 12'd4, line_data);
-      withdrawn_read(row_address, low_after);
-      withdrawn_read(row_address + 12'd4, high_after);
-      if (low_after != weight_low || high_after != weight_high) begin
-        fail($sformatf("weight row %0d reads %h %h, was %h %h, after the AXI reset withdrew a write while the lines carried %h for WEIGHT_HI(%0d)",
-                       WITHDRAWN_ROW, low_after, high_after, weight_low, weight_high, line_data, WITHDRAWN_ROW));
-        withdrawn_write(row_address, weight_low);
-        withdrawn_write(row_address + 12'd4, weight_high);
-      end
-      check_withdrawn_groups(groups);
-    end
-    axi_release();
-    $display("writes withdrawn by the AXI reset before their handshake: %0d", withdrawn_writes);
-  endtask
-
   task automatic run_reset_axi();
     string name;
     name = (case_name == "") ? "hop" : case_name;
@@ -2598,7 +2433,6 @@ module `CEQ_BENCH_TOP;
     join
     if (offered_after_axi_reset == 0) fail("no AXI reset ended with an RE offered");
     $display("AXI resets with an RE offered at release: %0d of %0d", offered_after_axi_reset, AXI_RESETS);
-    withdrawn_accesses();
   endtask
 
   // Length of one access in clk_core cycles, block quiet

@@ -4,7 +4,7 @@
 import sys
 from pathlib import Path
 
-source = Path("rtl/ceq_axi_slave.sv").read_text().splitlines(keepends=True)
+source = Path(sys.argv[2] if len(sys.argv) > 2 else "rtl/ceq_axi_slave.sv").read_text().splitlines(keepends=True)
 target = Path(sys.argv[1])
 reset_line = "      s_axi_bvalid <= 1'b0;\n"
 if reset_line not in source:
