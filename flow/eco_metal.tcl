@@ -402,11 +402,19 @@ foreach edit $::change(edits) {
   }
 }
 
-# Every changed net must still have exactly one driver, or none and no loads
+# Every changed net must still have exactly one driver, or none and no
+# loads. An input port drives its net and an output port is a load.
 set emptied {}
 dict for {name net} $touched {
   set drivers 0
-  set loads [llength [$net getBTerms]]
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       incr drivers
