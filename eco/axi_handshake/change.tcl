@@ -11,13 +11,22 @@ move {cell u_regfile.u_id_straps.g_bit[8].u_low L_LO} {cell u_regfile.u_id_strap
 set arready {on {register s_axi_arready Q}}
 set awready {on {register s_axi_awready Q}}
 
+# The valids are read behind the cells that the ports drive in the frozen
+# netlist (awvalid's and wvalid's input buffers, arvalid's hold delay), so
+# that each port still meets one cell, and request through the frozen
+# netlist's inverter of it, since its flop already drives eight pins.
+set awvalid {on {cell input25549 X}}
+set wvalid {on {cell input25583 X}}
+set arvalid {on {cell hold26988 X}}
+set request_n {on {cell _46989_ Y}}
+
 spare u_axi_slave.write_valid_n nand2
 spare u_axi_slave.write_ready_n nand2
 spare u_axi_slave.write_withdrawn nor2
 spare u_axi_slave.write_withdrawn_n inv
 
-connect {spare u_axi_slave.write_valid_n A} {net s_axi_awvalid}
-connect {spare u_axi_slave.write_valid_n B} {net s_axi_wvalid}
+connect {spare u_axi_slave.write_valid_n A} $awvalid
+connect {spare u_axi_slave.write_valid_n B} $wvalid
 connect {spare u_axi_slave.write_ready_n A} $awready
 connect {spare u_axi_slave.write_ready_n B} {output u_axi_slave.write_valid_n}
 connect {spare u_axi_slave.write_withdrawn A} $arready
@@ -34,10 +43,12 @@ spare u_axi_slave.request_write_withdrawn nor2
 spare u_axi_slave.request_kept a21oi
 spare u_axi_slave.request_next_n nand2
 spare u_axi_slave.request_next inv
+spare u_axi_slave.request_copy inv
 
-connect {spare u_axi_slave.read_valid_n A} {net s_axi_arvalid}
+connect {spare u_axi_slave.read_valid_n A} $arvalid
 connect {spare u_axi_slave.request_write_withdrawn A} {output u_axi_slave.write_withdrawn_n}
-connect {spare u_axi_slave.request_write_withdrawn B} {on {register request Q}}
+connect {spare u_axi_slave.request_copy A} $request_n
+connect {spare u_axi_slave.request_write_withdrawn B} {output u_axi_slave.request_copy}
 connect {spare u_axi_slave.request_kept A1} $arready
 connect {spare u_axi_slave.request_kept A2} {output u_axi_slave.read_valid_n}
 connect {spare u_axi_slave.request_kept B1} {output u_axi_slave.request_write_withdrawn}
