@@ -13,11 +13,13 @@ set awready {on {register s_axi_awready Q}}
 
 # The valids are read behind the cells that the ports drive in the frozen
 # netlist (awvalid's and wvalid's input buffers, arvalid's hold delay), so
-# that each port still meets one cell, and request through the frozen
-# netlist's inverter of it, since its flop already drives eight pins.
+# that each port still meets one cell, and request and arready through the
+# frozen netlist's inverters of them, since request's flop already drives
+# eight pins.
 set awvalid {on {cell input25549 X}}
 set wvalid {on {cell input25583 X}}
 set arvalid {on {cell hold26988 X}}
+set arready_n {on {cell _51727_ Y}}
 set request_n {on {cell _46989_ Y}}
 
 spare u_axi_slave.write_valid_n nand2
@@ -38,20 +40,18 @@ connect {spare u_axi_slave.write_withdrawn_n A} {output u_axi_slave.write_withdr
 # handshake edge, and request must then stay low where the frozen logic
 # raises it. With both terms, request's next state is its frozen one ANDed
 # with NOT((arready AND NOT arvalid) OR (withdrawn write AND NOT request)).
-spare u_axi_slave.read_valid_n inv
-spare u_axi_slave.request_write_withdrawn nor2
+# NOT arready and NOT request are the frozen netlist's inverters of the two
+# flops' outputs.
+spare u_axi_slave.read_withdrawn nor2
 spare u_axi_slave.request_kept a21oi
 spare u_axi_slave.request_next_n nand2
 spare u_axi_slave.request_next inv
-spare u_axi_slave.request_copy inv
 
-connect {spare u_axi_slave.read_valid_n A} $arvalid
-connect {spare u_axi_slave.request_write_withdrawn A} {output u_axi_slave.write_withdrawn_n}
-connect {spare u_axi_slave.request_copy A} $request_n
-connect {spare u_axi_slave.request_write_withdrawn B} {output u_axi_slave.request_copy}
-connect {spare u_axi_slave.request_kept A1} $arready
-connect {spare u_axi_slave.request_kept A2} {output u_axi_slave.read_valid_n}
-connect {spare u_axi_slave.request_kept B1} {output u_axi_slave.request_write_withdrawn}
+connect {spare u_axi_slave.read_withdrawn A} $arready_n
+connect {spare u_axi_slave.read_withdrawn B} $arvalid
+connect {spare u_axi_slave.request_kept A1} {output u_axi_slave.write_withdrawn}
+connect {spare u_axi_slave.request_kept A2} $request_n
+connect {spare u_axi_slave.request_kept B1} {output u_axi_slave.read_withdrawn}
 connect {spare u_axi_slave.request_next_n A} {on {register request D}}
 connect {spare u_axi_slave.request_next_n B} {output u_axi_slave.request_kept}
 connect {spare u_axi_slave.request_next A} {output u_axi_slave.request_next_n}
