@@ -220,5 +220,5 @@ Rows R32 to R38 come from a reading of the first plan of the memory test against
    * - R40
      - A master whose reset falls between the edge at which the slave raises its ready and the next one drops its valids, and its lines then carry anything. The slave took that next edge as the handshake without looking at the valids and performed the lines' write (``IRQ_ENABLE`` read 1 where no write had offered it, a ``WEIGHT_HI`` row took random data), since its own reset comes two edges after the pin.
      - serious
-     - The slave takes an access only at an edge where its ready and the valids are both high, and otherwise drops its ready. An access is in flight from its handshake until its response is taken, and a write whose handshake the reset prevented is not performed. ``ID`` version 3.
-     - bench runs ``reset_axi``, with a write withdrawn by the AXI reset before its handshake
+     - The slave takes an access only at an edge where its ready and the valids are both high, and otherwise drops its ready. An access is in flight from its handshake until its response is taken, and a write whose handshake the reset prevented is not performed. ``ID`` version 3. The fix is the metal-only change ``eco/axi_handshake`` on the frozen design's layout: 15 spare cells and the tie cells of ``ID`` bit 8.
+     - bench runs ``reset_axi``, with a read and writes withdrawn by the AXI reset before their handshake, on the patched RTL and on the hand-off's netlists (``gatesim``, run r22); ``rtl`` and ``equiv`` of ``signoff/ceq_eco.toml`` on the changed layout (run r22)

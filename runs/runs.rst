@@ -573,3 +573,47 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 40,479 (run r20)
      - 60.5%
      - :doc:`r20_release` (section Fill and density)
+   * - r22, release 1.6.1: release 1.5's layout built again, with the metal-only change ``eco/axi_handshake``
+     - 82ceb01 for the frozen design's build; 59ddc35 for the change
+     - base build, change, sign-off of both with ``--record``, crosstalk bound, fill bound, own checks, density configuration
+     - +1.499, +0.095 in ``shift`` (hand-off sign-off); -0.016 and -0.485 under the crosstalk bound with the fill (flow timing)
+     - 0 (sign-off)
+     - +0.091 at the fast corner (hand-off sign-off), +0.034 under the crosstalk bound with the fill
+     - 0
+     - 0 on the filled GDS (kit deck with extra rules), 0 router markers; base views equal to run r19's
+     - 40,395
+     - 60.5%
+     - :doc:`r22_release`
+   * - r22a, first build of the change
+     - 154f532
+     - ECO stage, stopped by its driver check on a port net
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 40,395 base
+     - 60.5%
+     - :doc:`r22_release` (section The build)
+   * - r22b, second build of the change, valids read at the ports
+     - 0ba569a
+     - ECO, GDS, fill, views, ECO sign-off with ``--record``
+     - +0.095 in ``shift`` (sign-off)
+     - 0 (sign-off)
+     - +0.091 at the fast corner (sign-off)
+     - 0
+     - 0 on the filled GDS; ``electrical`` failed (fanout 9 of ``request``, two ports meeting logic)
+     - 40,395
+     - 60.5%
+     - :doc:`r22_release` (section The build)
+   * - r22c, third build of the change, one more inverter for ``request``
+     - 63ea51a
+     - ECO stage, stopped on a new antenna violation (Metal4, 207 against 200)
+     - -0.019 (flow SDC)
+     - not counted
+     - +0.078 at the fast corner (flow SDC)
+     - 0
+     - 0 router markers
+     - 40,395
+     - 60.5%
+     - :doc:`r22_release` (section The build)
