@@ -254,7 +254,7 @@ No ATPG tool is installed here, so no test patterns have been generated and the 
 The chip's test flow must generate the patterns from the hand-off netlist and this description.
 
 The SRAMs are not in the chains, and their BIST ports stay tied off inside the block.
-From release 1.5 the block's own memory test covers them (section Memory test).
+The block's own memory test covers them (section Memory test).
 
 Memory test
 ===========

@@ -13,9 +13,9 @@ The fill bound (`make fill-bound`) misses setup in mode `shift` and meets every 
 `signoff run signoff/ceq_eco.toml --release` on the same build is in the release record; it does not run the project's own checks or the density rules, which is why it would not sign the block off.
 Each miss stands in `signoff/pending` with its figure and cause, and is listed under What is open.
 
-Release 1.6.1 is release 1.5's layout with the AXI slave's fix of release 1.6 made in the metal layers alone.
-The fix: the slave takes an access only at an edge where its ready and the valids are both high, so a write that the AXI reset withdrew before its handshake is not performed, and the register version in `ID` is 3 (*sweetpea-ceq design review*, R40).
-The RTL of `rtl/` is the frozen design of release 1.5 (commit 82ceb01; *sweetpea-ceq design plan*, section RTL freeze), and `make` builds its layout, run r19's byte for byte.
+The block is the frozen design's layout with the AXI slave's fix made in the metal layers alone.
+The slave takes an access only at an edge where its ready and the valids are both high, so a write that the AXI reset withdrew before its handshake is not performed, and the register version in `ID` is 3 (*sweetpea-ceq design review*, R40).
+The RTL of `rtl/` is the frozen design (commit 82ceb01; *sweetpea-ceq design plan*, section RTL freeze), and `make` builds its layout to `build/ceq`, the base layers of the hand-off; its views have the checksums of release 1.5's (`runs/r19_view_checksums.txt`).
 The fix is the metal-only change `eco/axi_handshake`: `rtl.patch` is the fix in the RTL, applied to copies for the hand-off's synthesis, bench and sign-off, and `change.tcl` makes it on 14 spare cells and the tie cells of `ID` bit 8 of that layout's final database.
 The hand-off is that changed database, `build/ceq_eco`, with its filled GDS and views, judged by `signoff/ceq_eco.toml` against the patched RTL, with the base layers, ports, pins, outline and clock tree held to the frozen design's.
 Every figure below comes from run r22, the hand-off build, unless the run column says otherwise; it names the script or configuration that gave it.
