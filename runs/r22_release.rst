@@ -24,7 +24,7 @@ Three builds of the change came before the one handed off:
 
 The fourth build, from commit 59ddc35 with its views committed as b738d7d, is the hand-off.
 In the same checkout, ``make signoff``'s parts ran as their own commands: ``signoff run signoff/ceq.toml --record`` on the base beside the ECO builds, since it does not depend on them, then ``signoff run signoff/ceq_eco.toml --record`` on the hand-off, ``make si-bound`` and ``make own-checks``; then ``make fill-bound``, ``make eco-density``, ``make density-windows``, ``make test-power``, ``make own-checks-bad`` and the reports.
-`signoff run signoff/ceq_eco.toml --release` ran last, from the same checkout moved to the records commit (section Verdict).
+``signoff run signoff/ceq_eco.toml --release`` ran last, from the same checkout moved to the records commit 59a4092 (section Verdict).
 
 The change
 ==========
@@ -53,6 +53,8 @@ Its DRC read the hand-off's filled GDS with the kit's main deck and its extra ru
 Of the project's own checks on the hand-off, ten of eleven pass, and the crosstalk table fails (section Crosstalk).
 The fill bound fails on setup in mode ``shift`` alone, and meets the power (section Fill bound and power).
 The density configuration on the hand-off's filled GDS (``make eco-density``) failed on M2Fil.h and TM2.c, both listed in ``signoff/pending`` (``open: drc``, the verdict PARTIAL since ``--only drc`` leaves the other checks out).
+``signoff run signoff/ceq_eco.toml --release`` on the same build, from the checkout moved to commit 59a4092 (the records of this run, ``signoff/pending`` with its four rows), ended **SIGNOFF PASS** with 32 checks in 1,224 s, ``lock`` and ``record`` (19 of 19 figures) among them; its DRC ran the kit's main deck on the filled GDS, without the extra rules, as the command does for a release of over 10,000 cells, and passed.
+The release sign-off does not run the project's own checks or the density configuration, so its pass does not sign the block off.
 So the block is **not signed off**; every miss stands in ``signoff/pending``.
 
 The AXI slave's fix
@@ -104,7 +106,7 @@ Own checks
 ==========
 
 ``make own-checks`` on the hand-off: ten of eleven pass, ``scan_shift``, ``fourstate``, ``reads``, ``latency``, ``loads``, ``clocks``, ``topmetal2``, ``fill``, ``current`` and ``views``; the crosstalk table fails on setup (section Crosstalk).
-``make own-checks-bad``: see section Verdict.
+``make own-checks-bad`` on the hand-off saw all twenty-six bad inputs fail, each on the item that it spoils.
 The clock check found all 519 nets above the leaves and all 684 leaf nets on the clock rule, a ``clk_core`` skew of 0.194 ns with insertion delays of 2.099 to 2.293 ns (mean 2.194 ns), the ``clk_axi`` mean 0.026 ns before ``clk_core``'s, and SRAM leads of 0.406 to 0.472 ns.
 The latency check found the worst of the seven stages from the macro reads to ``out_data`` at +1.204 ns (stage 4), and the current density check a worst ratio of 0.161 (``VSS`` Metal1).
 Four control registers drive buffer trees over 24 loads, each with setup and hold to spare (``make control-trees``):

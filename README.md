@@ -10,7 +10,7 @@ It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V,
 Release 1.6.1 is built by run r22 (`runs/r22_release.rst`): the frozen design's layout in a clean checkout with an empty build folder, then the change on it.
 `signoff run signoff/ceq_eco.toml` on the hand-off ended SIGNOFF PASS with 31 checks, `signoff run signoff/ceq.toml` on the frozen design's layout SIGNOFF PASS with 29, and ten of the project's eleven own checks pass on the hand-off, but the crosstalk table does not.
 The fill bound (`make fill-bound`) misses setup in mode `shift` and meets every other target, the power among them, and the kit's density configuration fails on M2Fil.h beside the chip's TM2.c.
-`signoff run signoff/ceq_eco.toml --release` on the same build is in the release record; it does not run the project's own checks or the density rules, which is why it would not sign the block off.
+`signoff run signoff/ceq_eco.toml --release` on the same build, at commit 59a4092, ended SIGNOFF PASS with 32 checks in 1,224 s; it does not run the project's own checks or the density rules, which is why it does not sign the block off.
 Each miss stands in `signoff/pending` with its figure and cause, and is listed under What is open.
 
 The block is the frozen design's layout with the AXI slave's fix made in the metal layers alone.
