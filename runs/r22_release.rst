@@ -35,11 +35,11 @@ Where the frozen logic would then raise ``request``, ``bvalid`` or ``bresp[1]``,
 The ECO stage took the nearest free spare of each cell (``runs/r22_eco_metal.txt``):
 
 .. literalinclude:: r22_eco_metal.txt
-   :lines: 3-17
+   :lines: 4-18
 
 The description changed 34 nets; the router rewrote the wires of 478 nets, 352 of them clock nets, some far from the change, whose wires, read back from the database, break their non-default rule's spacing beside Metal1 pins (as in the rehearsals), and ended with no violation and no new antenna violation.
 No cell was added, removed, resized or moved.
-In the flow's timing the worst setup slack at the slow corner went from -0.011 to -0.010 ns (the flow SDC's reset bound) and the worst hold from +0.220 to +0.218 ns (+0.079 to +0.078 ns at the fast corner); every changed net keeps 3.8 ns of setup slack or more.
+In the flow's timing the worst setup slack at the slow corner went from -0.011 to -0.010 ns (the flow SDC's reset bound) and the worst hold from +0.220 to +0.218 ns (+0.079 to +0.078 ns at the fast corner); every changed net keeps 3.4 ns of setup slack or more, and its hold slack did not fall.
 Of the 117 spare cells, 103 are left, among them every spare flop.
 
 .. image:: r22_routed_test.png
