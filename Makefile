@@ -323,9 +323,9 @@ ECO_PATCHED := $(patsubst b/%,%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p'
 # The memory-test bench includes the main bench from its own folder
 ECO_BENCH_COPIES := tb/ceq_mbist_tb.sv
 ECO_SYNTH_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_BUILD)/$(file),$(file)))
-ECO_METAL_SETTINGS := SPARE_PATTERN ECO_FANIN_DEPTH ECO_THREADS METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER \
+ECO_METAL_SETTINGS := SPARE_PATTERN ECO_FANIN_DEPTH ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS ECO_THREADS METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT MIN_CLOCK_LAYER \
   ROUTE_ITERATIONS RCX_RULES RC_SLOW_FACTOR RC_FAST_FACTOR
-export SPARE_PATTERN ECO_FANIN_DEPTH
+export SPARE_PATTERN ECO_FANIN_DEPTH ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS
 
 # Hand-off build, read by the crosstalk and fill bounds, the own checks and
 # the reports
@@ -336,7 +336,7 @@ HANDOFF_VIEWS := $(ECO_BUILD)/views
 
 HASH_ECO_RTL := $(call stage_hash,$(ECO_PATCHED) $(ECO_BENCH_COPIES) $(ECO_DIR)/rtl.patch $(ECO_DIR)/settings.mk $(DESIGN_JSON) flow/eco_design.py,$(ECO))
 HASH_ECO_SYNTH := $(call stage_hash,flow/synth.tcl,$(HASH_ECO_RTL) $(call values,$(SYNTH_SETTINGS)))
-HASH_ECO_METAL := $(call stage_hash,$(SESSION_FILES) flow/eco_metal.tcl flow/eco_change.tcl flow/report.tcl flow/extract.tcl $(ECO_DIR)/change.tcl,$(HASH_FINAL) $(call values,$(ECO_METAL_SETTINGS)))
+HASH_ECO_METAL := $(call stage_hash,$(SESSION_FILES) flow/eco_metal.tcl flow/eco_route.tcl flow/eco_hold_nets.py flow/eco_change.tcl flow/report.tcl flow/extract.tcl $(ECO_DIR)/change.tcl,$(HASH_FINAL) $(call values,$(ECO_METAL_SETTINGS)))
 HASH_ECO_GDS := $(call stage_hash,flow/stream_gds.py,$(HASH_ECO_METAL) $(call values,$(GDS_SETTINGS)))
 HASH_ECO_FILL := $(call stage_hash,flow/fill_keepout.tcl flow/fill.py,$(HASH_ECO_GDS) $(call values,$(FILL_SETTINGS)))
 HASH_ECO_VIEWS := $(call stage_hash,flow/views.tcl flow/abstract_lef.py flow/timing_view.tcl flow/constraint_view.tcl flow/extract.tcl scripts/scan_chains.py scripts/check_scan_shift.py $(wildcard constraints/*.sdc),$(HASH_ECO_FILL) $(call values,$(VIEW_SETTINGS)))
@@ -493,13 +493,20 @@ ci: model-test bench-signoff check-reads test-cells ci-flow
 # which reads the hand-off's sign-off figures, then the project's own checks
 # on the hand-off. Every part runs, and the target fails if any fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The base's sign-off runs beside the ECO build, on the cores that the
+# build leaves, and its output goes to a log that is printed when it ends.
 SIGNOFF_FLAGS ?=
+SIGNOFF_BASE_CORES ?= 7
+SIGNOFF_BASE_LOG := build/signoff-ceq.log
 .PHONY: signoff
 signoff:
 	$(MAKE) gds fill views
-	$(MAKE) eco-synth eco-views
 	status=0; \
-	signoff run signoff/ceq.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ceq.toml -j $(SIGNOFF_BASE_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_BASE_LOG) 2>&1 & base=$$!; \
+	$(MAKE) eco-synth eco-views || status=1; \
+	wait $$base || status=1; \
+	cat $(SIGNOFF_BASE_LOG); \
+	[ $$status = 0 ] || exit 1; \
 	signoff run signoff/ceq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) si-bound || status=1; \
 	$(MAKE) own-checks || status=1; \

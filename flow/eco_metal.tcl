@@ -297,17 +297,6 @@ foreach edit $::change(edits) {
   }
 }
 
-# Global routes for the incremental router
-# Every net of the base is routed, so the global router routes none of them
-# and keeps them as they are.
-set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
-set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route
-global_route -start_incremental
-
 # Edits
 # Spares and their tie cells are dont_touch, which odb enforces on every
 # connection, so the flag is lifted for the edit and set again after it.
@@ -441,15 +430,170 @@ foreach name $emptied {
   odb::dbNet_destroy $net
   dict unset touched $name
 }
-global_route -end_incremental
 
+# Changed nets routed around every other net
 # Read back from the final database, the clock nets' wires break their
 # non-default rules' wider spacing beside Metal1 pins and rails in a few
-# hundred places, though the kit's deck passes them, so the router also
-# reroutes some clock nets and their neighbours far from the change. Taking
-# the rules off for the run does not serve, since the router then writes
-# every such net back at the default width.
-detailed_route -output_drc $::env(REPORT_DIR)/eco_metal_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# hundred places, though the kit's deck passes them, and a detailed route
+# of the whole database rewrites those nets and their neighbours far from
+# the change. The change's nets are therefore routed in a session of their
+# own, read from a DEF in which every other net is special wiring, which the
+# router leaves as it is, and their wires are copied back. Special wiring
+# has no rule, so clock wires are drawn wider by their rule's extra spacing.
+# A held net that the router cannot pass at a changed net's pin is freed and
+# routed with the changed nets in the next round, and a clock net there is
+# drawn without the extra width on that layer instead, as the frozen layout
+# has it beside its own pins.
+proc violations {file} {
+  if {![file exists $file]} {
+    utl::error FLW 83 "the change's router wrote no report $file"
+  }
+  set handle [open $file]
+  set found {}
+  foreach {match sources layer} [regexp -all -inline {srcs: ([^\n]*)\n[^\n]*on Layer (\S+)} [read $handle]] {
+    foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend found [list $name $layer]
+    }
+  }
+  close $handle
+  return $found
+}
+set freed {}
+set plain {}
+set free_nets $::env(BUILD_DIR)/eco_free_nets.txt
+set plain_nets $::env(BUILD_DIR)/eco_plain_nets.txt
+set route_log [file join [file dirname [file normalize $::env(REPORT_DIR)]] logs metal_route]
+for {set round 1} {1} {incr round} {
+  set handle [open $free_nets w]
+  puts $handle [join [lsort [concat [dict keys $touched] [dict keys $freed]]] \n]
+  close $handle
+  set handle [open $plain_nets w]
+  dict for {name layers} $plain {
+    foreach layer $layers {
+      puts $handle "$name $layer"
+    }
+  }
+  close $handle
+  write_def $::env(BUILD_DIR)/eco_patched.def
+  exec python3 flow/eco_hold_nets.py --def $::env(BUILD_DIR)/eco_patched.def --tech-lef $::env(TECH_LEF) \
+    --free $free_nets --plain $plain_nets --output $::env(BUILD_DIR)/eco_held.def >@ stdout 2>@ stderr
+  exec env ECO_HELD_DEF=$::env(BUILD_DIR)/eco_held.def ECO_FREE_NETS=$free_nets \
+    ECO_ROUTED_DEF=$::env(BUILD_DIR)/eco_routed.def ECO_ROUTE_DRC=$::env(REPORT_DIR)/eco_metal_drc.rpt \
+    openroad -no_splash -exit flow/eco_route.tcl > ${route_log}_$round.log 2>@ stderr
+  set blocking {}
+  foreach item [violations $::env(REPORT_DIR)/eco_metal_drc.rpt] {
+    lassign $item name layer
+    if {![dict exists $touched $name] && ![dict exists $freed $name] && $item ni $blocking} {
+      lappend blocking $item
+    }
+  }
+  utl::info FLW 84 "round $round of the change's routing: held nets in violations [join [lsort -unique [lmap item $blocking {lindex $item 0}]] {, }]"
+  if {![llength $blocking] || $round == $::env(ECO_ROUTE_ROUNDS)} break
+  foreach item $blocking {
+    lassign $item name layer
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[dict exists $plain $name] && $layer in [dict get $plain $name]} {
+        utl::error FLW 83 "clock net $name blocks the change's routing on $layer"
+      }
+      dict lappend plain $name $layer
+      continue
+    }
+    if {[dict exists $freed $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set freed $name $net
+  }
+}
+
+# Wires of the changed nets from the routed DEF
+proc routed_statements {file names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set statements {}
+  set handle [open $file]
+  set in_nets 0
+  set current ""
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    set text [string trim $line]
+    if {[string match "- *" $text]} {
+      set current [lindex [split $text] 1]
+      if {![dict exists $wanted $current]} {
+        set current ""
+      }
+    }
+    if {$current eq ""} continue
+    foreach {match kind body} [regexp -all -inline {(\+ ROUTED|NEW) ([^+;]*)} $text] {
+      dict lappend statements $current [string trim $body]
+    }
+    if {[string match "*;" $text]} {
+      set current ""
+    }
+  }
+  close $handle
+  return $statements
+}
+proc encode_wire {net statements} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach statement $statements {
+    set tokens [regexp -all -inline {\([^)]*\)|\S+} $statement]
+    set layer [$tech findLayer [lindex $tokens 0]]
+    if {$layer eq "NULL"} {
+      utl::error FLW 82 "[$net getName]: unknown layer in $statement"
+    }
+    $encoder newPath $layer ROUTED
+    set x ""
+    set y ""
+    for {set index 1} {$index < [llength $tokens]} {incr index} {
+      set token [lindex $tokens $index]
+      if {$token eq "TAPER"} continue
+      if {[string index $token 0] eq "("} {
+        set values [string trim $token "() "]
+        lassign $values point_x point_y ext
+        if {$point_x ne "*"} {
+          set x $point_x
+        }
+        if {$point_y ne "*"} {
+          set y $point_y
+        }
+        if {$ext eq ""} {
+          $encoder addPoint $x $y
+        } else {
+          $encoder addPoint $x $y $ext 0
+        }
+      } elseif {$token eq "RECT"} {
+        incr index
+        $encoder addRect {*}[string trim [lindex $tokens $index] "() "]
+      } elseif {[set via [$tech findVia $token]] ne "NULL"} {
+        $encoder addTechVia $via
+      } elseif {[set via [$block findVia $token]] ne "NULL"} {
+        $encoder addVia $via
+      } else {
+        utl::error FLW 82 "[$net getName]: unknown token $token in $statement"
+      }
+    }
+  }
+  $encoder end
+}
+set statements [routed_statements $::env(BUILD_DIR)/eco_routed.def [concat [dict keys $touched] [dict keys $freed]]]
+dict for {name net} [dict merge $touched $freed] {
+  if {[dict exists $statements $name]} {
+    encode_wire $net [dict get $statements $name]
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 82 "changed net $name has no wires after routing"
+  }
+}
 foreach object $held {
   $object setDoNotTouch 1
 }
@@ -514,6 +658,14 @@ puts $report ""
 puts $report "nets changed by the description: [dict size $touched], emptied and removed: [llength $emptied]"
 foreach name [lsort [dict keys $touched]] {
   puts $report "  $name"
+}
+puts $report "nets not named by the description that blocked a changed net and were routed again: [dict size $freed]"
+foreach name [lsort [dict keys $freed]] {
+  puts $report "  $name"
+}
+puts $report "clock nets held without their rule's extra spacing at a changed net's pin: [dict size $plain]"
+foreach name [lsort [dict keys $plain]] {
+  puts $report "  $name on [join [lsort -unique [dict get $plain $name]] {, }]"
 }
 puts $report "nets whose wires changed: [llength $rerouted]"
 foreach name [lsort $rerouted] {

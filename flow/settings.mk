@@ -260,8 +260,13 @@ RC_FAST_FACTOR := 0.89
 # cells back from its pin.
 SPARE_PATTERN := spare_*
 ECO_FANIN_DEPTH := 4
+# The change's nets are routed in rounds, each freeing the held nets that
+# still meet them, and the router gives up on a round after so many passes,
+# since a held wire on a pin is a violation that no pass can mend.
+ECO_ROUTE_ROUNDS := 4
+ECO_ROUTE_ITERATIONS := 12
 
 # Hand-off views
 # The LEF and Liberty views name in their first line the run whose views are
 # committed, so that a rebuild writes the same line.
-RUN_NAME := r22
+RUN_NAME := r23
