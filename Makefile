@@ -45,14 +45,17 @@ json = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])
 export TOP := $(call json,top)
 RTL_FILES := $(call json,files)
 
-# A TAPS value other than the committed one builds from a copy of the package
+# A TAPS value other than the committed one builds from copies: the package
+# with TAPS set, and the RTL that the hand-off's change patches, patched
 ifeq ($(TAPS),)
 BUILD := build/ceq
 export SYNTH_FILES := $(RTL_FILES)
 else
 BUILD := build/ceq_taps$(TAPS)
 PACKAGE := $(filter %/ceq_pkg.sv,$(RTL_FILES))
-export SYNTH_FILES := $(patsubst $(PACKAGE),$(BUILD)/rtl/ceq_pkg.sv,$(RTL_FILES))
+TAPS_PATCH := eco/axi_handshake/rtl.patch
+TAPS_PATCHED := $(patsubst b/%,%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(TAPS_PATCH)))
+export SYNTH_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(PACKAGE) $(TAPS_PATCHED)),$(BUILD)/$(file),$(file)))
 endif
 export BUILD_DIR := $(BUILD)
 export REPORT_DIR := $(BUILD)/reports
@@ -66,7 +69,7 @@ STAMPS := $(BUILD)/stamps
 stage_hash = $(firstword $(shell { printf '%s\n' '$(2)'; cat $(1); } | sha256sum))
 
 SESSION_FILES := flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc)
-HASH_SYNTH := $(call stage_hash,$(RTL_FILES) flow/synth.tcl,$(TOP) TAPS=$(TAPS) $(call values,$(SYNTH_SETTINGS)))
+HASH_SYNTH := $(call stage_hash,$(RTL_FILES) $(TAPS_PATCH) flow/synth.tcl,$(TOP) TAPS=$(TAPS) $(call values,$(SYNTH_SETTINGS)))
 HASH_FLOORPLAN := $(call stage_hash,$(SESSION_FILES) flow/floorplan.tcl,$(HASH_SYNTH) $(call values,$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS)))
 HASH_SCAN := $(call stage_hash,$(SESSION_FILES) flow/scan_swap.tcl,$(HASH_FLOORPLAN) $(call values,$(SCAN_SETTINGS)))
 HASH_PDN := $(call stage_hash,$(SESSION_FILES) flow/pdn.tcl,$(HASH_SCAN) $(call values,$(PDN_SETTINGS)))
@@ -144,13 +147,21 @@ gds: $(STAMPS)/gds.$(HASH_GDS)
 fill: $(STAMPS)/fill.$(HASH_FILL)
 views: $(STAMPS)/views.$(HASH_VIEWS)
 
+# Copies of a TAPS build, the bench among them. A patch that no longer
+# applies exactly fails, rather than landing with fuzz.
+define taps_copies
+	mkdir -p $(dir $(BUILD)/$(PACKAGE))
+	sed -E 's/(localparam int TAPS = )[0-9]+;/\1$(TAPS);/' $(PACKAGE) > $(BUILD)/$(PACKAGE)
+	grep -q 'localparam int TAPS = $(TAPS);' $(BUILD)/$(PACKAGE)
+	for file in $(TAPS_PATCHED); do mkdir -p $(BUILD)/$$(dirname $$file); cp $$file $(BUILD)/$$file; done
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(BUILD) < $(TAPS_PATCH)
+endef
+
 $(STAMPS)/synth.$(HASH_SYNTH):
 	@mkdir -p $(LOGS) $(REPORT_DIR) $(STAMPS)
 	rm -f $(STAMPS)/synth.* $(REPORT_DIR)/runtime.txt
 ifneq ($(TAPS),)
-	mkdir -p $(BUILD)/rtl
-	sed -E 's/(localparam int TAPS = )[0-9]+;/\1$(TAPS);/' $(PACKAGE) > $(BUILD)/rtl/ceq_pkg.sv
-	grep -q 'localparam int TAPS = $(TAPS);' $(BUILD)/rtl/ceq_pkg.sv
+	$(taps_copies)
 endif
 	start=$$SECONDS; \
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null || { tail -20 $(LOGS)/synth.log; exit 1; }; \
@@ -487,6 +498,18 @@ bench-signoff: eco-rtl
 	signoff run signoff/ceq_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j 8
 
 ci: model-test bench-signoff check-reads test-cells ci-flow
+
+# Version field of ID from release 1.6
+RELEASE_ID_VERSION := 3
+
+# The TAPS build's RTL, as its synthesis reads it, with the patched bench:
+# the registers run and the AXI reset runs on cases written for its taps
+.PHONY: taps-check
+taps-check:
+	test -n "$(TAPS)" || { echo "taps-check needs a TAPS value, such as TAPS=3"; exit 1; }
+	$(taps_copies)
+	python3 scripts/check_taps.py --design $(DESIGN_JSON) --files $(SYNTH_FILES) --bench $(BUILD)/tb/ceq_tb.sv \
+	  --taps $(TAPS) --id-version $(RELEASE_ID_VERSION) --root $(BUILD) --work $(BUILD)/taps_check
 
 # Sign-off: the frozen design's build from synthesis to GDS and views, the
 # ECO on it, the sign-off command in full on both, the crosstalk bound,

@@ -122,7 +122,7 @@ On the RTL of commit b8ee500 the workload run takes 80,054 cycles and measures 1
 
 The two ``reset_axi`` runs set the AXI reset nine times while their case plays, and the case's output must still match.
 After the case they withdraw accesses before their handshake, as *sweetpea-ceq interface*, section Requests that meet, describes.
-The withdrawals come with the patch of ``eco/axi_handshake``, so only the ECO configuration's bench runs them; the bench in ``tb/`` is the frozen release 1.5 design's.
+The withdrawals come with the patch of ``eco/axi_handshake``, so only the ECO configuration's bench and the three-tap check run them; the bench in ``tb/`` is the frozen release 1.5 design's.
 The slave raises its ready at one ``clk_axi`` edge, the AXI reset falls in the first or the second ``clk_core`` cycle before the next edge, and the master then drops its valids and puts another access on its lines.
 A withdrawn ``NEXT_GROUPS`` write must leave ``IRQ_ENABLE``, or row 13 of the weight table, as it was when the lines carry a write of it, and ``NEXT_GROUPS`` itself must read its old value.
 A withdrawn ``ID`` read must bring no response, and the next access must be served; the slave of commit dddae09 passes that part too, since a read changes no register.
@@ -271,6 +271,21 @@ It builds with Verilator as the bench does, with plain models of the kit's clock
 On the RTL of commit 7e87fe3 all 12 runs pass, with 2,016 reads of each macro for 3,840 writes in the ``nbiot_group8`` run, one read for each of the 84 words of a subframe.
 Its bad input (``tests/cases/bad_reads``) is survivor 107 above, macro 0 enabled in every cycle, and every run fails at 175 ns, the second clock edge after ``rst_core_n`` rises, when macro 0 reads word 0 again.
 A copy that reads the macro for every RE, as release 1.0 did, fails every run too, at the second RE of the first pair that a pass reads.
+
+Three-tap build
+===============
+
+``make TAPS=3 synth`` builds the accepted three-tap option from copies in ``build/ceq_taps3``: the package with ``TAPS`` set to 3, and the AXI slave, register file and bench with the patch of ``eco/axi_handshake``.
+The three-tap block therefore carries the release's AXI fix, and its ``ID`` reads 0xCE01_0303 (*sweetpea-ceq interface*, section Registers).
+
+The three-tap check (``scripts/check_taps.py``, ``make taps-check TAPS=3``) builds the patched bench with Verilator on the same file list that this synthesis reads.
+It runs three entries of the bench's run list, the registers run and the two ``reset_axi`` runs, on cases that the model writes for three taps.
+Every run must end with BENCH PASS and print no BENCH FAIL line.
+The registers case holds ``ID`` [31:16] and the ``TAPS`` field after reset, and the ``reset_axi`` runs hold [31:8] after each AXI reset and must print their count of withdrawn writes, so together they hold all of ``ID``.
+The bench takes history bank 3 as macro 3, which a three-tap build lacks, so the check leaves a fault on it out of the ``hop`` run.
+
+On the three-tap file list with the frozen AXI slave and register file, each ``reset_axi`` run fails nine times: ``ID`` reads 0xCE01_0203, and the withdrawn ``IRQ_ENABLE`` and ``WEIGHT_HI(13)`` writes are performed (``IRQ_ENABLE`` reads 0x1 where it was 0x0).
+With the patched copies all three runs pass, and the check takes about 90 s, most of it the Verilator build.
 
 Layout against the RTL
 ======================

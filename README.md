@@ -64,7 +64,7 @@ Each of the first four stands in `signoff/pending` with its figure.
 - TM2.c, the kit's global TopMetal2 density rule, fails at 0.00% on the block alone: TopMetal2 is the chip's layer, and the row stands for the chip to meet.
 - The neighbours' acceptance: the block's job ends when the resource-element demapper (west) and the LLR demapper (east) accept its pin order and latency (*sweetpea-ceq integration notes*); neither acceptance is on record.
 - No ATPG has been run and the stuck-at coverage is not measured, since no ATPG tool is installed. The memory test covers the SRAMs and the logic in front of their inputs, but shorts between two data nets of one SRAM that always carry one value are not found, and the memory-test bench runs only inside the sign-off command's coverage and mutant checks, not at a release.
-- The bench's cases are written for four taps, so the sign-off runs no bench on the three-tap build.
+- The bench's cases are written for four taps, so the sign-off runs no bench on the three-tap build. `make taps-check TAPS=3` runs three of the bench's runs there on cases written for three taps, without the fault on history bank 3, which that build lacks.
 - Crosstalk is bounded, not analysed: glitches and aggressors faster than their victims are left out, and the clock nets' coupling is an assumed share (0.387).
 - The sign-off command holds nets with a non-default rule to the LEF's spacing, not to the rule's; `make clock-spacing` measures the clock wires' spacing, without vias, cell pins or the power grid.
 - The metal-only change `eco/rehearsal`, a trial change of `ID` and `MARKER_ERROR` reporting, is not part of the hand-off and stays outside the build and CI; it runs at commit 82ceb01 (`make rehearsal` there), where it ended SIGNOFF FAIL on `coverage` and `mutants` alone, since that commit's ECO configuration does not hand the changed design's `+id_version=3` to the memory-test bench.
@@ -100,6 +100,7 @@ The tools are the installed Yosys, OpenROAD, KLayout (with its Python module und
 | `make fill-bound` | the fill's effect on timing and power, with the fill as grounded metal, against the targets; after `make signoff` |
 | `make density-windows` | density by layer over the die and at the least and greatest 800 um window, for the integration notes |
 | `make own-checks` | the project's own checks on the final layout and the sign-off run's reports, current density in the power grid and the crosstalk table among them, and `make own-checks-bad` shows each failing on its bad input (after `make fill-bound`) |
+| `make taps-check TAPS=3` | the bench's registers run and its two `reset_axi` runs on the three-tap build's RTL as `make TAPS=3 synth` reads it (the package with `TAPS` = 3 and the patch of `eco/axi_handshake`, on copies in `build/ceq_taps3`), with cases written for three taps |
 | `make check-reads` | every bench run again with a count of the delay-buffer macro reads, which must not read a word twice in a pass (also part of `make own-checks`) |
 | `make check-views` | reads each hand-off SDC alone with the hand-off netlist and SPEF in a fresh OpenROAD session, and checks the LEF abstract's antenna figures, clock pins and obstructions (also part of `make own-checks`) |
 | `make clone-report`, `make pin-table`, `make view-table` | the clone report, the stream pin tables and the Liberty view table from the final database and views |
