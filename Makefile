@@ -483,11 +483,11 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Continuous integration: model tests, the bench with coverage and mutants,
-# the delay-buffer read check, the memory test's cells at synthesis, and the
-# flow through global placement with its checks
+# the delay-buffer read check, the memory test's cells at synthesis, the
+# flow through global placement with its checks, and the three-tap check
 SIGNOFF_CI_OUT := build/signoff-ci
 
-.PHONY: ci model-test cases bench-signoff
+.PHONY: ci model-test cases bench-signoff ci-taps
 model-test:
 	python3 -m pytest -q model/test_model.py
 
@@ -497,7 +497,10 @@ cases:
 bench-signoff: eco-rtl
 	signoff run signoff/ceq_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j 8
 
-ci: model-test bench-signoff check-reads test-cells ci-flow
+ci: model-test bench-signoff check-reads test-cells ci-flow ci-taps
+
+ci-taps:
+	$(MAKE) taps-check TAPS=3
 
 # Version field of ID from release 1.6
 RELEASE_ID_VERSION := 3

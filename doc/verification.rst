@@ -278,7 +278,7 @@ Three-tap build
 ``make TAPS=3 synth`` builds the accepted three-tap option from copies in ``build/ceq_taps3``: the package with ``TAPS`` set to 3, and the AXI slave, register file and bench with the patch of ``eco/axi_handshake``.
 The three-tap block therefore carries the release's AXI fix, and its ``ID`` reads 0xCE01_0303 (*sweetpea-ceq interface*, section Registers).
 
-The three-tap check (``scripts/check_taps.py``, ``make taps-check TAPS=3``) builds the patched bench with Verilator on the same file list that this synthesis reads.
+The three-tap check (``scripts/check_taps.py``, ``make taps-check TAPS=3``, also in CI) builds the patched bench with Verilator on the same file list that this synthesis reads.
 It runs three entries of the bench's run list, the registers run and the two ``reset_axi`` runs, on cases that the model writes for three taps.
 Every run must end with BENCH PASS and print no BENCH FAIL line.
 The registers case holds ``ID`` [31:16] and the ``TAPS`` field after reset, and the ``reset_axi`` runs hold [31:8] after each AXI reset and must print their count of withdrawn writes, so together they hold all of ``ID``.

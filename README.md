@@ -87,7 +87,7 @@ The tools are the installed Yosys, OpenROAD, KLayout (with its Python module und
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench and the memory-test bench on the hand-off's RTL (the frozen RTL of `rtl/` with the patch of `eco/axi_handshake`) with coverage and mutants through `signoff`, the delay-buffer read check, the memory test's cells at synthesis, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model tests, the bench and the memory-test bench on the hand-off's RTL (the frozen RTL of `rtl/` with the patch of `eco/axi_handshake`) with coverage and mutants through `signoff`, the delay-buffer read check, the memory test's cells at synthesis, the flow through global placement with its checks and `signoff run --early`, and `make taps-check TAPS=3` |
 | `make test-cells` | the memory test's controller and collars synthesized with the hierarchy kept, against their budget of 3,000 cells and 50,000 um2 |
 | `make test-power` | the power during a memory test on the hand-off layout, and the IR drop and current density scaled from it; after `make signoff` |
 | `make cases` | writes the bench cases in `tests/cases/` again from the model |
