@@ -4,7 +4,7 @@ sweetpea-ceq integration notes
 
 ``ceq`` is delivered as one flat hard macro with eight SRAMs inside, built with four taps.
 This page gives what chip integration needs beyond the ports and registers of *sweetpea-ceq interface*.
-Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r22, the hand-off build of release 1.6.1, unless a line says otherwise.
+Figures that come from a layout name the run in ``runs/`` that made them, and all of them come from run r23, the hand-off build of release 1.6.2, unless a line says otherwise.
 
 Outline and pins
 ================
@@ -49,21 +49,21 @@ They are asked to accept exactly these points:
 * the latency from the closing RE of a transmission's last group at the west port to the first RE of its burst at the east port, at most 4,000 ``clk_core`` cycles; the burst ends about 2,850 cycles after that RE for an NB-IoT group of 8 and 3,900 for LTE-M, and its first RE comes one subframe pass (``K`` + 2 cycles) earlier (*sweetpea-ceq design plan*, section Throughput);
 * ``in_ready`` low in the cycle after a group's closing RE and until no build or pass is pending, which on air is never reached, since the next group's first RE comes about 7,100 cycles after the close.
 
-.. include:: ../runs/r22_pins.rst
+.. include:: ../runs/r23_pins.rst
 
 Clocks and resets
 =================
 
 ``clk_core`` and ``clk_axi`` must come from one source, with ``clk_axi`` divided by two and its rising edges on every other ``clk_core`` rising edge at the block's pins.
 The block times the crossing between them as synchronous, so the chip's two clock trees must be balanced to each other at the block's pins.
-The block's own trees reach their registers 2.19 ns after the pins at the slow corner on average (``clk_core`` 2.099 to 2.293 ns, mean 2.194 ns, ``clk_axi`` mean 2.168 ns), and the ``clk_axi`` tree is built to the same mean, so the chip balances the two pins and not the registers behind them.
+The block's own trees reach their registers 2.19 ns after the pins at the slow corner on average (``clk_core`` 2.099 to 2.291 ns, mean 2.194 ns, ``clk_axi`` mean 2.169 ns), and the ``clk_axi`` tree is built to the same mean, so the chip balances the two pins and not the registers behind them.
 The Liberty views give the insertion delay of each clock pin, and the chip's tree must allow for it at each corner.
 Both resets are asynchronous and active low, and each is synchronized inside its domain.
 ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and ``rst_axi_n`` for at least 4 ``clk_axi`` cycles.
 The reset pins are timed by a 5 ns bound of their own and have no port budget.
 In mode ``func`` the bound covers only the wire to each synchronizer's first stage.
 In mode ``shift`` ``test_mode`` bypasses the synchronizers, so the same bound covers the whole reset tree, measured from the clock reference of the port's budget, which takes about 2.6 ns of it.
-That path is the worst of mode ``shift``, +0.095 ns at the slow corner, and it misses with the fill at its bound and under the crosstalk bound (sections Fill and density and Crosstalk).
+That path is the worst of mode ``shift``, +0.094 ns at the slow corner, and it misses with the fill at its bound and under the crosstalk bound (sections Fill and density and Crosstalk).
 
 Port budgets
 ============
@@ -91,7 +91,7 @@ The Liberty views give the block's side of each budget.
 The table below reads them at each corner against the budgets of the functional SDC.
 Its margins leave out clock uncertainty and on-chip variation, which the views do not hold, so they are a guide and not a timing result.
 
-.. include:: ../runs/r22_view_table.rst
+.. include:: ../runs/r23_view_table.rst
 
 Power
 =====
@@ -101,16 +101,16 @@ Its supply pins are the TopMetal1 straps, 3 um wide every 100 um, running north-
 TopMetal2 belongs to the chip, and the block draws nothing on it.
 The chip is expected to run TopMetal2 stripes east-west across the block at a pitch of 200 um for each net, VDD at y = 100 um and every 200 um above and VSS 100 um higher, and to drop vias wherever a stripe crosses a strap of its own net.
 The block's static drop is judged with its supply fed only at those crossings, 147 for VDD and 126 for VSS in all.
-In run r22 it was 0.070% (0.84 mV) at worst, against the budget of 3% on each rail; the fill floats and carries no supply current.
+In run r23 it was 0.070% (0.84 mV) at worst, against the budget of 3% on each rail; the fill floats and carries no supply current.
 The power on the workload run was 28.76 mW at the typical corner without the fill and 28.91 mW with the fill at its bound, under the target of 29.2 mW; the clock network draws 4.07 mW of it.
 
 Current density
 ---------------
 
 The grid's current density is judged on the sign-off run's static currents on the workload at the typical corner, fed at the crossings above, against the kit's technology LEF's average limits (*sweetpea-ceq design plan*, section Current density).
-The worst ratio of current to limit on each layer, in run r22 (``runs/r22_current_density.txt``):
+The worst ratio of current to limit on each layer, in run r23 (``runs/r23_current_density.txt``):
 
-.. list-table:: Worst ratio of current to the kit's limit on each layer, with that item's current, run r22
+.. list-table:: Worst ratio of current to the kit's limit on each layer, with that item's current, run r23
    :header-rows: 1
 
    * - layer
@@ -156,7 +156,7 @@ Hand-off views
 ``make eco-views`` writes the hand-off's filled GDS (section Fill and density) and, from its final database, the LEF abstract, Liberty in modes ``func`` and ``shift`` at the slow and the fast corner, each in an OpenROAD session of its own mode and corner, the netlist without fill cells, the SPEF of each corner, the SDC of each mode and the scan chain description (section Scan), under ``build/ceq_eco/views/`` (``make views`` writes the same for the frozen design's layout under ``build/ceq/views/``).
 ``make check-views`` reads each written SDC alone in a fresh session with the hand-off netlist, the kit's Liberty and the SPEF, and fails on a file that it sources, a warning while it is read or an unconstrained endpoint.
 
-.. list-table:: Slack from the hand-off views alone, run r22
+.. list-table:: Slack from the hand-off views alone, run r23
    :header-rows: 1
 
    * - mode
@@ -165,28 +165,28 @@ Hand-off views
      - hold
    * - func
      - slow
-     - +1.172
-     - +0.218
+     - +1.175
+     - +0.220
    * - func
      - fast
-     - +3.894
-     - +0.078
+     - +3.893
+     - +0.079
    * - shift
      - slow
-     - +0.009
+     - +0.011
      - +0.288
    * - shift
      - fast
-     - +2.877
+     - +2.865
      - +0.083
 
-These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +1.499 and +0.095 ns at the slow corner, hold +0.091 ns at the fast corner), which use the sign-off command's own extraction and library.
+These come from the views' own SPEF and the kit's Liberty, so they differ from the sign-off figures of the same run (setup +1.502 and +0.094 ns at the slow corner, hold +0.092 ns at the fast corner), which use the sign-off command's own extraction and library.
 The worst ``shift`` setup endpoint of the views is the reset tree's recovery check, the path that misses its targets under the crosstalk bound and with the fill at its bound (section Crosstalk).
-The LEF abstract, the four Liberty views and the scan chain description are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: run r22 wrote the committed views, and its sign-off rebuilt them equal.
+The LEF abstract, the four Liberty views and the scan chain description are committed in ``views/`` with a first line that names their generator and run, and the sign-off configuration holds them to the rebuilt ones: run r23 wrote the committed views, and its sign-off rebuilt them equal.
 The Liberty views hold no on-chip variation, since the timing-model writer ignores the derates.
 The ``func`` views (``ceq_slow.lib``, ``ceq_fast.lib``) have no arcs on ``scan_en`` and on the AXI inputs that the design ignores; the ``shift`` views (``ceq_shift_slow.lib``, ``ceq_shift_fast.lib``) are written with ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns, and carry the arcs of ``scan_en`` and of the scan ports through the chains.
 The netlist, GDS and SPEF are not committed, and ``make views`` rebuilds them.
-The GDS holds no time stamps and each SPEF a fixed ``*DATE`` line, so a rebuild of the same layout gives the same files byte for byte; the release record gives the SHA-256 of every view (*Run r22: release 1.6.1, the AXI slave's fix as a metal-only change*, section Hand-off views and their checksums), against which a received copy can be matched.
+The GDS holds no time stamps and each SPEF a fixed ``*DATE`` line, so a rebuild of the same layout gives the same files byte for byte; the release record gives the SHA-256 of every view (*Run r23: release 1.6.2, the AXI slave's fix routed around the frozen layout's wires*, section Hand-off views and their checksums), against which a received copy can be matched.
 The SPEF, like the sign-off parasitics, leaves the fill out; section Fill and density gives the fill's bound.
 Each SPEF keeps its coupling capacitors as such, between the nodes of the two nets (the extraction grounds only those under 0.1 fF), so the chip can run its own crosstalk analysis on it.
 The block's own timing takes crosstalk by a bound, not by analysis (section Crosstalk).
@@ -197,7 +197,7 @@ Each pin also lists the block's own metal and cut area on its net by layer (``AN
 ``make views`` writes all of it from the final database (``flow/abstract_lef.py`` after the abstract writer), and ``make check-views`` fails on a signal pin without its figures.
 
 Every input but ``scan_en`` and ``clk_core`` reaches one cell, and those two reach two buffers each.
-In run r22, 100 inputs see 0.1092 um2 (a hold buffer), 16 see 0.18 to 0.21 um2, ``clk_core`` 1.0400 um2 (its tree root and a trim buffer), ``test_mode`` 1.4508 um2 and ``scan_en`` 2.9016 um2 (the inputs of the large buffers that drive their nets across the die).
+In run r23, 100 inputs see 0.1092 um2 (a hold buffer), 16 see 0.18 to 0.21 um2, ``clk_core`` 1.0400 um2 (its tree root and a trim buffer), ``test_mode`` 1.4508 um2 and ``scan_en`` 2.9016 um2 (the inputs of the large buffers that drive their nets across the die).
 Every output is driven by an ``sg13g2_buf_1`` with 0.7086 um2 of diffusion.
 The 15 AXI inputs that the register file ignores (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, both ``prot`` fields, ``s_axi_wdata[15]`` and ``s_axi_wdata[31:28]``) reach no gate and state 0.
 With the kit's ratio of 200 for a gate without diffusion, the block's own wiring leaves the chip about 13.7 um2 of metal on the tightest input (``in_data[8]``), some 70 um of minimum-width Metal3 or Metal4.
@@ -214,7 +214,7 @@ Crosstalk
 =========
 
 The block's timing is judged under a bound on crosstalk: late paths with every coupling capacitor doubled and early paths with none (*sweetpea-ceq design plan*, section Crosstalk).
-Under that bound with the fill at its bound (``runs/r22_si_bound.txt``) every hold target holds, at every corner, but setup does not: in mode ``func`` it is +0.311 ns as judged and -0.016 ns in the flow's own reading, and in mode ``shift`` -0.399 ns as judged and -0.485 ns in the flow's reading.
+Under that bound with the fill at its bound (``runs/r23_si_bound.txt``) every hold target holds, at every corner, but setup does not: in mode ``func`` it is +0.314 ns as judged and -0.013 ns in the flow's own reading, and in mode ``shift`` -0.401 ns as judged and -0.486 ns in the flow's reading.
 The ``shift`` path is the reset tree's recovery path from ``rst_core_n`` through the synchronizers' bypass, under the reset pins' 5 ns bound.
 The Liberty views carry nominal delays without that bound. In mode ``shift`` the chip should hold ``rst_core_n`` steady for a cycle around the shift's first edge, as a tester does, or allow 0.7 ns more for the reset tree.
 Glitches are not analysed, and the nets at the block's pins couple to the chip's wiring, which the chip's own analysis must cover.
@@ -226,7 +226,7 @@ Scan
 The block has full scan in eight chains, seven on ``clk_core`` and one on ``clk_axi``, with no lockup latch, since no chain changes clock.
 Every flop of the block but the first stage of each reset synchronizer is a scan flop (``sg13g2_sdfrbpq``, scan data on ``SCD``, scan enable on ``SCE``), and the SRAMs are not in the chains.
 
-.. list-table:: Scan chains, run r22
+.. list-table:: Scan chains, run r23
    :header-rows: 1
 
    * - chain
@@ -299,12 +299,12 @@ No filler shape comes within 2 um of the die edge.
 The fill keeps clear of the clock trees, the critical paths and the delay-buffer read paths, and Activ filler lies only outside the cells (*sweetpea-ceq design plan*, section Fill).
 
 The kit's density rules were judged on the filled GDS by the sign-off command (``signoff/ceq_density.toml``): every rule passes except M2Fil.h, the Metal2 minimum of 25% in an 800 by 800 um window, and TM2.c, the global TopMetal2 minimum of 25%, at 0.00%, which is the chip's to meet with its own TopMetal2.
-M2Fil.h fails in the window centred at (1200, 800) um, whose lower left corner is at (800, 400) um, with 24.39% of Metal2 (``runs/r22_density_windows.txt``, ``make density-windows``).
+M2Fil.h fails in the window centred at (1200, 800) um, whose lower left corner is at (800, 400) um, with 24.35% of Metal2 (``runs/r23_density_windows.txt``, ``make density-windows``).
 The block's LEF blocks Metal2 over the die, so the chip cannot make that up with its own Metal2 or fill, and the rule stays open in ``signoff/pending`` (*Run r22: release 1.6.1, the AXI slave's fix as a metal-only change*, section Fill and density).
 For the chip's own sums, the block's area counts at 0% on TopMetal2.
 
 The sign-off parasitics and the SPEF of the hand-off views leave the fill out: both extractions read the database, which holds no filler shapes.
-With every metal filler shape taken as grounded metal, the worst the floating fill can be, the block's figures moved by the amounts in ``runs/r22_fill_bound.txt``: setup by -0.033 ns (func) and -0.052 ns (shift) at the slow corner, which takes ``shift`` to +0.043 ns against its target of +0.1 ns, hold by 0 to +0.049 ns, the clock-pin slew by +0.7 ps, and the power by +0.153 mW to 28.91 mW, under its target of 29.2 mW; every other target is still met.
+With every metal filler shape taken as grounded metal, the worst the floating fill can be, the block's figures moved by the amounts in ``runs/r23_fill_bound.txt``: setup by -0.033 ns (func) and -0.055 ns (shift) at the slow corner, which takes ``shift`` to +0.039 ns against its target of +0.1 ns, hold by +0.001 to +0.049 ns, the clock-pin slew by +0.7 ps, and the power by +0.152 mW to 28.91 mW, under its target of 29.2 mW; every other target is still met.
 The crosstalk bound's table (section Crosstalk) holds the fill at its bound too.
 A chip that times the block from the hand-off views can take those amounts as the fill's bound.
 
@@ -316,14 +316,23 @@ A late fix to the function can then be made in the metal and via layers alone, w
 
 The hand-off is such a change.
 ``rtl/`` holds the frozen design, and ``make`` builds its layout to ``build/ceq``; the change ``eco/axi_handshake`` makes the AXI slave's fix (*sweetpea-ceq design review*, R40) on that layout's final database and writes the hand-off to ``build/ceq_eco``.
-It takes 14 spare gates, eleven of the register file's cluster and three of the pass-control cluster, and moves ``ID`` bit 8 to its tie-high cell, so the version reads 3 (``runs/r22_eco_metal.txt``).
+It takes 14 spare gates, eleven of the register file's cluster and three of the pass-control cluster, and moves ``ID`` bit 8 to its tie-high cell, so the version reads 3 (``runs/r23_eco_metal.txt``).
 103 spare cells are left for a later change, every spare flop among them.
 
 A change is a folder under ``eco/`` with three files.
 ``rtl.patch`` is the fix as a patch to the RTL and the bench, which is applied to copies in the ECO build and never to ``rtl/``.
 ``change.tcl`` maps it by hand onto the spares: each new spare gate or flop by its kit cell, and each connection by query (a register's pin, a pin in the fan-in of a register input that reads a given net, a cell's pin, a tie output of an ``ID`` bit).
 ``settings.mk`` gives the bench plusargs of the changed design, where the patched bench needs any.
-``make eco-synth eco-views`` then builds ``build/ceq_eco`` from the final database of ``build/ceq``: it synthesizes the patched RTL, takes for each spare the nearest free one of its cell, makes the connections, routes only the changed nets again, streams the GDS, fills it, extracts and writes the views.
+``make eco-synth eco-views`` then builds ``build/ceq_eco`` from the final database of ``build/ceq``: it synthesizes the patched RTL, takes for each spare the nearest free one of its cell, makes the connections, routes the changed nets, streams the GDS, fills it, extracts and writes the views.
+
+The changed nets are routed in an OpenROAD session of their own, read from a DEF of the changed database in which every other net's wires are special wiring, which the detailed router keeps as it stands.
+Special wiring carries no non-default rule, so each clock wire is drawn there wider by its rule's extra spacing (0.21 um a side), and the new wires keep twice the least spacing from it.
+Where a held wire leaves a changed net's pin no way in, the router reports a violation against it, and the next round frees that net and routes it with the changed ones, or, for a clock net, draws it at its true width on that layer.
+The wires of the routed nets are then copied back into the changed database, so every other net keeps the frozen layout's wires exactly.
+In the hand-off (run r23, ``runs/r23_eco_metal.txt``) the change connects 34 nets, 14 of them new, and its second round routed with no violation.
+Three nets that it does not connect were routed again, since their wires blocked its pins: ``net25567``, the input buffer's net to ``request_data[2]``, over the output pin of the spare inverter of ``bvalid``, and ``_20923_`` and ``_20927_`` beside ``bresp[1]``'s output net at the AXI slave's cell ``_51667_``.
+One clock net, ``clknet_leaf_48_clk_core_regs``, is held at its true width on Metal2 beside the register file's spares, where 2.9 um of its wire lies closer than twice the least spacing to the new wires (``make clock-spacing``: 107.6 um of Metal2 clock wire in all, 104.7 um in the frozen layout).
+Every other net's wires in the hand-off's DEF are the frozen layout's, segment for segment, and no cell was added, removed, resized or moved.
 The database holds no filler shapes, so the ECO routes without taking any out, and the fill stage fills the ECO's streamed GDS again from its own database: Activ filler comes out the same, and metal filler changes only where the ECO's wires changed the free area, so the change stays in the metal masks.
 ``signoff/ceq_eco.toml`` judges the result against the patched RTL, with ``frozen`` holding the base layers, ports, pins, pin order, outline and clock tree to the frozen design's final database, and ``make eco-density`` runs the kit's density rules on its filled GDS.
 A change that raises the version field moves the two tie outputs of each changed bit, so software can tell the fixed silicon apart.

@@ -617,3 +617,58 @@ Hold is not repaired before the clock tree, so placed hold figures are only a ba
      - 40,395
      - 60.5%
      - :doc:`r22_release` (section The build)
+   * - r23, release 1.6.2: the change of release 1.6.1 routed around the frozen layout's wires
+     - 7792657 (frozen design's flow files of 82ceb01)
+     - change, its sign-off, crosstalk bound, fill bound, own checks, density configuration; ``make signoff`` from a clean checkout
+     - +1.502, +0.094 in ``shift`` (hand-off sign-off); -0.013 and -0.486 under the crosstalk bound with the fill (flow timing)
+     - 0 (sign-off)
+     - +0.092 at the fast corner (hand-off sign-off), +0.034 under the crosstalk bound with the fill
+     - 0
+     - 0 on the filled GDS (kit deck with extra rules), 0 router markers; 37 nets rerouted (run r22: 612)
+     - 40,395
+     - 60.5%
+     - :doc:`r23_release`
+   * - r23a, change routed alone, clock wires held at their true width
+     - trial before 8fd97d2
+     - ECO stage, stopped by hand after 60 passes with 4 violations on held wires at the change's pins
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 4 router markers
+     - 40,395
+     - 60.5%
+     - :doc:`r23_release` (section The change's routing)
+   * - r23b, as r23a with rounds that free blocking nets
+     - trial before 8fd97d2
+     - ECO, GDS, fill, views
+     - -0.011 (flow SDC)
+     - not counted
+     - +0.079 at the fast corner (flow SDC)
+     - 0
+     - 0 router markers; new wires beside clock wires on Metal2 to Metal5 (``make clock-spacing``)
+     - 40,395
+     - 60.5%
+     - :doc:`r23_release` (section The change's routing)
+   * - r23c, clock wires held wider by their rule
+     - trial before 8fd97d2
+     - ECO stage, stopped: a clock leaf net blocked the spares' pins
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 9 router markers in round 1
+     - 40,395
+     - 60.5%
+     - :doc:`r23_release` (section The change's routing)
+   * - r23d, blocking clock net at true width on every layer
+     - trial before 8fd97d2
+     - ECO, GDS, fill, views
+     - -0.011 (flow SDC)
+     - not counted
+     - +0.079 at the fast corner (flow SDC)
+     - 0
+     - 0 router markers; 1.2 um of Metal3 clock wire beside a new wire
+     - 40,395
+     - 60.5%
+     - :doc:`r23_release` (section The change's routing)
