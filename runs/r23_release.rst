@@ -61,8 +61,8 @@ The build
 
 The build is the one that ``make signoff`` makes: the frozen design's flow to GDS and views in ``build/ceq``, then ``make eco-synth eco-views`` for the change.
 The base's flow files are release 1.5's, so its stages up to the GDS are release 1.5's, and its final database is run r19's and run r22's.
-Run r23's figures come from a build in the working checkout whose base stages were those of run r22's build, with the ECO stages, the sign-off of ``signoff/ceq_eco.toml``, the crosstalk bound, the fill bound, the own checks and the density configuration run on it at commit 7792657, at which its views were committed.
-``make signoff SIGNOFF_FLAGS=--record`` ran as one command from a clean checkout of commit 7792657 with an empty build folder beside it (section Clean sign-off run).
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command from a clean checkout of commit 7792657 with an empty build folder (section Clean sign-off run).
+The fill bound, the density configuration, the reports and the figures below come from a build in the working checkout at the same commit, whose base stages were those of run r22's build and whose ECO stages and views equal the clean run's; the crosstalk table and the own checks ran in both.
 
 Verdict
 =======
@@ -137,14 +137,16 @@ Hand-off views and their checksums
 Clean sign-off run
 ==================
 
-``make signoff SIGNOFF_FLAGS=--record`` was started as one command in a clean checkout of commit 7792657 with an empty build folder, at 8 threads, beside the runs above.
-When this record was written it had built the frozen design's layout to its views (detailed route 2,837 s) and was running the change and the sign-off; its result is not part of this record.
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command in a clean checkout of commit 7792657 with an empty build folder, at 8 threads, beside the runs above, and took 16,261 s (4 hours 31 minutes; detailed route 2,837 s).
+It built the frozen design's layout to its views and ran ``signoff run signoff/ceq.toml`` on it beside the change's build: **SIGNOFF PASS**, 29 checks.
+The change's stages came out with the stamps of the working build, and its twelve views have the checksums above.
+``signoff run signoff/ceq_eco.toml`` on the hand-off ended **SIGNOFF PASS** with 31 checks (``record`` wrote ``runs/signoff.csv`` instead of comparing it).
+``make si-bound`` gave the table of section Crosstalk, figure for figure, and failed on its two setup rows, and ``make own-checks`` passed ten of eleven, failing on ``si``, so the target ended with an error, as it must while those targets are missed.
 
 What was not run
 ================
 
 The stricter antenna deck and an ATPG run were not made, as in release 1.5.
-``signoff run signoff/ceq.toml`` on the frozen design's layout was not run on this build; its database is run r22's, whose sign-off passed with 29 checks, and the clean run runs it again.
 ``signoff run signoff/ceq_eco.toml --release`` was not run.
 ``make test-cells`` was not run; the RTL is run r22's, and ``make ci`` runs it.
 The metal-only rehearsal ``eco/rehearsal`` was not run; it runs at commit 82ceb01.

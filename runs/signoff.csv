@@ -25,11 +25,11 @@ ceq_eco,core_area_um2,2.84887e+06
 ceq_eco,die_area_um2,2.92465e+06
 ceq_eco,excepted_endpoints,4058
 ceq_eco,exceptions,5
-ceq_eco,hold_slack_ns,0.091247
+ceq_eco,hold_slack_ns,0.091761
 ceq_eco,max_delays_ns,5
 ceq_eco,period_ns,10
-ceq_eco,power_mw,28.7564
-ceq_eco,setup_slack_ns,0.095065
+ceq_eco,power_mw,28.7569
+ceq_eco,setup_slack_ns,0.094366
 ceq_eco,synth_cells,30007
 ceq_eco,timed_endpoints,23492
-ceq_eco,wire_length_um,2.9233e+06
+ceq_eco,wire_length_um,2.92339e+06

@@ -8,9 +8,9 @@ It is one flat hard macro, `ceq`, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V,
 
 **The block is not signed off.**
 Release 1.6.2 is built by run r23 (`runs/r23_release.rst`): the frozen design's layout, then the change on it, routed around every other net's wires.
-`signoff run signoff/ceq_eco.toml` on the hand-off ended SIGNOFF PASS with 32 checks, and ten of the project's eleven own checks pass on the hand-off, but the crosstalk table does not.
+`signoff run signoff/ceq_eco.toml` on the hand-off ended SIGNOFF PASS with 32 checks without `--record`, and ten of the project's eleven own checks pass on the hand-off, but the crosstalk table does not.
 The fill bound (`make fill-bound`) misses setup in mode `shift` and meets every other target, the power among them, and the kit's density configuration fails on M2Fil.h beside the chip's TM2.c.
-These figures come from the hand-off build in a working checkout whose base stages were run r22's; `make signoff` as one command from a clean checkout of commit 7792657 was still running when they were recorded, and `signoff/ceq.toml` was not run on this build.
+`make signoff SIGNOFF_FLAGS=--record`, one command from a clean checkout of commit 7792657, gave SIGNOFF PASS for `signoff/ceq.toml` (29 checks) and `signoff/ceq_eco.toml` (31 checks, with `--record`) and ended with an error on the crosstalk table alone, in the bound and in the own checks.
 Each miss stands in `signoff/pending` with its figure and cause, and is listed under What is open.
 
 The block is the frozen design's layout with the AXI slave's fix made in the metal layers alone.
